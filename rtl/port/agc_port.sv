@@ -108,6 +108,7 @@ module agc_port
   logic [3:0][12:0] head_word;
   logic [3:0][$clog2(EB_DEPTH+1)-1:0] head_fill;
   logic [3:0]       lane_pop;
+  logic [3:0]       lane_overflow;
 
   assign rx_data_pin   = {rx_data_3, rx_data_2, rx_data_1, rx_data_0};
   assign rx_marker_pin = {rx_marker_3, rx_marker_2, rx_marker_1, rx_marker_0};
@@ -129,13 +130,15 @@ module agc_port
       .rst_out_n (rx_rst_n[n])
     );
 
-    // Lane reset seen in core_clk, asserted and released synchronously
+    // Lane reset seen in core_clk, asserted and released synchronously.
+    // It samples the stretched write-side reset, so a pulse shorter than a
+    // core cycle still clears the read side together with the write side.
     sync_cell #(
       .RESET_VALUE (1'b0)
     ) u_lane_rst_sync (
       .clk   (clk),
       .rst_n (core_rst_n),
-      .d     (rx_rst_pin_n[n]),
+      .d     (rx_rst_n[n]),
       .q     (lane_rst_core_n[n])
     );
 
@@ -150,16 +153,17 @@ module agc_port
     elastic_buffer #(
       .DEPTH (EB_DEPTH)
     ) u_eb (
-      .wr_clk    (rx_clk[n]),
-      .wr_rst_n  (rx_rst_n[n]),
-      .wr_word   (lane_word[n]),
-      .scan_en   (scan_en),
-      .rd_clk    (clk),
-      .rd_rst_n  (core_rst_n),
-      .rd_clear  (~lane_rst_core_n[n]),
-      .rd_pop    (lane_pop[n]),
-      .rd_word   (head_word[n]),
-      .rd_fill   (head_fill[n])
+      .wr_clk      (rx_clk[n]),
+      .wr_rst_n    (rx_rst_n[n]),
+      .wr_word     (lane_word[n]),
+      .scan_en     (scan_en),
+      .rd_clk      (clk),
+      .rd_rst_n    (core_rst_n),
+      .rd_clear    (~lane_rst_core_n[n]),
+      .rd_pop      (lane_pop[n]),
+      .rd_word     (head_word[n]),
+      .rd_fill     (head_fill[n]),
+      .rd_overflow (lane_overflow[n])
     );
 
   end
@@ -180,32 +184,33 @@ module agc_port
   marker_deskew #(
     .DEPTH (EB_DEPTH)
   ) u_deskew (
-    .clk         (clk),
-    .rst_n       (core_rst_n),
-    .lane_clear  (~lane_rst_core_n),
-    .head_word   (head_word),
-    .head_fill   (head_fill),
-    .lane_pop    (lane_pop),
-    .lock_read   (lock_read),
-    .lock_join   (lock_join),
-    .lock_slot   (lock_slot),
-    .lock_page   (lock_page),
-    .lock_wfirst (lock_wfirst),
-    .eb_ready    (eb_ready),
-    .eb_join     (eb_join),
-    .eb_wait     (eb_wait),
-    .eb_run      (eb_run),
-    .eb_full     (eb_full),
-    .eb_overflow (eb_overflow),
-    .eb_misalign (eb_misalign),
-    .pre_read    (pre_read),
-    .pre_slot    (pre_slot),
-    .e0_word     (e0_word),
-    .e0_read     (e0_read),
-    .e0_run      (e0_run),
-    .e0_slot     (e0_slot),
-    .e0_page     (e0_page),
-    .e0_wfirst   (e0_wfirst)
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .lane_clear    (~lane_rst_core_n),
+    .head_word     (head_word),
+    .head_fill     (head_fill),
+    .lane_overflow (lane_overflow),
+    .lane_pop      (lane_pop),
+    .lock_read     (lock_read),
+    .lock_join     (lock_join),
+    .lock_slot     (lock_slot),
+    .lock_page     (lock_page),
+    .lock_wfirst   (lock_wfirst),
+    .eb_ready      (eb_ready),
+    .eb_join       (eb_join),
+    .eb_wait       (eb_wait),
+    .eb_run        (eb_run),
+    .eb_full       (eb_full),
+    .eb_overflow   (eb_overflow),
+    .eb_misalign   (eb_misalign),
+    .pre_read      (pre_read),
+    .pre_slot      (pre_slot),
+    .e0_word       (e0_word),
+    .e0_read       (e0_read),
+    .e0_run        (e0_run),
+    .e0_slot       (e0_slot),
+    .e0_page       (e0_page),
+    .e0_wfirst     (e0_wfirst)
   );
 
   // --------------------------------------------------------------------------
