@@ -1,0 +1,172 @@
+=========================
+Niwot-AGC design review
+=========================
+
+1 Review of the plan
+====================
+
+The plan was reviewed against the requirements before design work. Each fault
+was shown on a worked case, and the plan was fixed before the RTL was written.
+The following table lists the faults, with the run or check that covers each
+one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - Port 0 at +200 ppm and port 3 at −200 ppm, early lanes 6 words ahead.
+       Port 0's early lane passes 16 words near cycle 11,000 and loses samples.
+     - high
+     - Depth derived from skew, readiness loop and drift, set to 24 with 48
+       Gray states. Overflow is flagged and the port re-aligns. Sustained
+       operation needs ports locked on average. The write side's view leaves
+       no margin at the worst phase alignment (Specification, section 12.1).
+     - 30,000-cycle run with ports at +200 and −200 ppm at once, no lost
+       sample. Run with a lasting offset, showing the overflow flag and the
+       re-alignment.
+   * - DR2
+     - A lane reset clears the write pointer while the read side runs. The
+       read side can capture a mixed pointer, read 6 to 25 stale words, and
+       stall all 16 lanes.
+     - high
+     - A lane or core reset clears both pointers together, and the lane
+       returns to marker search. The port leaves the lockstep, sends zero
+       samples and rejoins at a frame start.
+     - Lane reset in mid-traffic with the other ports checked bit-exact and
+       the rejoin at a frame start. Core reset in mid-traffic. A lane word and
+       an AXI4-Lite access in the first cycle after each reset.
+   * - DR3
+     - A read waits for a free accumulator cycle when a core reset clears it,
+       and RVALID never rises. A cfg reset leaves the core holding an old
+       request, so later reads return the previous data.
+     - high
+     - A core reset makes the cfg side end accepted transactions with SLVERR
+       and accept nothing. A cfg reset makes the core side drop its pending
+       request and response.
+     - Each reset asserted with reads and writes outstanding, then an access
+       in the first cycle after release, with every response checked.
+   * - DR4
+     - A one-cfg-cycle request is taken by two core edges, and a
+       one-core-cycle response is missed by the cfg edges. A balanced
+       ``cfg_clk`` tree misses the AXI4-Lite input hold by about 3.3 ns.
+     - high
+     - Short ``cfg_clk`` tree with AXI4-Lite budgets from the pin. Requests
+       and responses cross by a four-phase handshake (see S1).
+     - Back-to-back AXI4-Lite reads at every response latency the arbiter can
+       give. Sign-off timing of ``s_axi_*`` against the pin.
+   * - DR5
+     - At +200 ppm a window leaves 981 free cycles. One 32-bit read per free
+       cycle gets 981 of the 1,024 sums.
+     - high
+     - One memory-access bus per partition. Each free cycle reads one address
+       of all eight accumulators, so a window needs 128 free cycles.
+     - Run at +200 ppm checking every gain and histogram count of several
+       windows against the model, with 1,024 updates per window.
+   * - DR6
+     - The engine writes address 41 while port A reads 41 two edges later, so
+       a sample is scaled by an undefined gain.
+     - medium
+     - The partition compares against port A's address at the same edge and
+       holds any port B write for one cycle.
+     - Assertion that the two gain memory ports never meet on one address in
+       one cycle. Directed run writing the gain of the slot being read.
+   * - DR7
+     - After a core reset the engine reads a page that was never written,
+       cuts about 512 gains and adds 1,024 false counts.
+     - medium
+     - A valid flag per page, set only after a complete window since the
+       port joined. The engine and the histogram skip a page that is not
+       valid.
+     - Run checking that gains and histogram are unchanged through the first
+       window after a core reset and after a re-alignment.
+   * - DR8
+     - A swap in frame 20 leaves about 307 of 1,024 results in the readable
+       bank. A bulk clear of 256 bins loses the results that arrive meanwhile.
+     - medium
+     - Swap only between two engine passes. A first-touch flag per bin
+       replaces the bulk clear.
+     - Swaps requested at several ``frame_sync`` times, with each readable
+       bank holding exactly 1,024 counts per window.
+   * - DR9
+     - Two results for bin n on consecutive cycles both read the old count and
+       both write count + 1.
+     - medium
+     - The read-modify-write forwards a pending count to a following update
+       of the same bin.
+     - A window in which every sub-channel falls in one bin counts 1,024.
+   * - DR10
+     - SRAM clock to output of 5.61 ns with derate leaves 0.43 ns of setup
+       slack if the capture register is clocked 0.6 ns early. Macro inputs
+       miss hold by about 0.77 ns at zero skew.
+     - medium
+     - Each macro is clocked 0.3 to 0.5 ns before the registers at its pins,
+       unused bit masks are tied, and delay cells are budgeted for the
+       remaining input hold.
+     - Placed and routed timing at the slow and fast corners, with the worst
+       memory read path and memory input hold in the run record.
+   * - DR11
+     - The beam output register at the pin has 0.20 ns clock to output at the
+       fast corner against 0.35 ns needed, a slack of −0.15 ns.
+     - medium
+     - The beam output registers are clocked at or after the mean arrival,
+       with delay cells budgeted between them and the pins.
+     - Sign-off output hold of ``beam_*`` at the fast corner in both timing
+       runs of the first full pass.
+
+2 Second reading
+================
+
+A second reading of the fixed plan found the four faults in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The core domain takes the cfg phase from a toggle register. In silicon
+       the ``core_clk`` tree is about 4 ns later than the ``cfg_clk`` tree,
+       so the phase is detected one core cycle early and requests are taken
+       on a cfg-aligned edge. The moved hold check hides this in timing.
+     - high
+     - Four-phase handshake with two-stage synchronizers on request and
+       acknowledge, and no phase capture. The crossing is timed as
+       asynchronous with a maximum delay.
+     - AXI4-Lite runs at every response latency. Sign-off timing of the
+       crossing as asynchronous with a maximum delay.
+   * - S2
+     - After a lane reset, the port with the latest data waits for its
+       markers while the running ports keep reading. They drain their skew
+       margin, so the late port is never joinable.
+     - high
+     - While an enabled port waits and is not joinable, the common read is
+       held at each frame start, until the port can join or a running port
+       reaches ``EB_DEPTH`` − 10 words. Start-up follows the same rule.
+     - Run resetting a lane of the port with the latest data, checking its
+       rejoin and the other ports bit-exact.
+   * - S3
+     - A host gain write lands between the engine's read and its write-back.
+       The host sees OKAY, and the engine then overwrites the value.
+     - medium
+     - The engine's read, update and write of a pair are atomic against host
+       writes to that partition's gains and hold-off counts.
+     - Run writing the gain of a sub-channel while the engine updates it, with
+       the final gain equal to the host value.
+   * - S4
+     - A lane reset drives the asynchronous reset of ``core_clk`` registers
+       that feed the lockstep, so its release can corrupt the other ports.
+     - high
+     - Lane and cfg resets reach the core domain only through two synchronous
+       stages and clear core state synchronously.
+     - Lane reset run checking the other ports bit-exact.

@@ -1,0 +1,789 @@
+===========================
+Niwot-AGC specification
+===========================
+
+1 Design
+========
+
+Niwot-AGC receives four ports of channelized uplink samples. Each port carries
+256 sub-channels at 250 Msps on four serial lanes. The block scales every
+sub-channel by its own gain, saturates the result, and switches the scaled
+sub-channels of the four ports onto four downlink beams. Once per window of 64
+samples per sub-channel, an AGC engine measures the power of each sub-channel,
+moves its gain towards a planned level, and counts the measured log-power into
+a histogram.
+
+The block is built in IHP SG13G2 at 140 MHz and processes two samples per core
+cycle on each port. It consists of five hardened instances of two designs, as
+the following table lists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Design
+     - Instances
+     - Contents
+   * - ``agc_port``
+     - ``u_port0`` to ``u_port3``
+     - Lane capture, elastic buffers, marker deskew, gain multiply, power
+       estimator, accumulator and gain memories, beam feedthrough
+   * - ``niwot_agc``
+     - top level
+     - Lockstep control, AGC engine, histogram, beam switch, AXI4-Lite slave,
+       register block, memory-access arbiter
+
+Partition ``u_port<p>`` receives top lanes 4p to 4p+3 as its lanes 0 to 3, and
+beam b leaves the block through ``u_port<b>``. The block has two timing modes:
+``func`` (``test_mode`` and ``scan_en`` at 0) and ``shift`` (both at 1).
+
+2 Clocks
+========
+
+The block has the clocks in the following table. Uncertainty is given for
+setup and hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 14 16 32
+
+   * - Clock
+     - Source
+     - Period (ns)
+     - Uncertainty (ns)
+     - Role
+   * - ``core_clk``
+     - chip PLL, north edge
+     - 7.142
+     - 0.2 / 0.05
+     - Every register and memory of the datapath, the engines and the
+       register block
+   * - ``cfg_clk``
+     - same PLL, 2:1 of ``core_clk``
+     - 14.284
+     - 0.4 / 0.05
+     - AXI4-Lite slave and its side of the configuration handshake
+   * - ``rx_clk_N``
+     - deserializer of lane N, south edge
+     - 7.998
+     - 0.25 / 0.05
+     - Capture of lane N and the write side of its elastic buffer
+   * - ``scan_clk``
+     - tester, north edge
+     - 40.0
+     - 0.4 / 0.05
+     - Every register, in ``shift`` only
+
+The ``rx_clk_N`` period is the fastest case, 125 MHz + 200 ppm. The four lanes
+of one port share a frequency, and different ports can differ by up to
+400 ppm. The lane domains are asynchronous to ``core_clk`` and cross only
+through the elastic buffers and the reset synchronizers.
+
+``cfg_clk`` and ``core_clk`` have rising edges aligned at the block pins, but
+the ``cfg_clk`` tree is kept short and is not matched to ``core_clk``. Requests
+and responses therefore cross between the two domains by a four-phase
+handshake, with a two-stage synchronizer on the request and on the
+acknowledge. Address, data and response are held stable while their level is
+up. The crossing is timed as asynchronous, with a maximum delay and no hold
+check, so correct operation does not depend on the insertion delay of either
+tree.
+
+Every level has a clock multiplexer in front of each of its clock trees, which
+selects ``scan_clk`` when ``test_mode`` is high. A partition therefore receives
+``scan_clk`` beside ``core_clk`` and its four lane clocks. Clock gates are the
+kit's latch-based gate with a test enable, which ``scan_en`` holds open. The
+clock trees are built to the targets in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Tree
+     - Insertion from the block pin
+     - Skew
+   * - ``core_clk``
+     - at most 5.1 ns, matched by the neighbouring blocks
+     - 0.6 ns within a partition, 0.8 ns across the block
+   * - ``rx_clk_N``
+     - at most 1.5 ns, capture registers below 0.9 ns (section 12.4)
+     - 0.5 ns
+   * - ``cfg_clk``
+     - short tree, AXI4-Lite budgets count from the pin
+     - not matched to ``core_clk``
+
+3 Resets
+========
+
+Each clock domain has its own reset: ``core_rst_n`` and ``cfg_rst_n`` enter at
+the north edge, and ``rx_rst_n_N`` arrives with lane N. Every reset is
+asserted asynchronously in its own domain and released through a two-stage
+reset synchronizer of that domain. A reset reaches any other domain only
+through two synchronous stages and clears state there synchronously, so no
+reset pin of a ``core_clk`` register is ever driven by a lane or ``cfg``
+reset. In ``test_mode`` the reset synchronizers pass their input straight
+through.
+
+3.1 Core reset
+--------------
+
+A core reset clears every ``core_clk`` register of the top and of the four
+partitions. Through the lane reset synchronizers it also clears the write side
+of every elastic buffer, so both pointers of each lane restart together.
+After release, the lanes search for their markers and the ports start in
+lockstep by the start-up rule of section 5.3. The memory-access arbiter writes
+gain 4096 and hold-off count 0 to every address of every gain memory, one
+write every second cycle, which takes 512 core cycles. It then raises
+``init_done``. No port joins the lockstep before ``init_done``, so every sample
+is scaled by an initialized gain. The AGC engine and host accesses to the
+partition memories also wait for ``init_done``.
+
+Memory contents other than the gains are not cleared. The page-valid flags,
+the histogram first-touch flags and the identity beam map make sure that no
+stale word is used. The cfg side sees the core reset through a synchronizer
+and, while it is low, answers every accepted AXI4-Lite transaction with SLVERR
+and accepts no new one.
+
+3.2 Configuration reset
+-----------------------
+
+A ``cfg_rst_n`` reset clears the AXI4-Lite slave and drops any transaction in
+progress without a response. The core side sees the reset through a
+synchronizer and drops its pending request and response, so a transaction
+that spans the reset never completes later with stale data. Registers,
+memories, lanes and beams are not affected. The first transaction after
+release is accepted normally.
+
+3.3 Lane reset
+--------------
+
+``rx_rst_n_N`` clears the capture register and the write side of the elastic
+buffer of lane N in ``rx_clk_N``. The core side sees it through a synchronizer
+and clears the read pointer and the deskew state of the lane synchronously.
+The port of the lane leaves the lockstep at once, sends zero samples, and
+invalidates its current accumulator page. The other ports continue without
+any change to their samples. After release, the lane searches for its marker
+and the port rejoins at a frame start by the join rule of section 5.3.
+
+3.4 Ports during reset
+----------------------
+
+The following table gives what each port does while the logic behind it is in
+reset. No port accepts a transfer in that state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Port
+     - Core reset
+     - Configuration reset
+     - Lane N reset
+   * - Lane N
+     - words ignored
+     - running
+     - words ignored
+   * - Other lanes
+     - words ignored
+     - running
+     - running
+   * - Beam outputs
+     - ``beam_valid`` and ``beam_frame`` low, data zero
+     - running
+     - zero samples from the port of lane N, others unchanged
+   * - AXI4-Lite
+     - nothing accepted, accepted transactions end with SLVERR
+     - nothing accepted, no response
+     - running
+   * - ``frame_sync``
+     - ignored
+     - sampled
+     - sampled
+
+4 Sample format and framing
+===========================
+
+A sample is complex, with 12-bit two's complement I and Q. Each lane word is
+13 bits, a marker bit above 12 data bits. The four lanes of a port carry the
+components in the following table, so one word on each lane holds one even and
+one odd sample, called a slot pair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Lane
+     - Contents
+   * - 4p+0
+     - I of the even sub-channel
+   * - 4p+1
+     - Q of the even sub-channel
+   * - 4p+2
+     - I of the odd sub-channel
+   * - 4p+3
+     - Q of the odd sub-channel
+
+Slot pair k carries sub-channels 2k and 2k+1. A frame is 128 slot pairs,
+sub-channels 0 to 255 in order, and the marker is set on slot pair 0 of every
+frame on every lane. A window is 64 frames, so each sub-channel receives 64
+samples per window. Inside the block and on the beam outputs a slot pair
+travels as one 48-bit word, packed as the following table shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Bits
+     - Field
+   * - [11:0]
+     - even I
+   * - [23:12]
+     - even Q
+   * - [35:24]
+     - odd I
+   * - [47:36]
+     - odd Q
+
+5 Elastic buffers and lockstep
+==============================
+
+5.1 Elastic buffer
+------------------
+
+Each lane word is registered at the pin on its own ``rx_clk_N`` and written into
+an elastic buffer of ``EB_DEPTH`` words, set by section 12.1 within the legal
+range of 16 to 24. The entries are flip-flops on a gated clock. Both pointers
+count over 2 × ``EB_DEPTH`` states and cross in Gray code through two-stage
+synchronizers in each direction. The write side refuses a word while the buffer is full as it
+sees it, and the read side then reports an overflow.
+
+5.2 Lane alignment
+------------------
+
+The read side of each lane is in one of the states in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - State
+     - Behaviour
+   * - SEARCH
+     - Pops words freely until the head word carries a marker.
+   * - HOLD
+     - Waits with the marker word at the head. If the fill reaches
+       ``EB_DEPTH`` − 7 first, it pops the marker and returns to SEARCH.
+   * - RUN
+     - Pops only on the common read.
+
+A lane reports ready when it holds at least 4 words, because the reads
+decided at E-3 to E-1 act on older readiness. A port is joinable when all four
+lanes are in HOLD and each holds 4 to ``EB_DEPTH`` − 10 words, so that the join
+read lands before any lane gives up. A port is waiting when no lane is in reset and not
+all lanes are in RUN. A running port reports ``eb_full`` when a lane reaches
+``EB_DEPTH`` − 10 words, the fill beyond which it cannot wait for another port
+without overflow.
+
+5.3 Lockstep read and join rule
+-------------------------------
+
+All 16 lanes are read in lockstep by one common read, because the beam switch
+combines the same slot of every port. The top issues a read when at least one
+port runs and every running port is ready. A port joins with the read of
+slot 0 of a frame.
+
+A port that is waiting but not joinable holds the common read at each frame
+start, before the read of slot 0, until that port becomes joinable or a running
+port reports ``eb_full``. This lets the port with the latest data rejoin after
+a lane reset without draining the skew margin of the running ports. Start-up
+follows the same rule with no port running, so the first read is issued when
+every enabled waiting port is joinable, or when a joinable port reports
+``eb_full``. A port whose bit of ``CONTROL.port_enable`` is clear never joins.
+
+5.4 Leaving the lockstep
+------------------------
+
+A port leaves the lockstep on a lane reset, on an overflow of a running lane,
+or when the markers of its four lanes disagree on a read. It then sends zero
+samples, and its bit of ``STATUS.eb_run`` falls. It re-aligns and rejoins at a
+frame start. When no port runs, the slot and frame counters restart with the
+next join at slot 0 of a new window.
+
+Overflow and re-alignment are the intended response to a lasting frequency
+offset between ports. Sustained operation needs ports that are frequency-locked
+on average, as they are when one channelizer feeds them.
+
+5.5 Windows and pages
+---------------------
+
+The accumulator memories hold two pages, one per window parity. The page of the
+current window is written by the samples while the finished page of the
+previous window is read by the AGC engine and the host. A port's finished page
+is valid only when the port has run at every read of that window. A page that
+is not valid is skipped by the engine and the histogram, so the first window
+after a reset or a re-alignment changes no gain and adds no count.
+
+6 Datapath
+==========
+
+6.1 Gain multiply
+-----------------
+
+Gains are 14-bit unsigned with 12 fractional bits, so unity is 4096. Each
+component x of a sample is scaled by the gain g of its sub-channel as follows,
+with an arithmetic shift.
+
+.. math::
+
+   y = \mathrm{sat}_{12}\left( (x \cdot g + 2048) \gg 12 \right)
+
+The saturation limits y to −2048 to 2047. A sample is an overload when I or Q
+saturates.
+
+6.2 Power estimator
+-------------------
+
+The power of a sample is I² + Q² of the input sample, before the gain, as a
+24-bit value. Each sub-channel accumulates the 64 powers of a window into a
+30-bit sum, which cannot wrap. The first sample of a window writes its power
+without a read, and later samples read, add and write. The overload flag of
+each sample is ORed into a sticky bit. Only samples of a running port
+accumulate. The accumulator word is ``{1'b0, overload, sum[29:0]}``.
+
+6.3 Memories
+------------
+
+The block contains 19 SRAM macros of the kit, as the following table lists.
+Each macro sits behind its own wrapper, with the delay selects tied high, the
+BIST port held inactive and the bit masks tied high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 10 34
+
+   * - Memory
+     - Macro
+     - Count
+     - Contents
+   * - Accumulator, even and odd
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 8
+     - Address {page, k}, one word per sub-channel and page
+   * - Gain, even and odd
+     - ``RM_IHPSG13_2P_256x16_c2_bm_bist``
+     - 8
+     - Gain of pair k at address k (bits [13:0]), hold-off count at 128 + k
+   * - Histogram bank 0 and 1
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 2
+     - 256 bins of 32-bit counts
+   * - Beam map
+     - ``RM_IHPSG13_1P_256x16_c2_bm_bist``
+     - 1
+     - Address {page, k}, source ports of slot pair k
+
+Gain memory port A reads the gain of every sample. Port B serves the AGC engine
+and the host. Accumulator port A serves the sample read and the engine and host
+reads in cycles without a sample, and port B the sample write.
+
+7 AGC engine
+============
+
+7.1 Pass
+--------
+
+At each window start, if any port has a valid finished page, the engine makes
+one pass over that page. It takes ``AGC_TARGET``, ``AGC_STEP``,
+``AGC_HOLDOFF`` and ``CONTROL.agc_enable`` at the window start, so a register
+write takes effect at the next pass. For each slot pair k it reads the
+accumulator word k on every partition bus in one cycle without a sample. For
+each port with a valid page it then reads the gain and the hold-off count of
+both sub-channels, updates them, and writes both back. The read, update and
+write of one pair are atomic against host writes to that partition's gains and
+hold-off counts. The log-power of every sub-channel of a valid page goes to the
+histogram, also when the engine is disabled.
+
+7.2 Log-power
+-------------
+
+The window sum S of a sub-channel is reduced to an 8-bit log2 with 5 integer
+and 3 fractional bits. S = 0 gives P = 0. Otherwise e is the position of the
+leading one (0 to 29), m is the three bits below it, with zeros shifted in when
+e < 3, and P = 8e + m. The largest sum, 2²⁹, gives P = 232.
+
+7.3 Planned gain
+----------------
+
+The distance D = ``AGC_TARGET`` − P is signed. One unit of D is 1/8 of an
+octave in power, which is 1/16 of an octave in gain, so the planned gain is
+
+.. math::
+
+   G_\mathrm{plan} = \min\left(16383,\ \mathrm{MANT}[D \,\mathrm{mod}\, 16]
+   \cdot 2^{\lfloor D/16 \rfloor}\right)
+
+where a negative power of two is a right shift that truncates. The mantissa
+table MANT[f] = round(4096 · 2^(f/16)) holds the values in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - f
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - MANT
+     - 4096
+     - 4277
+     - 4467
+     - 4664
+     - 4871
+     - 5087
+     - 5312
+     - 5547
+   * - f
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
+     - 15
+   * - MANT
+     - 5793
+     - 6049
+     - 6317
+     - 6597
+     - 6889
+     - 7194
+     - 7512
+     - 7845
+
+Any D of 32 or more saturates at 16383.
+
+7.4 Update rule
+---------------
+
+With the sticky overload bit ovl of the window, the gain G and the hold-off
+count H of a sub-channel are updated as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Condition
+     - New gain
+     - New hold-off count
+   * - G > G\ :sub:`plan`
+     - G\ :sub:`plan`
+     - as below
+   * - G ≤ G\ :sub:`plan`, H = 0 and no overload
+     - min(G + ``AGC_STEP``, G\ :sub:`plan`)
+     - 0
+   * - G ≤ G\ :sub:`plan`, otherwise
+     - G
+     - as below
+
+The new hold-off count is ``AGC_HOLDOFF`` after a window with an overload,
+and otherwise H − 1, stopping at 0. A gain above plan is therefore cut at once,
+while a gain below plan rises by at most one step per window and never while
+the hold-off count is above zero. When ``CONTROL.agc_enable`` is 0, the engine
+writes neither the gain nor the hold-off count.
+
+7.5 Timing of a gain change
+---------------------------
+
+The engine writes the new gains during the window that follows the measured
+one, at a cycle that depends on the free cycles of that window. A sample of
+that window is therefore scaled by either the old or the new gain of its
+sub-channel. Once the samples of a sub-channel use the new gain, they keep it.
+The sticky overload bit of such a window follows the gain that each sample
+actually used. The pass is paced by the cycles without a sample, about one in
+nine core cycles, so it is expected to end about 1,200 core cycles after the
+window start, well inside the limit of section 12.2. The figure is to be
+measured in the testbench.
+
+8 Histogram
+===========
+
+The histogram has two banks of 256 bins. The engine's log-power results are
+counted into the active bank by a read, increment and write. A pending count is
+forwarded to a following update of the same bin, so results can arrive on
+consecutive cycles without loss. Each bin of each bank has a first-touch flag.
+The first count of a bin after its bank became active writes 1 without the
+read, and a host read of a bin that was not touched since then returns 0. A
+reset clears every flag.
+
+A bank swap is requested by ``COMMAND[1]`` and performed while the engine is
+idle and no update is in flight. The active bank then becomes readable, and
+the flags of the new active bank are cleared. Every pass therefore counts into
+one bank, so a readable bank holds 1,024 counts per window of four valid ports.
+
+9 Beam switch
+=============
+
+For each slot pair the beam switch selects the source port of each beam. The
+map memory holds two pages of 128 words, and word k holds the sources of slot
+pair k in the layout of the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Bits
+     - Field
+   * - [2b+1:2b]
+     - source port of beam b for the even sub-channel
+   * - [8+2b+1:8+2b]
+     - source port of beam b for the odd sub-channel
+
+After reset the switch uses the identity map (beam b from port b) and does not
+read the memory. The host writes the inactive page. A swap is requested by
+``COMMAND[0]``. After a ``frame_sync`` pulse that is registered while the
+request is pending, the inactive page becomes active at the next frame start,
+with the read of slot 0, and the request clears. Every slot of a frame
+therefore uses one page. ``beam_valid`` is high for each slot pair that had a
+common read, and ``beam_frame`` marks slot pair 0.
+
+10 Latency
+==========
+
+A sample moves through the core_clk registers in the following table. The read
+edge E0 is the edge that moves the word out of the elastic buffer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 55 35
+
+   * - Edge
+     - Register
+     - Place
+   * - E-2
+     - common read, slot, page and join
+     - top
+   * - E-1
+     - input register of the lockstep control
+     - partition, north band
+   * - E0
+     - elastic-buffer output word, gain memory port A clocked
+     - partition, lane band
+   * - E1
+     - sample and gain memory output
+     - partition, datapath band
+   * - E2
+     - multiply, partial products
+     - partition, datapath band
+   * - E3
+     - multiply, full product
+     - partition, datapath band
+   * - E4
+     - rounded and saturated sample, overload
+     - partition, north band
+   * - E5
+     - beam switch output
+     - top, centre of the strip
+   * - E6
+     - beam feedthrough, north register
+     - partition, north band
+   * - E7
+     - beam output register
+     - partition, south edge
+
+The output changes after E7, so the latency from the elastic-buffer read to the
+pin is 8 core cycles on every port, against a limit of 10. The two spare
+cycles are kept for repeater registers on long top-level routes.
+
+11 Floorplan
+============
+
+11.1 Partition
+--------------
+
+The partition outline is planned at 1,510 × 800 µm and is set from the first
+synthesis to 52% starting utilization, counting cells and macros over the core
+area. It is divided into the bands in the following table, from north to
+south.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 15 63
+
+   * - Band
+     - Height (µm)
+     - Contents
+   * - North band
+     - 100
+     - Top-interface registers, accumulator read-modify-write, memory-access
+       bus
+   * - Macro row A
+     - 137
+     - Both accumulators (702.83 × 136.97 µm each), orientation MX, pins
+       facing north
+   * - Macro row B
+     - 137
+     - Both gain memories (419.95 × 136.97 µm each), orientation R0, pins
+       facing south
+   * - Datapath band
+     - 200
+     - Gain capture, multiply, saturation, squares
+   * - Lane band
+     - 200
+     - Lane capture, elastic buffers, synchronizers, deskew, beam output
+       registers
+
+The even parity lies on the west half and the odd parity on the east half. An
+80 µm corridor between the two accumulators carries the north-south signals.
+Lanes 0 to 3 are pinned west to east on the south edge in deserializer order,
+each clock pin amid its own lane's data pins, and the beam pins lie in the
+middle of the south edge. Every pin that meets the top is on the north edge.
+
+11.2 Block
+----------
+
+The die is planned at about 6,170 × 1,170 µm. The four partitions stand in a
+row 20 µm above the south edge, with 30 µm channels between them, and the top
+logic fills the 350 µm strip to their north. The AGC engine, the beam switch
+and the memory-access arbiter sit at the centre of the strip. The histogram and
+map memories stand along its north edge with their pins facing south, and the
+AXI4-Lite slave sits near its pins. Lanes, lane resets and beams leave on the
+south edge in the neighbours' pin order, and clocks, ``core_rst_n``,
+``cfg_rst_n``, ``frame_sync``, AXI4-Lite and the scan ports on the north edge.
+
+11.3 Layers and power
+---------------------
+
+Partitions route signals on Metal1 to Metal5, with their power grid on Metal5
+and TopMetal1 and supply pins on TopMetal1. The top routes signals up to
+TopMetal1 and reaches the partitions' supply pins from TopMetal2, which carries
+power only.
+
+12 Budgets
+==========
+
+12.1 Elastic-buffer depth
+-------------------------
+
+The depth follows from the earliest lane of the fastest port. The read follows
+the slowest port, whose latest lane stays near the ready fill, while the
+fastest port gains words at the difference of the two rates. The contributions
+are given in the following table for the exit run of 30,000 core cycles with
+one port at +200 ppm and another at −200 ppm.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Contribution
+     - Words
+   * - Ready fill, covering the reads decided at E-3 to E-1
+     - 4
+   * - Written words not yet seen by the read side
+     - 2
+   * - Inter-lane skew
+     - 6
+   * - Drift, 400 ppm of 26,783 lane words in 214.3 µs
+     - 10.7
+   * - Fill of the earliest lane
+     - 22.7
+   * - Pops not yet seen by the write side (three ``rx_clk`` cycles)
+     - 3
+   * - Fill as the write side sees it
+     - 25.7
+
+The depth is set to 24, the largest accepted, with Gray pointers over 48
+states. It holds the true fill of 22.7 words. The write side, however, refuses
+a word when its own view reaches 24, which the worst alignment of both
+synchronizer phases reaches after about 25,000 cycles of the exit run. With
+typical phases the view peaks near 23 words. Whether the exit run passes at
+its worst phase alignment is to be measured.
+
+12.2 AGC engine time
+--------------------
+
+A window is 8,192 reads. At the slowest port rate of 125 MHz − 200 ppm it
+lasts 9,178 core cycles, which leaves 986 cycles without a sample. One
+accumulator read per such cycle reaches all eight accumulators of the block at
+one address, so a pass needs 128 of them, after a guard of 8 cycles that keeps
+the reads away from the last sample writes of the finished page. A pass must
+end within 9,000 cycles of the window start.
+
+12.3 SRAM read path
+-------------------
+
+Every memory output is registered at the macro pins. The read path binds the
+core cycle, as the following table shows for the slow corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ns
+   * - Clock period
+     - 7.142
+   * - 2P 256x32 clock to output
+     - −5.34
+   * - 5% derate of the clock to output
+     - −0.27
+   * - Setup uncertainty
+     - −0.2
+   * - Setup of the scan flip-flop (``sg13g2_sdfrbp_1``)
+     - about −0.35
+   * - Slack with equal clocks
+     - about 0.98
+
+Each macro is clocked 0.3 to 0.5 ns before the registers at its pins, which
+raises this slack to 1.3 to 1.5 ns. The macro inputs need up to 1.05 ns of
+hold at the slow corner, about 0.77 ns more than the paths provide at equal
+clocks. The early macro clock covers 0.3 to 0.5 ns of it, and delay cells are
+budgeted for the remaining 0.27 to 0.47 ns.
+
+12.4 Lane capture window
+------------------------
+
+Lane data changes from 1.0 to 4.4 ns after the ``rx_clk_N`` edge at the pin.
+The capture register must take the old word before 1.0 ns, so its clock
+insertion plus its hold time and the 0.05 ns hold uncertainty must stay below
+1.0 ns. The capture registers are therefore kept below about 0.9 ns of
+insertion. Setup is not critical, because with zero insertion the path from
+pin to register still has 7.998 − 4.4 − 0.25 − 0.35 = 3.0 ns.
+
+12.5 Beam output hold
+---------------------
+
+The beam output registers drive the pins directly. At the fast corner their
+clock to output is 0.20 ns, against 0.35 ns needed for the output hold and its
+uncertainty, so the registers are clocked at or after the mean clock arrival
+and at least 0.15 ns of delay cells is budgeted between them and the pins.
+
+12.6 Gray pointer buses
+-----------------------
+
+Each Gray pointer bus, in either direction, reaches its first synchronizer
+stage with a bit skew within 1.0 ns and no bit later than 6.0 ns. A
+synchronizer then samples either the old or the new pointer value, never a
+mix of two steps.
+
+12.7 Static IR drop
+-------------------
+
+The drops of the two levels add, so each level is allowed 1.5% static IR drop
+per rail and their sum stays within the 3% of the block.
+
+13 Reference model
+==================
+
+The reference model ``model/niwot_model.py`` computes every beam output
+sample, overload flag, power sum, gain and hold-off update and histogram count
+from the lane words and the register writes, window by window. Between two
+windows it stands where the engine's pass has ended and the next window has
+not begun. It gives for every window both the gain at the window start and the
+new gain, with the output of every sample under each, and it takes from the
+testbench the frame at which a sub-channel switched where that decides the
+sticky overload bit. ``python3 model/test_model.py`` checks it against
+hand-computed cases.
