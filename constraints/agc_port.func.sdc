@@ -1,0 +1,128 @@
+# ============================================================================
+# agc_port.func.sdc : port partition, functional mode
+# ============================================================================
+
+set lanes {0 1 2 3}
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+create_clock -name core_clk -period 7.142 [get_ports core_clk]
+set_clock_uncertainty -setup 0.20 [get_clocks core_clk]
+set_clock_uncertainty -hold  0.05 [get_clocks core_clk]
+
+foreach lane $lanes {
+  create_clock -name rx_clk_$lane -period 7.998 [get_ports rx_clk_$lane]
+  set_clock_uncertainty -setup 0.25 [get_clocks rx_clk_$lane]
+  set_clock_uncertainty -hold  0.05 [get_clocks rx_clk_$lane]
+}
+
+# Functional clocks through every clock mux and scan enable off. Scan clock
+# and scan enable are timed in the shift mode instead.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] common.tcl]
+
+# ----------------------------------------------------------------------------
+# Lanes, against rx_clk_N at the partition pin
+# ----------------------------------------------------------------------------
+
+# The top's pins lie 20 um south of these, and the top's port buffers and
+# route may shift data against its clock by 0.2 ns either way, so the pin
+# window of 1.0 to 4.4 ns narrows to 0.8 to 4.6 ns here.
+foreach lane $lanes {
+  set lane_inputs [get_ports [format {rx_data_%s\[*\] rx_marker_%s} $lane $lane]]
+  set_input_delay -clock rx_clk_$lane -max 4.6 $lane_inputs
+  set_input_delay -clock rx_clk_$lane -min 0.8 $lane_inputs
+}
+
+# ----------------------------------------------------------------------------
+# Top interface, against the mean core_clk arrival
+# ----------------------------------------------------------------------------
+
+set core_outside [at_mean_arrival core_clk]
+
+# Each 7.142 ns cycle less 0.2 ns uncertainty is shared as 2.0 ns here, 2.0 ns
+# of top route and 2.9 ns of top logic. Clock insertion is matched across the
+# levels, so the budgets count from the clock at the registers.
+set top_inputs [get_ports {
+  lock_read lock_join lock_slot\[*\] lock_page lock_wfirst
+  beam_in_data\[*\] beam_in_valid beam_in_frame
+  mem_req mem_we mem_acc mem_addr\[*\] mem_wmask\[*\] mem_wdata\[*\]
+}]
+set_input_delay {*}$core_outside -max 4.9 $top_inputs
+set_input_delay {*}$core_outside -min 0.0 $top_inputs
+
+# The core reset leaves one top register on its own buffered tree, so it gets
+# a shorter budget than the lockstep bus and leaves room for the lane crossing.
+set_input_delay {*}$core_outside -max 4.0 [get_ports core_rst_n]
+set_input_delay {*}$core_outside -min 0.0 [get_ports core_rst_n]
+
+set top_outputs [get_ports {
+  eb_ready eb_join eb_wait eb_run eb_full eb_overflow eb_misalign
+  smp_data\[*\] smp_valid smp_ovl
+  mem_rvalid mem_rdata\[*\]
+}]
+set_output_delay {*}$core_outside -max  4.9 $top_outputs
+set_output_delay {*}$core_outside -min -0.1 $top_outputs
+
+# ----------------------------------------------------------------------------
+# Beam outputs, against the mean core_clk arrival
+# ----------------------------------------------------------------------------
+
+set beam_outputs [get_ports {beam_data\[*\] beam_valid beam_frame}]
+set_output_delay {*}$core_outside -max  3.2 $beam_outputs
+set_output_delay {*}$core_outside -min -0.3 $beam_outputs
+
+# ----------------------------------------------------------------------------
+# Lane and core crossings
+# ----------------------------------------------------------------------------
+
+foreach lane $lanes {
+  # Write pointer, drop flag and buffer words into core_clk. The pointer and
+  # flag end in two-stage synchronizers, and a word is read no earlier than two
+  # core cycles after its pointer moves, so a bound of 6.0 ns replaces the
+  # meaningless setup check between the two asynchronous clocks.
+  set_max_delay 6.0 -ignore_clock_latency -from [get_clocks rx_clk_$lane] -to [get_clocks core_clk]
+  # Hold has no meaning between asynchronous clocks; the bound above stays.
+  set_false_path -hold -from [get_clocks rx_clk_$lane] -to [get_clocks core_clk]
+
+  # Read pointer into the write-side synchronizers, and core_rst_n into the
+  # lane reset synchronizer, bounded like the write side.
+  set_max_delay 6.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_clk_$lane]
+  # Hold has no meaning between asynchronous clocks; the bound above stays.
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk_$lane]
+}
+
+# ----------------------------------------------------------------------------
+# Asynchronous inputs
+# ----------------------------------------------------------------------------
+
+set lane_resets [get_ports {rx_rst_n_0 rx_rst_n_1 rx_rst_n_2 rx_rst_n_3}]
+
+# Lane resets are asserted at any time and released through reset_sync in
+# rx_clk and sync_cell in core_clk, so only their delay is bounded.
+set_max_delay 6.0 -ignore_clock_latency -from $lane_resets
+# No clock launches a lane reset, so it has no hold relation.
+set_false_path -hold -from $lane_resets
+
+# ----------------------------------------------------------------------------
+# Scan ports
+# ----------------------------------------------------------------------------
+
+# Scan data moves only with scan_en high, which this mode holds low, so the
+# chain ends are static here and get the bound of an asynchronous pin. The
+# shift mode times them. Until the chains are stitched, scan_in drives nothing
+# and these exceptions would match no path.
+set chain_loads [get_pins -quiet -of_objects [get_nets -quiet {scan_in\[*\]}]]
+if {[llength $chain_loads]} {
+  set_max_delay 6.0 -ignore_clock_latency -from [get_ports {scan_in\[*\]}]
+  # Static scan input, so it has no hold relation
+  set_false_path -hold -from [get_ports {scan_in\[*\]}]
+  # Static scan output, bounded like the scan input
+  set_max_delay 6.0 -ignore_clock_latency -to [get_ports {scan_out\[*\]}]
+  # Static scan output, so it has no hold relation
+  set_false_path -hold -to [get_ports {scan_out\[*\]}]
+}

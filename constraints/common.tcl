@@ -1,0 +1,13 @@
+# ============================================================================
+# common.tcl : derates, drivers and loads for every mode
+# ============================================================================
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# Board side of every port
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load         0.015                        [all_outputs]
+
+source /opt/signoff/sdc.tcl

@@ -1,0 +1,121 @@
+# ============================================================================
+# niwot_agc.func.sdc : top level, functional mode
+# ============================================================================
+
+set lanes {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15}
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+create_clock -name core_clk -period 7.142 [get_ports core_clk]
+set_clock_uncertainty -setup 0.20 [get_clocks core_clk]
+set_clock_uncertainty -hold  0.05 [get_clocks core_clk]
+
+# Same PLL as core_clk, divided by two, rising edges aligned at the pins
+create_clock -name cfg_clk -period 14.284 -waveform {0.0 7.142} [get_ports cfg_clk]
+set_clock_uncertainty -setup 0.40 [get_clocks cfg_clk]
+set_clock_uncertainty -hold  0.05 [get_clocks cfg_clk]
+
+foreach lane $lanes {
+  create_clock -name rx_clk_$lane -period 7.998 [get_ports rx_clk_$lane]
+  set_clock_uncertainty -setup 0.25 [get_clocks rx_clk_$lane]
+  set_clock_uncertainty -hold  0.05 [get_clocks rx_clk_$lane]
+}
+
+# Functional clocks through every clock mux and scan enable off. Scan clock
+# and scan enable are timed in the shift mode instead.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] common.tcl]
+
+# ----------------------------------------------------------------------------
+# Lanes, against rx_clk_N at the pin
+# ----------------------------------------------------------------------------
+
+foreach lane $lanes {
+  set lane_inputs [get_ports [format {rx_data_%s\[*\] rx_marker_%s} $lane $lane]]
+  set_input_delay -clock rx_clk_$lane -max 4.4 $lane_inputs
+  set_input_delay -clock rx_clk_$lane -min 1.0 $lane_inputs
+}
+
+# ----------------------------------------------------------------------------
+# Frame sync and beams, against the mean core_clk arrival
+# ----------------------------------------------------------------------------
+
+set core_outside [at_mean_arrival core_clk]
+
+set_input_delay {*}$core_outside -max 3.6 [get_ports frame_sync]
+set_input_delay {*}$core_outside -min 0.0 [get_ports frame_sync]
+
+set beam_outputs [get_ports {beam_data_* beam_valid_* beam_frame_*}]
+set_output_delay {*}$core_outside -max  3.2 $beam_outputs
+set_output_delay {*}$core_outside -min -0.3 $beam_outputs
+
+# ----------------------------------------------------------------------------
+# AXI4-Lite, against cfg_clk at the pin
+# ----------------------------------------------------------------------------
+
+set axi_inputs  [get_ports {s_axi_awaddr* s_axi_awvalid s_axi_wdata* s_axi_wstrb* s_axi_wvalid s_axi_bready s_axi_araddr* s_axi_arvalid s_axi_rready}]
+set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp* s_axi_bvalid s_axi_arready s_axi_rdata* s_axi_rresp* s_axi_rvalid}]
+
+set_input_delay  -clock cfg_clk -max 7.1 $axi_inputs
+set_input_delay  -clock cfg_clk -min 0.0 $axi_inputs
+set_output_delay -clock cfg_clk -max 7.1 $axi_outputs
+set_output_delay -clock cfg_clk -min 0.0 $axi_outputs
+
+# ----------------------------------------------------------------------------
+# Configuration crossing, cfg_clk and core_clk
+# ----------------------------------------------------------------------------
+
+# Request and its held address and data into core_clk. The request enters
+# sync_cell and the data is captured two core cycles later at the earliest, so
+# a bound replaces the cycle check, which would charge the difference between
+# the short cfg tree and the matched core tree as skew.
+set_max_delay 6.0 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+# Held data and synchronized request need no hold check; the bound above stays.
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+
+# Acknowledge and its held read data and error into cfg_clk, bounded like the
+# request because the response is held until the request falls.
+set_max_delay 6.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+# Held data and synchronized acknowledge need no hold check; the bound above stays.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+
+# ----------------------------------------------------------------------------
+# Lane resets and the partitions' core reset
+# ----------------------------------------------------------------------------
+
+# The synchronized core reset enters each partition's lane reset synchronizers
+# on rx_clk_N, an asynchronous clock, so only its delay is bounded.
+set_max_delay 6.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_clk_*] -through [get_pins u_port*/core_rst_n]
+# A reset synchronizer needs no hold relation; the bound above stays.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk_*] -through [get_pins u_port*/core_rst_n]
+
+# ----------------------------------------------------------------------------
+# Asynchronous inputs
+# ----------------------------------------------------------------------------
+
+set async_resets [get_ports {core_rst_n cfg_rst_n rx_rst_n_*}]
+
+# Resets are asserted at any time and released through reset_sync in their own
+# domain and sync_cell in the other, so only their delay is bounded.
+set_max_delay 6.0 -ignore_clock_latency -from $async_resets
+# No clock launches a reset pin, so it has no hold relation.
+set_false_path -hold -from $async_resets
+
+# ----------------------------------------------------------------------------
+# Scan ports
+# ----------------------------------------------------------------------------
+
+# Scan data moves only with scan_en high, which this mode holds low, so the
+# chain ends are static here and get the bound of an asynchronous pin. The
+# shift mode times them.
+set_max_delay 6.0 -ignore_clock_latency -from [get_ports {scan_in\[*\]}]
+# Static scan input, so it has no hold relation
+set_false_path -hold -from [get_ports {scan_in\[*\]}]
+# Static scan output, bounded like the scan input
+set_max_delay 6.0 -ignore_clock_latency -to [get_ports {scan_out\[*\]}]
+# Static scan output, so it has no hold relation
+set_false_path -hold -to [get_ports {scan_out\[*\]}]
