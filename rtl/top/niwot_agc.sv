@@ -471,11 +471,16 @@ module niwot_agc
   // --------------------------------------------------------------------------
 
   logic [3:0] port_enable;
+  logic [3:0] port_allowed;
+  logic       init_done;
+
+  // No port joins before the arbiter has loaded unity gains
+  assign port_allowed = port_enable & {4{init_done}};
 
   lockstep_ctrl u_lockstep (
     .clk          (clk),
     .rst_n        (rst_n),
-    .port_enable  (port_enable),
+    .port_enable  (port_allowed),
     .eb_ready     (eb_ready),
     .eb_join      (eb_join),
     .eb_wait      (eb_wait),
@@ -536,7 +541,6 @@ module niwot_agc
   logic [7:0]       agc_target;
   logic [13:0]      agc_step;
   logic [15:0]      agc_holdoff;
-  logic             init_done;
 
   logic [3:0]       eng_req;
   logic [3:0]       eng_we;
@@ -652,7 +656,97 @@ module niwot_agc
   );
 
   // BEGIN configuration section
-  // axi_slave (cfg_clk) and csr_block (core_clk) are joined here
+  logic        xfer_req;
+  logic        xfer_we;
+  logic [15:0] xfer_addr;
+  logic [15:0] xfer_wdata;
+  logic        xfer_ack;
+  logic [31:0] xfer_rdata;
+  logic        xfer_error;
+
+  axi_slave u_axi_slave (
+    .clk            (cfg_clk_int),
+    .rst_n          (cfg_rst_int_n),
+    .core_rst_cfg_n (core_rst_cfg_n),
+    .s_axi_awaddr   (s_axi_awaddr),
+    .s_axi_awvalid  (s_axi_awvalid),
+    .s_axi_awready  (s_axi_awready),
+    .s_axi_wdata    (s_axi_wdata),
+    .s_axi_wstrb    (s_axi_wstrb),
+    .s_axi_wvalid   (s_axi_wvalid),
+    .s_axi_wready   (s_axi_wready),
+    .s_axi_bresp    (s_axi_bresp),
+    .s_axi_bvalid   (s_axi_bvalid),
+    .s_axi_bready   (s_axi_bready),
+    .s_axi_araddr   (s_axi_araddr),
+    .s_axi_arvalid  (s_axi_arvalid),
+    .s_axi_arready  (s_axi_arready),
+    .s_axi_rdata    (s_axi_rdata),
+    .s_axi_rresp    (s_axi_rresp),
+    .s_axi_rvalid   (s_axi_rvalid),
+    .s_axi_rready   (s_axi_rready),
+    .xfer_req       (xfer_req),
+    .xfer_we        (xfer_we),
+    .xfer_addr      (xfer_addr),
+    .xfer_wdata     (xfer_wdata),
+    .xfer_ack       (xfer_ack),
+    .xfer_rdata     (xfer_rdata),
+    .xfer_error     (xfer_error)
+  );
+
+  csr_block u_csr (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .cfg_rst_core_n (cfg_rst_core_n),
+    .xfer_req       (xfer_req),
+    .xfer_we        (xfer_we),
+    .xfer_addr      (xfer_addr),
+    .xfer_wdata     (xfer_wdata),
+    .xfer_ack       (xfer_ack),
+    .xfer_rdata     (xfer_rdata),
+    .xfer_error     (xfer_error),
+    .port_enable    (port_enable),
+    .agc_enable     (agc_enable),
+    .agc_target     (agc_target),
+    .agc_step       (agc_step),
+    .agc_holdoff    (agc_holdoff),
+    .eb_run         (eb_run),
+    .eb_wait        (eb_wait),
+    .eb_overflow    (eb_overflow),
+    .eb_misalign    (eb_misalign),
+    .smp_valid      (smp_valid),
+    .smp_ovl        (smp_ovl),
+    .init_done      (init_done),
+    .lock_page      (lock_page),
+    .window_start   (window_start),
+    .window_count   (window_count),
+    .frame_sync     (frame_sync),
+    .map_swap_req   (map_swap_req),
+    .map_swap_done  (map_swap_done),
+    .map_page       (map_page),
+    .map_req        (map_req),
+    .map_we         (map_we),
+    .map_addr       (map_addr),
+    .map_wdata      (map_wdata),
+    .map_done       (map_done),
+    .map_rdata      (map_rdata),
+    .hist_swap_req  (hist_swap_req),
+    .hist_swap_done (hist_swap_done),
+    .hist_bank      (hist_bank),
+    .hist_rd_req    (hist_rd_req),
+    .hist_rd_addr   (hist_rd_addr),
+    .hist_rd_done   (hist_rd_done),
+    .hist_rd_data   (hist_rd_data),
+    .csr_req        (csr_req),
+    .csr_we         (csr_we),
+    .csr_acc        (csr_acc),
+    .csr_port       (csr_port),
+    .csr_addr       (csr_addr),
+    .csr_wmask      (csr_wmask),
+    .csr_wdata      (csr_wdata),
+    .csr_done       (csr_done),
+    .csr_rdata      (csr_rdata)
+  );
   // END configuration section
 
 endmodule
