@@ -33,7 +33,7 @@ source [file join [file dirname [info script]] common.tcl]
 # route may shift data against its clock by 0.2 ns either way, so the pin
 # window of 1.0 to 4.4 ns narrows to 0.8 to 4.6 ns here.
 foreach lane $lanes {
-  set lane_inputs [get_ports [format {rx_data_%s\[*\] rx_marker_%s} $lane $lane]]
+  set lane_inputs [get_ports [format {rx_data_%s[*] rx_marker_%s} $lane $lane]]
   set_input_delay -clock rx_clk_$lane -max 4.6 $lane_inputs
   set_input_delay -clock rx_clk_$lane -min 0.8 $lane_inputs
 }
@@ -48,9 +48,9 @@ set core_outside [at_mean_arrival core_clk]
 # of top route and 2.9 ns of top logic. Clock insertion is matched across the
 # levels, so the budgets count from the clock at the registers.
 set top_inputs [get_ports {
-  lock_read lock_join lock_slot\[*\] lock_page lock_wfirst
-  beam_in_data\[*\] beam_in_valid beam_in_frame
-  mem_req mem_we mem_acc mem_addr\[*\] mem_wmask\[*\] mem_wdata\[*\]
+  lock_read lock_join lock_slot[*] lock_page lock_wfirst
+  beam_in_data[*] beam_in_valid beam_in_frame
+  mem_req mem_we mem_acc mem_addr[*] mem_wmask[*] mem_wdata[*]
 }]
 set_input_delay {*}$core_outside -max 4.9 $top_inputs
 set_input_delay {*}$core_outside -min 0.0 $top_inputs
@@ -62,8 +62,8 @@ set_input_delay {*}$core_outside -min 0.0 [get_ports core_rst_n]
 
 set top_outputs [get_ports {
   eb_ready eb_join eb_wait eb_run eb_full eb_overflow eb_misalign
-  smp_data\[*\] smp_valid smp_ovl
-  mem_rvalid mem_rdata\[*\]
+  smp_data[*] smp_valid smp_ovl
+  mem_rvalid mem_rdata[*]
 }]
 set_output_delay {*}$core_outside -max  4.9 $top_outputs
 set_output_delay {*}$core_outside -min -0.1 $top_outputs
@@ -72,7 +72,7 @@ set_output_delay {*}$core_outside -min -0.1 $top_outputs
 # Beam outputs, against the mean core_clk arrival
 # ----------------------------------------------------------------------------
 
-set beam_outputs [get_ports {beam_data\[*\] beam_valid beam_frame}]
+set beam_outputs [get_ports {beam_data[*] beam_valid beam_frame}]
 set_output_delay {*}$core_outside -max  3.2 $beam_outputs
 set_output_delay {*}$core_outside -min -0.3 $beam_outputs
 
@@ -116,13 +116,13 @@ set_false_path -hold -from $lane_resets
 # chain ends are static here and get the bound of an asynchronous pin. The
 # shift mode times them. Until the chains are stitched, scan_in drives nothing
 # and these exceptions would match no path.
-set chain_loads [get_pins -quiet -of_objects [get_nets -quiet {scan_in\[*\]}]]
+set chain_loads [get_pins -quiet -of_objects [get_nets -quiet {scan_in[*]}]]
 if {[llength $chain_loads]} {
-  set_max_delay 6.0 -ignore_clock_latency -from [get_ports {scan_in\[*\]}]
+  set_max_delay 6.0 -ignore_clock_latency -from [get_ports {scan_in[*]}]
   # Static scan input, so it has no hold relation
-  set_false_path -hold -from [get_ports {scan_in\[*\]}]
+  set_false_path -hold -from [get_ports {scan_in[*]}]
   # Static scan output, bounded like the scan input
-  set_max_delay 6.0 -ignore_clock_latency -to [get_ports {scan_out\[*\]}]
+  set_max_delay 6.0 -ignore_clock_latency -to [get_ports {scan_out[*]}]
   # Static scan output, so it has no hold relation
-  set_false_path -hold -to [get_ports {scan_out\[*\]}]
+  set_false_path -hold -to [get_ports {scan_out[*]}]
 }

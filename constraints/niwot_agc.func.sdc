@@ -35,7 +35,7 @@ source [file join [file dirname [info script]] common.tcl]
 # ----------------------------------------------------------------------------
 
 foreach lane $lanes {
-  set lane_inputs [get_ports [format {rx_data_%s\[*\] rx_marker_%s} $lane $lane]]
+  set lane_inputs [get_ports [format {rx_data_%s[*] rx_marker_%s} $lane $lane]]
   set_input_delay -clock rx_clk_$lane -max 4.4 $lane_inputs
   set_input_delay -clock rx_clk_$lane -min 1.0 $lane_inputs
 }
@@ -112,10 +112,10 @@ set_false_path -hold -from $async_resets
 # Scan data moves only with scan_en high, which this mode holds low, so the
 # chain ends are static here and get the bound of an asynchronous pin. The
 # shift mode times them.
-set_max_delay 6.0 -ignore_clock_latency -from [get_ports {scan_in\[*\]}]
+set_max_delay 6.0 -ignore_clock_latency -from [get_ports {scan_in[*]}]
 # Static scan input, so it has no hold relation
-set_false_path -hold -from [get_ports {scan_in\[*\]}]
+set_false_path -hold -from [get_ports {scan_in[*]}]
 # Static scan output, bounded like the scan input
-set_max_delay 6.0 -ignore_clock_latency -to [get_ports {scan_out\[*\]}]
+set_max_delay 6.0 -ignore_clock_latency -to [get_ports {scan_out[*]}]
 # Static scan output, so it has no hold relation
-set_false_path -hold -to [get_ports {scan_out\[*\]}]
+set_false_path -hold -to [get_ports {scan_out[*]}]

@@ -57,6 +57,8 @@ module mem_arbiter
   logic [MEM_RD_LATENCY:0]     csr_read_line;
   logic                        csr_return;
   logic [3:0]                  bus_free;
+  logic [3:0]                  eng_pick;
+  logic [3:0]                  csr_pick;
   logic [3:0]                  eng_launch;
   logic [3:0]                  csr_launch;
 
@@ -110,13 +112,16 @@ module mem_arbiter
 
   assign csr_open = csr_req && !csr_busy && !csr_done;
 
+  // The owner of each bus is chosen without read_next, which arrives late
+  // from the partitions' readiness; read_next only gates the launch.
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      eng_launch[p] = init_done && bus_free[p] && eng_req[p] && (!eng_acc[p] || free_cycle);
-      csr_launch[p] = init_done && bus_free[p] && csr_open && (csr_port == 2'(p))
-                      && (!csr_acc || free_cycle)
+      eng_pick[p]   = init_done && bus_free[p] && eng_req[p];
+      csr_pick[p]   = init_done && bus_free[p] && csr_open && (csr_port == 2'(p))
                       && !(csr_we && eng_lock[p])
-                      && !eng_launch[p];
+                      && !eng_req[p];
+      eng_launch[p] = eng_pick[p] && (!eng_acc[p] || free_cycle);
+      csr_launch[p] = csr_pick[p] && (!csr_acc || free_cycle);
     end
   end
 
@@ -143,13 +148,13 @@ module mem_arbiter
           mem_addr[p]  <= init_addr;
           mem_wmask[p] <= 2'b11;
           mem_wdata[p] <= init_addr[7] ? 32'd0 : INIT_GAIN_PAIR;
-        end else if (eng_launch[p]) begin
+        end else if (eng_pick[p]) begin
           mem_we[p]    <= eng_we[p];
           mem_acc[p]   <= eng_acc[p];
           mem_addr[p]  <= eng_addr[p];
           mem_wmask[p] <= eng_wmask[p];
           mem_wdata[p] <= eng_wdata[p];
-        end else if (csr_launch[p]) begin
+        end else if (csr_pick[p]) begin
           mem_we[p]    <= csr_we;
           mem_acc[p]   <= csr_acc;
           mem_addr[p]  <= csr_addr;

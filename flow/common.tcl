@@ -1,0 +1,144 @@
+# ============================================================================
+# common.tcl : OpenROAD session set-up shared by the stages
+# ============================================================================
+
+set design    $::env(DESIGN)
+set build_dir $::env(BUILD_DIR)
+source flow/kit.tcl
+source flow/$design.tcl
+
+set_thread_count $::env(NUM_THREADS)
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+proc block_view {block suffix} {
+  return $::build_dir/../$block/$block$suffix
+}
+
+proc read_layout_views {} {
+  read_lef $::tech_lef
+  read_lef $::cell_lef
+  foreach macro $::macros {
+    read_lef [sram_lef $macro]
+  }
+  foreach block $::blocks {
+    read_lef [block_view $block .lef]
+  }
+}
+
+proc read_timing_views {corner} {
+  read_liberty $::cell_lib($corner)
+  foreach macro $::macros {
+    read_liberty [sram_lib $macro $corner]
+  }
+  foreach block $::blocks {
+    read_liberty [block_view $block _$corner.lib]
+  }
+}
+
+proc open_checkpoint {stage {corner slow}} {
+  read_db $::build_dir/$stage.odb
+  read_timing_views $corner
+}
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+proc sdc_path {} {
+  if {[info exists ::env(SDC_FILE)] && $::env(SDC_FILE) ne ""} {
+    return $::env(SDC_FILE)
+  }
+  return constraints/$::design.func.sdc
+}
+
+# Wire parasitics from the platform's correlated layer values, then the
+# project's SDC with on-chip variation of 5% on cells and nets
+proc read_constraints {} {
+  source $::platform_dir/setRC.tcl
+  read_sdc [sdc_path]
+  set_timing_derate -early 0.95 -cell_delay
+  set_timing_derate -late  1.05 -cell_delay
+  set_timing_derate -early 0.95 -net_delay
+  set_timing_derate -late  1.05 -net_delay
+}
+
+# ----------------------------------------------------------------------------
+# Checkpoints and reports
+# ----------------------------------------------------------------------------
+
+# Written under a temporary name and renamed, so make never sees half a file
+proc save_checkpoint {stage} {
+  write_db $::build_dir/$stage.odb.tmp
+  file rename -force $::build_dir/$stage.odb.tmp $::build_dir/$stage.odb
+}
+
+proc report_line {channel key value} {
+  puts $channel [format "%-32s %s" $key $value]
+  puts [format "%-32s %s" $key $value]
+}
+
+proc open_report {stage} {
+  return [open $::build_dir/$stage.rpt.tmp w]
+}
+
+proc close_report {channel stage} {
+  close $channel
+  file rename -force $::build_dir/$stage.rpt.tmp $::build_dir/$stage.rpt
+}
+
+proc micron {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {micron} {
+  return [expr {round($micron * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+}
+
+# Cell and macro area of the block, fill and tie-offs included
+proc instance_areas {} {
+  set cell_area  0.0
+  set cell_count 0
+  set macro_area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[micron [$master getWidth]] * [micron [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } else {
+      set cell_area [expr {$cell_area + $area}]
+      incr cell_count
+    }
+  }
+  return [list $cell_count $cell_area $macro_area]
+}
+
+# ----------------------------------------------------------------------------
+# Partition bands
+# ----------------------------------------------------------------------------
+
+# Macro rows keep their height and the logic bands share the rest in the
+# planned proportions; returns the south edge of each band in microns
+proc band_edges {} {
+  set core [[ord::get_db_block] getCoreArea]
+  set core_low  [micron [$core yMin]]
+  set core_high [micron [$core yMax]]
+  array set height $::band_heights
+  set fixed    [expr {$height(row_a) + $height(row_b)}]
+  set planned  [expr {$height(north) + $height(datapath) + $height(lane)}]
+  set scale    [expr {($core_high - $core_low - $fixed) / $planned}]
+  set edges    {}
+  set y $core_low
+  foreach band {lane datapath row_b row_a north} {
+    lappend edges $band $y
+    if {$band in {row_a row_b}} {
+      set y [expr {$y + $height($band)}]
+    } else {
+      set y [expr {$y + $height($band) * $scale}]
+    }
+  }
+  lappend edges top $y
+  return $edges
+}

@@ -1,0 +1,148 @@
+# ============================================================================
+# macros.tcl : memory and partition placement by band
+# ============================================================================
+
+source flow/common.tcl
+open_checkpoint floorplan
+
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+set core_left   [micron [$core xMin]]
+set core_right  [micron [$core xMax]]
+set core_bottom [micron [$core yMin]]
+set core_top    [micron [$core yMax]]
+
+# The one instance of a master whose name holds the path fragment; the
+# database keeps escapes in flattened names, so they are dropped first
+proc find_macro {master fragment} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[[$inst getMaster] getName] eq $master && [string first $fragment $name] >= 0} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "[llength $found] instances of $master match '$fragment'"
+  }
+  return [lindex $found 0]
+}
+
+proc macro_width {inst} {
+  return [micron [[$inst getMaster] getWidth]]
+}
+
+proc macro_height {inst} {
+  return [micron [[$inst getMaster] getHeight]]
+}
+
+# Lower-left corner of the placed outline, memories on the site grid in x and
+# the row grid in y; partitions exactly where asked, so no channel grows
+proc place_firm {inst x y orient {snap 1}} {
+  if {$snap} {
+    set x [expr {$::core_left + floor(($x - $::core_left) / 0.48) * 0.48}]
+    set y [expr {$::core_bottom + round(($y - $::core_bottom) / 3.78) * 3.78}]
+  }
+  $inst setOrient $orient
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus FIRM
+  puts [format "%-48s %-8s %9.2f %9.2f" [$inst getName] $orient $x $y]
+}
+
+if {$design eq "agc_port"} {
+
+  # --------------------------------------------------------------------------
+  # Partition: rows A and B between the datapath and north bands
+  # --------------------------------------------------------------------------
+
+  array set edge [band_edges]
+
+  set accumulator_even [find_macro $accumulator_master $even_path]
+  set accumulator_odd  [find_macro $accumulator_master $odd_path]
+  set gain_even        [find_macro $gain_master $even_path]
+  set gain_odd         [find_macro $gain_master $odd_path]
+
+  # Row A: accumulators mirrored so their pins face the north band, with
+  # the corridor between them
+  set accumulator_w [macro_width $accumulator_even]
+  place_firm $accumulator_even $core_left $edge(row_a) MX
+  place_firm $accumulator_odd [expr {$core_left + $accumulator_w + $corridor}] $edge(row_a) MX
+
+  # Row B: gain memories back to back with row A, pins facing the datapath,
+  # each centred under its own accumulator
+  set gain_w [macro_width $gain_even]
+  set inset  [expr {($accumulator_w - $gain_w) / 2}]
+  set row_a_y [expr {$core_bottom + round(($edge(row_a) - $core_bottom) / 3.78) * 3.78}]
+  set row_b_y [expr {$core_bottom + floor(($row_a_y - [macro_height $gain_even] - $core_bottom) / 3.78) * 3.78}]
+  place_firm $gain_even [expr {$core_left + $inset}] $row_b_y R0
+  place_firm $gain_odd [expr {$core_left + $accumulator_w + $corridor + $inset}] $row_b_y R0
+
+} else {
+
+  # --------------------------------------------------------------------------
+  # Top: partitions in a row on the south edge, memories on the north edge
+  # --------------------------------------------------------------------------
+
+  for {set index 0} {$index < 4} {incr index} {
+    set partition [find_macro $partition_master u_port$index]
+    set x [expr {$edge_space + $index * ([macro_width $partition] + $channel)}]
+    place_firm $partition $x $edge_space R0 0
+  }
+
+  # Histogram banks either side of the centre line, the map memory east of
+  # them; all pins face south into the strip
+  set bank0 [find_macro $histogram_master $histogram_bank0_path]
+  set bank1 [find_macro $histogram_master $histogram_bank1_path]
+  set map   [find_macro $map_master $map_path]
+  set centre [expr {($core_left + $core_right) / 2}]
+  set memory_y [expr {$core_top - [macro_height $bank0]}]
+  set memory_y [expr {$core_bottom + floor(($memory_y - $core_bottom) / 3.78) * 3.78}]
+  place_firm $bank0 [expr {$centre - $memory_gap / 2 - [macro_width $bank0]}] $memory_y R0
+  place_firm $bank1 [expr {$centre + $memory_gap / 2}] $memory_y R0
+  set map_y [expr {$core_top - [macro_height $map]}]
+  set map_y [expr {$core_bottom + floor(($map_y - $core_bottom) / 3.78) * 3.78}]
+  place_firm $map [expr {$centre + $memory_gap * 1.5 + [macro_width $bank1]}] $map_y R0
+}
+
+# ----------------------------------------------------------------------------
+# Rows and checks
+# ----------------------------------------------------------------------------
+
+# No cell rows under a macro or inside its halo
+cut_rows -halo_width_x [lindex $macro_halo 0] -halo_width_y [lindex $macro_halo 1]
+
+set report [open_report macros]
+set macro_list {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_list $inst
+  }
+}
+set problems 0
+foreach inst $macro_list {
+  set box [$inst getBBox]
+  set inside [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] &&
+                    [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}]
+  if {!$inside} {
+    incr problems
+  }
+  report_line $report [$inst getName] [format "%-4s %9.2f %9.2f %9.2f %9.2f %s" [$inst getOrient] \
+    [micron [$box xMin]] [micron [$box yMin]] [micron [$box xMax]] [micron [$box yMax]] \
+    [expr {$inside ? "inside" : "OUTSIDE"}]]
+}
+foreach first $macro_list {
+  foreach second $macro_list {
+    if {[$first getId] < [$second getId]} {
+      set a [$first getBBox]
+      set b [$second getBBox]
+      if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+        incr problems
+        report_line $report overlap "[$first getName] [$second getName]"
+      }
+    }
+  }
+}
+report_line $report macro_problems $problems
+close_report $report macros
+
+save_checkpoint macros

@@ -1,0 +1,64 @@
+# ============================================================================
+# place.tcl : global placement, repair and legal placement
+# ============================================================================
+
+source flow/common.tcl
+open_checkpoint pdn
+read_constraints
+
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_route_layer-$max_route_layer
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+buffer_ports
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+
+if {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "global"} {
+  save_checkpoint global
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Repair and legal placement
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -skip_last_gasp
+repair_tie_fanout -separation 5 [get_lib_pins */[lindex $tielo_cell 0]/[lindex $tielo_cell 1]]
+repair_tie_fanout -separation 5 [get_lib_pins */[lindex $tiehi_cell 0]/[lindex $tiehi_cell 1]]
+
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+optimize_mirroring
+check_placement
+
+global_connect
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Timing at the slow corner
+# ----------------------------------------------------------------------------
+
+source flow/timing_report.tcl
+
+set report [open_report place]
+report_line $report design $design
+lassign [instance_areas] cell_count cell_area macro_area
+set core [[ord::get_db_block] getCoreArea]
+set core_area [expr {[micron [$core dx]] * [micron [$core dy]]}]
+report_line $report cells               $cell_count
+report_line $report cell_area_um2       [format %.1f $cell_area]
+report_line $report macro_area_um2      [format %.1f $macro_area]
+report_line $report utilization_pct     [format %.1f [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+write_timing_summary $report
+close_report $report place
+
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 \
+  > $build_dir/place_paths.rpt
+
+save_checkpoint place

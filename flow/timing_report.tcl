@@ -1,0 +1,46 @@
+# ============================================================================
+# timing_report.tcl : slack per clock with the worst path's ends
+# ============================================================================
+
+# Worst and total negative setup slack of each clock's endpoints, then the
+# whole design; hold is listed for reference only before the clock tree
+proc write_timing_summary {channel} {
+  set design_wns {}
+  set design_tns 0.0
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set paths [find_timing_paths -path_group $name -path_delay max \
+      -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
+    if {[llength $paths] == 0} {
+      report_line $channel ${name}_paths none
+      continue
+    }
+    set worst [lindex $paths 0]
+    set tns 0.0
+    set failing 0
+    foreach path $paths {
+      set slack [get_property $path slack]
+      if {$slack < 0} {
+        set tns [expr {$tns + $slack}]
+        incr failing
+      }
+    }
+    set wns [get_property $worst slack]
+    if {$design_wns eq "" || $wns < $design_wns} {
+      set design_wns $wns
+    }
+    set design_tns [expr {$design_tns + $tns}]
+    report_line $channel ${name}_wns_ns [format %.3f $wns]
+    report_line $channel ${name}_tns_ns [format %.3f $tns]
+    report_line $channel ${name}_failing_endpoints $failing
+    report_line $channel ${name}_worst_from [get_full_name [get_property $worst startpoint]]
+    report_line $channel ${name}_worst_to   [get_full_name [get_property $worst endpoint]]
+  }
+  report_line $channel setup_wns_ns [format %.3f $design_wns]
+  report_line $channel setup_tns_ns [format %.3f $design_tns]
+
+  set hold [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack]
+  if {[llength $hold] > 0} {
+    report_line $channel hold_wns_ideal_clock_ns [format %.3f [get_property [lindex $hold 0] slack]]
+  }
+}
