@@ -1,0 +1,247 @@
+#!/usr/bin/env python3
+# ============================================================================
+# flat_timing.py : flat timing of the top and four partitions
+# ============================================================================
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+REPO = Path(__file__).resolve().parent.parent
+INSTANCES = ["u_port0", "u_port1", "u_port2", "u_port3"]
+CLOCKS = {
+    "func": ["core_clk", "cfg_clk"] + [f"rx_clk_{lane}" for lane in range(16)],
+    "shift": ["scan_clk"],
+}
+ROUTED_NAMES = ["final.v", "route.v", "6_final.v", "detail_route.v"]
+
+passed = 0
+failed = 0
+
+
+def item(ok, text):
+    global passed, failed
+    if ok:
+        passed += 1
+    else:
+        failed += 1
+    print(f"{'PASS' if ok else 'FAIL'} {text}")
+
+
+def close():
+    print(f"{passed} passed, {failed} failed")
+    sys.exit(1 if failed or not passed else 0)
+
+
+# ----------------------------------------------------------------------------
+# Netlists and parasitics
+# ----------------------------------------------------------------------------
+
+def routed_netlist(build, design):
+    override = os.environ.get(f"FLAT_NETLIST_{design}")
+    if override:
+        return Path(override)
+    for name in ROUTED_NAMES:
+        path = build / design / name
+        if path.is_file():
+            return path
+    return None
+
+
+# A SPEF of the corner first, else the single extraction beside the netlist
+def spef_for(netlist, corner):
+    override = os.environ.get(f"FLAT_SPEF_{netlist.parent.name}_{corner}")
+    if override:
+        return Path(override)
+    found = sorted(netlist.parent.glob(f"*{corner}*.spef"))
+    if not found:
+        found = [path for path in (netlist.with_suffix(".spef"), netlist.parent / "final.spef") if path.is_file()]
+    return found[0] if found else None
+
+
+# Until routed netlists exist, the placed databases are written out as
+# netlists in the scratch folder; the databases are only read
+def export_netlist(build, design, work):
+    database = build / design / "place.odb"
+    if not database.is_file():
+        return None, f"no {database}"
+    netlist = work / f"{design}.place.v"
+    script = work / f"export_{design}.tcl"
+    script.write_text(f"read_db {database}\nwrite_verilog {netlist}\n")
+    result = subprocess.run(["openroad", "-no_init", "-exit", "-threads", "1", str(script)],
+                            capture_output=True, text=True, timeout=600)
+    if result.returncode != 0 or not netlist.is_file():
+        return None, f"openroad write_verilog of {database} failed: {result.stderr.strip()[-300:]}"
+    return netlist, None
+
+
+SESSION = r"""
+source flow/kit.tcl
+set corner {corner}
+read_liberty $cell_lib($corner)
+foreach macro {{RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist}} {{
+  read_liberty [sram_lib $macro $corner]
+}}
+read_verilog {port_netlist}
+read_verilog {top_netlist}
+link_design niwot_agc
+{parasitics}
+read_sdc constraints/niwot_agc.{mode}.sdc
+{crossings}
+{propagate}
+
+proc figures {{clock side}} {{
+  set worst      ""
+  set worst_from ""
+  set worst_to   ""
+  foreach end [find_timing_paths -to [get_clocks $clock] -path_delay $side -group_path_count 1] {{
+    set slack [get_property $end slack]
+    if {{$worst eq "" || $slack < $worst}} {{
+      set worst $slack
+      set start_clock [get_property $end startpoint_clock]
+      set worst_from [expr {{$start_clock eq "" ? "none" : [get_name $start_clock]}}]
+      set worst_to   [get_full_name [get_property $end endpoint]]
+    }}
+  }}
+  set negative {{}}
+  foreach end [find_timing_paths -to [get_clocks $clock] -path_delay $side -slack_max 0.0 \
+                 -group_path_count 1000000 -endpoint_path_count 1] {{
+    set pin   [get_full_name [get_property $end endpoint]]
+    set slack [get_property $end slack]
+    if {{![dict exists $negative $pin] || $slack < [dict get $negative $pin]}} {{
+      dict set negative $pin $slack
+    }}
+  }}
+  set total 0.0
+  dict for {{pin slack}} $negative {{
+    set total [expr {{$total + $slack}}]
+  }}
+  if {{$worst eq ""}} {{
+    puts "RESULT $clock $side none"
+  }} else {{
+    puts [format "RESULT %s %s %.4f %.4f %d %s %s" $clock $side $worst $total [dict size $negative] $worst_from $worst_to]
+  }}
+}}
+
+foreach clock {{{clocks}}} {{
+  if {{[llength [get_clocks -quiet $clock]] == 0}} {{
+    puts "RESULT $clock missing"
+    continue
+  }}
+  figures $clock max
+  figures $clock min
+}}
+puts "SESSION END"
+"""
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--build", default=str(REPO / "build"))
+    parser.add_argument("--work", default="/var/cache/niwot-build/checks/flat_timing")
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--timeout", type=int, default=3600)
+    args = parser.parse_args()
+
+    build = Path(args.build)
+    work = Path(args.work).resolve()
+    work.mkdir(parents=True, exist_ok=True)
+    os.chdir(REPO)
+
+    netlists = {design: routed_netlist(build, design) for design in ("agc_port", "niwot_agc")}
+    routed = all(netlists.values())
+    if routed:
+        print(f"NOTE routed netlists {netlists['agc_port']} and {netlists['niwot_agc']}")
+    else:
+        print("NOTE no routed netlists yet: placed databases written out as netlists, "
+              "timed without parasitics and with ideal clocks")
+        for design in netlists:
+            netlist, error = export_netlist(build, design, work)
+            if netlist is None:
+                item(False, f"netlist of {design}: {error}")
+                close()
+            netlists[design] = netlist
+
+    for mode in ("func", "shift"):
+        for corner in ("slow", "fast"):
+            label = f"{mode} {corner}"
+            parasitics = []
+            if routed:
+                port_spef = spef_for(netlists["agc_port"], corner)
+                top_spef = spef_for(netlists["niwot_agc"], corner)
+                if port_spef is None or top_spef is None:
+                    item(False, f"{label}: SPEF at {corner} missing beside the routed netlists")
+                    continue
+                for instance in INSTANCES:
+                    parasitics.append(f"read_spef -path {instance} {port_spef}")
+                parasitics.append(f"read_spef {top_spef}")
+                print(f"NOTE {label}: parasitics from {port_spef} (four instances) and {top_spef}")
+            script = work / f"flat_{mode}_{corner}.tcl"
+            script.write_text(SESSION.format(
+                corner=corner, mode=mode,
+                port_netlist=netlists["agc_port"], top_netlist=netlists["niwot_agc"],
+                parasitics="\n".join(parasitics),
+                propagate="set_propagated_clock [all_clocks]" if routed else "",
+                crossings="read_sdc checks/flat_crossings.sdc" if mode == "func" else "",
+                clocks=" ".join(CLOCKS[mode])))
+            log = work / f"flat_{mode}_{corner}.log"
+            try:
+                result = subprocess.run(["sta", "-no_init", "-exit", "-threads", str(args.threads), str(script)],
+                                        capture_output=True, text=True, timeout=args.timeout)
+            except (OSError, subprocess.TimeoutExpired) as error:
+                item(False, f"{label}: sta session: {error}")
+                continue
+            output = result.stdout + result.stderr
+            log.write_text(output)
+            lines = output.splitlines()
+            if result.returncode != 0 or "SESSION END" not in lines:
+                errors = [line for line in lines if line.startswith("Error")]
+                item(False, f"{label}: sta session failed (rc {result.returncode}, log {log}) {' '.join(errors[:3])}")
+                continue
+            no_common = sum(1 for line in lines if "No common period" in line)
+            if no_common:
+                print(f"NOTE {label}: {no_common} warnings of no common period between clocks")
+
+            results = {}
+            for line in lines:
+                if not line.startswith("RESULT "):
+                    continue
+                fields = line.split()
+                if len(fields) == 3 and fields[2] == "missing":
+                    results[(fields[1], "missing")] = None
+                    continue
+                if len(fields) == 4 and fields[3] == "none":
+                    results[(fields[1], fields[2])] = "none"
+                    continue
+                if len(fields) != 8:
+                    item(False, f"{label}: unparsed line: {line}")
+                    continue
+                try:
+                    results[(fields[1], fields[2])] = (float(fields[3]), float(fields[4]), int(fields[5]),
+                                                       fields[6], fields[7])
+                except ValueError:
+                    item(False, f"{label}: unparsed line: {line}")
+            for clock in CLOCKS[mode]:
+                if (clock, "missing") in results:
+                    item(False, f"{label} {clock}: clock not defined")
+                    continue
+                for side, check in (("max", "setup"), ("min", "hold")):
+                    figures = results.get((clock, side))
+                    if figures is None:
+                        item(False, f"{label} {clock} {check}: no result")
+                    elif figures == "none":
+                        item(False, f"{label} {clock} {check}: no timed path ends on this clock")
+                    else:
+                        wns, tns, count, start, endpoint = figures
+                        text = f"{label} {clock} {check}: WNS {wns:.3f} ns, TNS {tns:.3f} ns, {count} failing endpoints"
+                        if wns < 0:
+                            text += f", worst from {start} to {endpoint}"
+                        item(wns >= 0, text)
+    close()
+
+
+if __name__ == "__main__":
+    main()
