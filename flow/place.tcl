@@ -16,6 +16,11 @@ set_routing_layers -signal $min_route_layer-$max_route_layer
 buffer_ports
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 
+# Scan chains by location, then the SDC again so that the scan-port
+# exceptions find the loads that stitching gave them
+source flow/scan_stitch.tcl
+read_constraints
+
 if {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "global"} {
   save_checkpoint global
   exit
