@@ -57,9 +57,16 @@ module mem_arbiter
   logic [MEM_RD_LATENCY:0]     csr_read_line;
   logic                        csr_return;
   logic [3:0]                  bus_free;
-  logic [3:0]                  eng_pick;
+  logic [3:0]                  held_valid;
+  logic [3:0]                  held_we;
+  logic [3:0]                  held_acc;
+  logic [3:0][7:0]             held_addr;
+  logic [3:0][1:0]             held_wmask;
+  logic [3:0][31:0]            held_wdata;
+  logic [3:0]                  held_launch;
+  logic [3:0]                  rmw_active;
+  logic [3:0]                  csr_claim;
   logic [3:0]                  csr_pick;
-  logic [3:0]                  eng_launch;
   logic [3:0]                  csr_launch;
 
   // --------------------------------------------------------------------------
@@ -112,20 +119,57 @@ module mem_arbiter
 
   assign csr_open = csr_req && !csr_busy && !csr_done;
 
-  // The owner of each bus is chosen without read_next, which arrives late
-  // from the partitions' readiness; read_next only gates the launch.
-  always_comb begin
-    for (int p = 0; p < PORTS; p++) begin
-      eng_pick[p]   = init_done && bus_free[p] && eng_req[p];
-      csr_pick[p]   = init_done && bus_free[p] && csr_open && (csr_port == 2'(p))
-                      && !(csr_we && eng_lock[p])
-                      && !eng_req[p];
-      eng_launch[p] = eng_pick[p] && (!eng_acc[p] || free_cycle);
-      csr_launch[p] = csr_pick[p] && (!csr_acc || free_cycle);
+  // An engine request is taken into a holding register before it goes out,
+  // so the grant back to the engine comes from registers; read_next arrives
+  // late from the partitions and only gates the launch. The holding
+  // register is the bus's owner while it is full, so requests leave in order.
+  // A waiting host request claims its bus ahead of the engine's next one,
+  // except a write while the engine's read-update-write of a pair has begun
+  // (eng_lock high and a request of it granted). A write that wins before
+  // the first grant lands ahead of the engine's read, so the update starts
+  // from the host's value.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rmw_active <= '0;
+    end else begin
+      rmw_active <= eng_lock & (rmw_active | eng_gnt);
     end
   end
 
-  assign eng_gnt = eng_launch;
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      csr_claim[p]   = init_done && csr_open && (csr_port == 2'(p))
+                       && !(csr_we && rmw_active[p]);
+      eng_gnt[p]     = init_done && eng_req[p] && !held_valid[p] && !csr_claim[p];
+      held_launch[p] = held_valid[p] && bus_free[p] && (!held_acc[p] || free_cycle);
+      csr_pick[p]    = csr_claim[p] && bus_free[p] && !held_valid[p];
+      csr_launch[p]  = csr_pick[p] && (!csr_acc || free_cycle);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_valid <= '0;
+      held_we    <= '0;
+      held_acc   <= '0;
+      held_addr  <= '0;
+      held_wmask <= '0;
+      held_wdata <= '0;
+    end else begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (eng_gnt[p]) begin
+          held_valid[p] <= 1'b1;
+          held_we[p]    <= eng_we[p];
+          held_acc[p]   <= eng_acc[p];
+          held_addr[p]  <= eng_addr[p];
+          held_wmask[p] <= eng_wmask[p];
+          held_wdata[p] <= eng_wdata[p];
+        end else if (held_launch[p]) begin
+          held_valid[p] <= 1'b0;
+        end
+      end
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Bus registers
@@ -141,19 +185,19 @@ module mem_arbiter
       mem_wdata <= '0;
     end else begin
       for (int p = 0; p < PORTS; p++) begin
-        mem_req[p] <= init_launch || eng_launch[p] || csr_launch[p];
+        mem_req[p] <= init_launch || held_launch[p] || csr_launch[p];
         if (init_launch) begin
           mem_we[p]    <= 1'b1;
           mem_acc[p]   <= 1'b0;
           mem_addr[p]  <= init_addr;
           mem_wmask[p] <= 2'b11;
           mem_wdata[p] <= init_addr[7] ? 32'd0 : INIT_GAIN_PAIR;
-        end else if (eng_pick[p]) begin
-          mem_we[p]    <= eng_we[p];
-          mem_acc[p]   <= eng_acc[p];
-          mem_addr[p]  <= eng_addr[p];
-          mem_wmask[p] <= eng_wmask[p];
-          mem_wdata[p] <= eng_wdata[p];
+        end else if (held_valid[p]) begin
+          mem_we[p]    <= held_we[p];
+          mem_acc[p]   <= held_acc[p];
+          mem_addr[p]  <= held_addr[p];
+          mem_wmask[p] <= held_wmask[p];
+          mem_wdata[p] <= held_wdata[p];
         end else if (csr_pick[p]) begin
           mem_we[p]    <= csr_we;
           mem_acc[p]   <= csr_acc;
@@ -212,7 +256,7 @@ module mem_arbiter
   // Nothing is launched while a write is on the same bus
   for (genvar p = 0; p < PORTS; p++) begin : g_check
     write_gap : assert property (
-      @(posedge clk) !(mem_req[p] && mem_we[p] && (init_launch || eng_launch[p] || csr_launch[p]))
+      @(posedge clk) !(mem_req[p] && mem_we[p] && (init_launch || held_launch[p] || csr_launch[p]))
     );
   end
 
