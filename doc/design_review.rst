@@ -25,8 +25,9 @@ one.
      - high
      - Depth derived from skew, readiness loop and drift, set to 24 with 48
        Gray states. Overflow is flagged and the port re-aligns. Sustained
-       operation needs ports locked on average. The write side's view leaves
-       no margin at the worst phase alignment (Specification, section 12.1).
+       operation needs ports locked on average. The measured peak leaves one
+       word, and the worst phase alignment is not excluded (Specification,
+       section 12.1).
      - 30,000-cycle run with ports at +200 and −200 ppm at once, no lost
        sample. Run with a lasting offset, showing the overflow flag and the
        re-alignment.
@@ -170,3 +171,56 @@ table.
      - Lane and cfg resets reach the core domain only through two synchronous
        stages and clear core state synchronously.
      - Lane reset run checking the other ports bit-exact.
+
+3 Changes after the reviews
+===========================
+
+Three later changes alter the architecture or the floorplan. Each was forced
+by the failing case in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The first global route of the partition with the plan's 80 µm corridor
+       overflowed on Metal2 to Metal5, every overflow over the two macro rows
+       and most of it vertical. The SRAM abstracts block Metal1 to Metal4, so
+       north-south wires cross row A only through the corridor, about 200
+       tracks wide.
+     - high
+     - Corridor widened to 200 µm at the same 52% utilization. The partition
+       becomes wider and lower, and the block 480 µm wider (Specification,
+       sections 11.2 and 11.3).
+     - Global route of the partition with the 200 µm corridor, without
+       overflow. Placement of the top on the new outline is still to be run.
+   * - C2
+     - After the clock tree the top missed ``core_clk`` by 0.667 ns from
+       ``u_port3/eb_run`` through ``read_next`` and the free-cycle decision to
+       the engine's grant and its pair index, because the grant depended on
+       whether the cycle was free of samples.
+     - high
+     - Engine requests pass through a holding register per bus, the grant
+       comes from registers, and ``read_next`` only gates the launch. To keep
+       case S3, a waiting host request claims its bus ahead of the engine's
+       next request, and a host write waits once the engine's read, update
+       and write of that partition has begun.
+     - Testbench run with host gain writes aimed at the pair being updated,
+       every host value standing, the writes landing in 22 to 36 cycles.
+       Timing of the top after the clock tree is still to be rerun.
+   * - C3
+     - With the core side sampling the lane reset pin, a pulse shorter than a
+       core cycle clears the write side but can fall between two
+       ``core_clk`` edges. The read side then keeps its pointer and reads
+       stale words, as in case DR2.
+     - high
+     - The core side samples the write side's synchronized reset, which lasts
+       until two ``rx_clk`` edges after release, so both sides are cleared
+       and the read side leaves its clear last.
+     - Not yet covered. The lane reset run of the testbench uses a 30-cycle
+       pulse, and a pulse shorter than a core cycle is still to be tested.

@@ -67,8 +67,8 @@ change of order on either side is made there.
 The top carries power on TopMetal2 only and reaches the supply pins of the
 partitions on TopMetal1. The chip grid connects to the block on TopMetal2.
 The block's two levels share its static IR drop limit (specification,
-section 12.7), and the chip grid adds its own drop on top of it. The measured drop is
-to be taken from the sign-off run of each level.
+section 12.7), and the chip grid adds its own drop on top of it. The measured
+drop is to be taken from the sign-off run of each level.
 
 6 Scan
 ======
@@ -97,12 +97,15 @@ is given in the specification, section 3.
 The block has the limits in the following list.
 
 - The ports must be frequency-locked on average. A lasting offset between two
-  ports fills an elastic buffer in the end, and that port then overflows,
-  sends zero samples for a short time and re-aligns at a frame start.
-- In the worst alignment of the synchronizer phases, the write side of an
-  elastic buffer sees 24 words near the end of a 30,000-cycle run with ports
-  400 ppm apart (specification, section 12.1). Whether this costs a word is
-  to be measured.
+  ports fills an elastic buffer in the end, and that port then overflows and
+  sends zero samples. It rejoins at a frame start only once its lead over the
+  running ports has shrunk (specification, section 5.4).
+- A lane whose clock stops without a reset makes its port hold the common read
+  at every frame start. The port's bit of ``CONTROL.port_enable`` must then be
+  cleared, or the lane held in reset.
+- The elastic buffers keep one word beyond the measured peak of a
+  30,000-cycle run with ports 400 ppm apart, and the worst alignment of the
+  synchronizer phases is not excluded (specification, section 12.1).
 - A host read of an accumulator word that meets a window start can return the
   word of the new page. ``WINDOW_COUNT`` read before and after detects it.
 - The SRAM timing rests on the kit's slow and fast macro models. Figures from

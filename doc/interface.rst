@@ -326,7 +326,8 @@ table with the top. Every output comes from a register.
      - out
      - 1
      - output −0.1 to 4.9
-     - every lane holds the ready fill
+     - every lane holds at least as many words as reads in flight
+       (specification, section 5.2)
    * - ``eb_join``
      - out
      - 1
@@ -346,7 +347,8 @@ table with the top. Every output comes from a register.
      - out
      - 1
      - output −0.1 to 4.9
-     - some lane holds ``EB_DEPTH`` − 10 words or more
+     - some lane holds the ``eb_full`` fill or more (specification,
+       section 5.2)
    * - ``eb_overflow``
      - out
      - 1
@@ -467,11 +469,11 @@ the following table.
 A request is launched by a top register and registered at the partition input.
 The read data of a request launched at edge t is driven from edge t + 5 and
 taken by the top at edge t + 6. Gain memory words are 16 bits, zero-extended
-to 32. Both parities of one address are read together. The top never launches
-a request in the cycle after a write, and launches an accumulator read only in
-a cycle whose common read is idle and at least 8 cycles after a window start.
-The partition performs such a read on accumulator port A where a sample would
-have used it. Accumulator writes are never issued on the bus.
+to 32. Both parities of one address are read together. The top launches
+requests by the rules of the specification, section 7.6. The partition
+performs an accumulator read on accumulator port A where the sample of the
+cycle it was launched from would have used it. Accumulator writes are never
+issued on the bus.
 
 3 Registers
 ===========
@@ -605,10 +607,14 @@ and the beam map take a variable number of cycles, because they wait for
 their resource.
 
 A transaction ends with SLVERR and no effect when its address is not word
-aligned, lies outside the tables of sections 3 and 4, writes a read-only word,
-or carries a strobe other than 4'hF. While the core domain is in reset, the
-slave accepts nothing, and a transaction already accepted ends with SLVERR.
-Until ``init_done`` is set, accesses to the partition memories wait.
+aligned (byte address bits [1:0] not 0), lies outside the tables of sections 3
+and 4, or writes a read-only word. Register addresses 0x0030 to 0x0FFF, the
+histogram window above 0x83FC and the map window above 0x91FC are outside.
+A write with a strobe other than 4'hF ends with SLVERR in the ``cfg_clk``
+domain and never reaches the core. Only bits [15:0] of a write are carried to
+the core, and no writable field lies above them. While the core domain is in
+reset, the slave accepts nothing, and a transaction already accepted ends with
+SLVERR. Until ``init_done`` is set, accesses to the partition memories wait.
 
 6 Access ordering
 =================
@@ -625,14 +631,16 @@ which gives the outcome or states that the order is free.
      - Outcome
    * - Memory-access bus of one partition
      - AGC engine and host
-     - The engine goes first, and the host request waits. One request per
-       cycle, never one in the cycle after a write.
+     - An engine request already in the holding register goes first. A
+       waiting host request then claims the bus ahead of the engine's next
+       request. One request per cycle, never one in the cycle after a write.
    * - Gains and hold-off counts of one partition
      - Engine read, update and write of a pair, and a host write
-     - The host write waits until the engine has written the pair back, so
-       the host value stands. A host write that lands before the engine's read
-       is used by that update. Host reads are not held, and their order against
-       the engine's write is free.
+     - A host write that claims the bus before the engine's gain read of the
+       pair is granted lands first, and the update starts from the host value.
+       A later host write waits until the engine's hold-off write of the pair
+       has been launched, so the host value stands. Host reads are not held,
+       and their order against the engine's write is free.
    * - One gain word
      - Port B write and the sample read on port A at the same edge
      - The write is held one cycle. The sample uses the old gain, and every
@@ -644,12 +652,14 @@ which gives the outcome or states that the order is free.
    * - Accumulator port A
      - Sample read, engine read and host read
      - Samples go first. Engine and host reads use only cycles without a
-       sample, at least 8 cycles after a window start, engine before host.
+       sample and outside the guard after a window start, in the order of the
+       memory-access bus above.
    * - Finished accumulator page
      - Host read and a window start
-     - The page is chosen when the host read is decoded. A read that meets a
-       window start can return the word of the page that has just become
-       active. The host compares ``WINDOW_COUNT`` before and after the read.
+     - The page is the finished page in the cycle the host read is decoded.
+       A read decoded before a window start and launched after it returns the
+       word of the page that has just become active. The host compares
+       ``WINDOW_COUNT`` before and after the read.
    * - Beam map memory
      - Switch read and host access
      - The switch goes first. The host access takes a cycle without a switch
@@ -670,15 +680,17 @@ which gives the outcome or states that the order is free.
        when it was issued.
    * - Histogram banks
      - Bank swap and an engine pass
-     - The swap waits until the engine is idle and no update is in flight, so
-       a pass counts into one bank.
+     - The swap waits until ``eng_busy`` is low and no update is in flight,
+       so a pass counts into one bank. A swap in the cycle of a window start
+       precedes the pass.
    * - ``AGC_TARGET``, ``AGC_STEP``, ``AGC_HOLDOFF``, ``agc_enable``
      - Host write and an engine pass
-     - The engine takes them at the window start, so a write during a pass
-       applies to the next pass.
+     - The engine takes them at the window start that begins the pass, so a
+       write during a pass applies to the next pass.
    * - ``COMMAND``
      - Request written while the same request is pending
      - The two requests merge into one swap.
    * - Gain memories after reset
-     - Initialization, engine and host
-     - Engine and host wait for ``init_done``.
+     - Initialization, engine, host and lanes
+     - Engine and host wait for ``init_done``, and no port joins the lockstep
+       before it.

@@ -105,7 +105,7 @@ clock trees are built to the targets in the following table.
      - at most 5.1 ns, matched by the neighbouring blocks
      - 0.6 ns within a partition, 0.8 ns across the block
    * - ``rx_clk_N``
-     - at most 1.5 ns, capture registers below 0.9 ns (section 12.4)
+     - at most 1.5 ns, capture registers in the window of section 11.5
      - 0.5 ns
    * - ``cfg_clk``
      - short tree, AXI4-Lite budgets count from the pin
@@ -133,9 +133,10 @@ After release, the lanes search for their markers and the ports start in
 lockstep by the start-up rule of section 5.3. The memory-access arbiter writes
 gain 4096 and hold-off count 0 to every address of every gain memory, one
 write every second cycle, which takes 512 core cycles. It then raises
-``init_done``. No port joins the lockstep before ``init_done``, so every sample
-is scaled by an initialized gain. The AGC engine and host accesses to the
-partition memories also wait for ``init_done``.
+``init_done``. No port joins the lockstep or holds the common read before
+``init_done``, so every sample is scaled by an initialized gain. The AGC
+engine and host accesses to the partition memories also wait for
+``init_done``.
 
 Memory contents other than the gains are not cleared. The page-valid flags,
 the histogram first-touch flags and the identity beam map make sure that no
@@ -157,12 +158,20 @@ release is accepted normally.
 --------------
 
 ``rx_rst_n_N`` clears the capture register and the write side of the elastic
-buffer of lane N in ``rx_clk_N``. The core side sees it through a synchronizer
-and clears the read pointer and the deskew state of the lane synchronously.
+buffer of lane N in ``rx_clk_N``. The write-side reset is asserted at once,
+also without a running ``rx_clk_N``, and released on the second ``rx_clk_N``
+edge after the pin. The core side samples this write-side reset, not the pin,
+through two ``core_clk`` stages and clears the read pointer and the deskew
+state of the lane synchronously while it is low. A pulse shorter than a core
+cycle therefore clears both sides, and the read side leaves its clear only
+after the write side has left reset.
+
 The port of the lane leaves the lockstep at once, sends zero samples, and
 invalidates its current accumulator page. The other ports continue without
-any change to their samples. After release, the lane searches for its marker
-and the port rejoins at a frame start by the join rule of section 5.3.
+any change to their samples. While a lane is in reset its port is not
+waiting, so it never holds the common read (section 5.3). After release, the
+lane searches for its marker and the port rejoins at a frame start by the join
+rule of section 5.3.
 
 3.4 Ports during reset
 ----------------------
@@ -253,13 +262,14 @@ Each lane word is registered at the pin on its own ``rx_clk_N`` and written into
 an elastic buffer of ``EB_DEPTH`` words, set by section 12.1 within the legal
 range of 16 to 24. The entries are flip-flops on a gated clock. Both pointers
 count over 2 × ``EB_DEPTH`` states and cross in Gray code through two-stage
-synchronizers in each direction. The write side refuses a word while the buffer is full as it
-sees it, and the read side then reports an overflow.
+synchronizers in each direction. The write side refuses a word while the
+buffer is full as it sees it, and the read side then reports an overflow.
 
 5.2 Lane alignment
 ------------------
 
 The read side of each lane is in one of the states in the following table.
+Fills are counted in words as the read side sees them.
 
 .. list-table::
    :header-rows: 1
@@ -275,21 +285,54 @@ The read side of each lane is in one of the states in the following table.
    * - RUN
      - Pops only on the common read.
 
-A lane reports ready when it holds at least 4 words, because the reads
-decided at E-3 to E-1 act on older readiness. A port is joinable when all four
-lanes are in HOLD and each holds 4 to ``EB_DEPTH`` − 10 words, so that the join
-read lands before any lane gives up. A port is waiting when no lane is in reset and not
-all lanes are in RUN. A running port reports ``eb_full`` when a lane reaches
-``EB_DEPTH`` − 10 words, the fill beyond which it cannot wait for another port
-without overflow.
+The readiness of a port is registered in the partition at edge E-3 and
+decides the common read that pops at E0 (section 10). The reads that pop at
+E-3, E-2 and E-1 are then still in flight. The partition counts them from its
+input register of the common read and its own last two ready outputs, so the
+count is 0 to 3 and falls at once after a skipped read. A lane is ready when
+its fill is at least that count. The read at E0 needs no further word, because
+a running lane delivers a word every ``rx_clk_N`` cycle, so at least one more
+word becomes visible before E0. A port is ready when all four lanes are ready
+and none is in reset.
+
+The other thresholds are given in the following table, with their reasons.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Threshold
+     - Fill (words)
+     - Reason
+   * - Join window
+     - 4 to ``EB_DEPTH`` − 10
+     - The join read at E0 acts on ``eb_join`` from E-3, and three common
+       reads can follow it before the port's own readiness reaches the top.
+       Up to three words arrive before the join read lands, so it lands
+       before the lane gives up.
+   * - HOLD give-up
+     - ``EB_DEPTH`` − 7
+     - Up to 2 written words are not yet seen, and the write side sees the
+       following pops 3 ``rx_clk`` cycles late, so its view stays below
+       ``EB_DEPTH``.
+   * - ``eb_full``
+     - ``EB_DEPTH`` − 10
+     - When the hold at a frame start ends, 3 reads are in flight, 2 written
+       words are unseen and 3 more arrive before the write side sees the reads
+       resume, so the write side sees at most ``EB_DEPTH`` − 2 words.
+
+A port is joinable when all four lanes are in HOLD inside the join window. A
+port is waiting when no lane is in reset and not all lanes are in RUN. A port
+reports ``eb_full`` when any of its lanes reaches the ``eb_full`` fill.
 
 5.3 Lockstep read and join rule
 -------------------------------
 
 All 16 lanes are read in lockstep by one common read, because the beam switch
 combines the same slot of every port. The top issues a read when at least one
-port runs and every running port is ready. A port joins with the read of
-slot 0 of a frame.
+port runs and every running port is ready. A joining port counts as running
+from its join read until its own ``eb_run`` reaches the top. A port joins with
+the read of slot 0 of a frame.
 
 A port that is waiting but not joinable holds the common read at each frame
 start, before the read of slot 0, until that port becomes joinable or a running
@@ -297,20 +340,40 @@ port reports ``eb_full``. This lets the port with the latest data rejoin after
 a lane reset without draining the skew margin of the running ports. Start-up
 follows the same rule with no port running, so the first read is issued when
 every enabled waiting port is joinable, or when a joinable port reports
-``eb_full``. A port whose bit of ``CONTROL.port_enable`` is clear never joins.
+``eb_full``.
 
-5.4 Leaving the lockstep
-------------------------
+A port takes part in this rule only while its bit of ``CONTROL.port_enable``
+is set and ``init_done`` is high. A port whose bit is clear never joins and
+never holds the common read. Clearing the bit of a running port does not
+remove it, and it stays out after its next departure from the lockstep.
+
+5.4 Leaving and rejoining
+-------------------------
 
 A port leaves the lockstep on a lane reset, on an overflow of a running lane,
-or when the markers of its four lanes disagree on a read. It then sends zero
+or when the markers of its four lanes disagree on a read. A read that finds a
+running lane empty counts as a marker disagreement. The port then sends zero
 samples, and its bit of ``STATUS.eb_run`` falls. It re-aligns and rejoins at a
 frame start. When no port runs, the slot and frame counters restart with the
 next join at slot 0 of a new window.
 
-Overflow and re-alignment are the intended response to a lasting frequency
-offset between ports. Sustained operation needs ports that are frequency-locked
-on average, as they are when one channelizer feeds them.
+A lane whose ``rx_clk_N`` stops without a reset runs empty within a few
+cycles, because the ready count falls to 0 after skipped reads, and its port
+leaves the lockstep with a marker disagreement instead of stalling every port.
+The port then waits and can never become joinable, so it holds the common read
+at every frame start until a running port reports ``eb_full``. The running
+ports keep their samples but lose their margin for drift. The host avoids this
+by clearing the port's enable bit, and a lane reset held on the stopped lane
+has the same effect.
+
+The hold at a frame start delays the running ports and the waiting port alike,
+so it absorbs only a lag of the waiting port's data. A port whose data leads
+the running ports by more than the join window at their frame start does not
+rejoin until its lead shrinks. This happens after a lasting frequency offset,
+where the port overflows, re-aligns and then stays out. Overflow and
+re-alignment are the intended response to such an offset, and sustained
+operation needs ports that are frequency-locked on average, as they are when
+one channelizer feeds them.
 
 5.5 Windows and pages
 ---------------------
@@ -391,16 +454,27 @@ reads in cycles without a sample, and port B the sample write.
 7.1 Pass
 --------
 
-At each window start, if any port has a valid finished page, the engine makes
-one pass over that page. It takes ``AGC_TARGET``, ``AGC_STEP``,
-``AGC_HOLDOFF`` and ``CONTROL.agc_enable`` at the window start, so a register
-write takes effect at the next pass. For each slot pair k it reads the
-accumulator word k on every partition bus in one cycle without a sample. For
-each port with a valid page it then reads the gain and the hold-off count of
-both sub-channels, updates them, and writes both back. The read, update and
-write of one pair are atomic against host writes to that partition's gains and
-hold-off counts. The log-power of every sub-channel of a valid page goes to the
-histogram, also when the engine is disabled.
+A pass starts at a window start when ``init_done`` is high, the engine is idle
+and at least one port has a valid finished page. The engine then takes the
+finished page, the page-valid flags, ``AGC_TARGET``, ``AGC_STEP``,
+``AGC_HOLDOFF`` and ``CONTROL.agc_enable``, and holds them for the whole
+pass, so a register write takes effect at the next pass. A window start that
+finds the engine busy starts no pass.
+
+For each slot pair k the engine reads accumulator word k on every partition
+bus, each read in a cycle without a sample, and reads the word of the next
+pair ahead. For each port with a valid page it then reads the gain and the
+hold-off count of both sub-channels, updates them, and writes both back. The
+read, update and write of one pair are atomic against host writes to that
+partition's gains and hold-off counts (section 7.6). The log-power of every
+sub-channel of a valid page goes to the histogram.
+
+When ``agc_enable`` was 0 at the window start, the pass reads only the
+accumulators. It makes no gain or hold-off access and holds no lock, while
+the histogram still counts every sub-channel of a valid page.
+
+``eng_busy`` rises on the edge after the window start that begins a pass and
+falls when the last histogram result of the pass has left the engine.
 
 7.2 Log-power
 -------------
@@ -492,21 +566,48 @@ count H of a sub-channel are updated as follows.
 The new hold-off count is ``AGC_HOLDOFF`` after a window with an overload,
 and otherwise H − 1, stopping at 0. A gain above plan is therefore cut at once,
 while a gain below plan rises by at most one step per window and never while
-the hold-off count is above zero. When ``CONTROL.agc_enable`` is 0, the engine
-writes neither the gain nor the hold-off count.
+the hold-off count is above zero.
 
 7.5 Timing of a gain change
 ---------------------------
 
 The engine writes the new gains during the window that follows the measured
-one, at a cycle that depends on the free cycles of that window. A sample of
-that window is therefore scaled by either the old or the new gain of its
-sub-channel. Once the samples of a sub-channel use the new gain, they keep it.
-The sticky overload bit of such a window follows the gain that each sample
-actually used. The pass is paced by the cycles without a sample, about one in
-nine core cycles, so it is expected to end about 1,200 core cycles after the
-window start, well inside the limit of section 12.2. The figure is to be
-measured in the testbench.
+one, at a cycle that depends on the free cycles of that window and on host
+accesses. A sample of that window is therefore scaled by either the old or the
+new gain of its sub-channel. Once the samples of a sub-channel use the new
+gain, they keep it. The sticky overload bit of such a window follows the gain
+that each sample actually used. In the testbench a pass takes about 22 core
+cycles per slot pair, 2,816 cycles in all, well inside the limit of
+section 12.2.
+
+7.6 Memory-access arbiter
+-------------------------
+
+The top reaches each partition's memories through its own memory-access bus.
+The arbiter of each bus works by the following rules.
+
+- An engine request is first granted into a holding register of its bus and
+  leaves from there, so the grant does not depend on the late free-cycle
+  decision. While the register is full it owns the bus, and requests leave in
+  the order they were granted.
+- A waiting host request claims its bus ahead of the engine's next request,
+  and goes out once the holding register is empty.
+- A host write to a partition waits while an engine read, update and write of
+  that partition has begun, from the grant of the engine's gain read to the
+  launch of its hold-off write. A host write that claims the bus before that
+  grant goes out ahead of the engine's read, so the update starts from the host
+  value. Host reads are never held by the engine's lock.
+- The engine releases its lock for two cycles between pairs, so a waiting host
+  write gets the bus.
+- An accumulator read, by the engine or the host, is launched only from a cycle
+  in which no common read is decided, and never from the cycle of
+  ``window_start`` or the 8 cycles that follow it, to keep it away from the
+  last sample writes of the finished page.
+- No request follows a write in the next cycle, so a gain write held for a
+  colliding sample read never meets another request.
+
+The initialization of the gain memories after a core reset is given in
+section 3.1.
 
 8 Histogram
 ===========
@@ -519,10 +620,14 @@ The first count of a bin after its bank became active writes 1 without the
 read, and a host read of a bin that was not touched since then returns 0. A
 reset clears every flag.
 
-A bank swap is requested by ``COMMAND[1]`` and performed while the engine is
-idle and no update is in flight. The active bank then becomes readable, and
-the flags of the new active bank are cleared. Every pass therefore counts into
-one bank, so a readable bank holds 1,024 counts per window of four valid ports.
+A bank swap is requested by ``COMMAND[1]``. It is performed in the first
+cycle in which ``eng_busy`` is low, no result is in the update pipeline and no
+host read of the readable bank is in progress. The active bank then becomes
+readable, the flags of the new active bank are cleared, and the request
+clears. A swap can fall in the cycle of a window start, before ``eng_busy``
+rises, and the pass then counts into the new active bank. Every pass
+therefore counts into one bank, so a readable bank holds 1,024 counts per
+window of four valid ports.
 
 9 Beam switch
 =============
@@ -544,11 +649,14 @@ pair k in the layout of the following table.
 
 After reset the switch uses the identity map (beam b from port b) and does not
 read the memory. The host writes the inactive page. A swap is requested by
-``COMMAND[0]``. After a ``frame_sync`` pulse that is registered while the
-request is pending, the inactive page becomes active at the next frame start,
-with the read of slot 0, and the request clears. Every slot of a frame
-therefore uses one page. ``beam_valid`` is high for each slot pair that had a
-common read, and ``beam_frame`` marks slot pair 0.
+``COMMAND[0]``. A ``frame_sync`` pulse arms the swap when it is registered
+while the request is pending, and a pulse registered before the request is
+written has no effect. The armed swap takes effect with the next common read
+of slot 0. The inactive page then becomes active, the identity map ends, and
+the request clears. Every slot of a frame therefore uses one page. While no port
+runs there is no read of slot 0, and an armed swap waits. ``beam_valid`` is
+high for each slot pair that had a common read, and ``beam_frame`` marks slot
+pair 0.
 
 10 Latency
 ==========
@@ -563,6 +671,9 @@ edge E0 is the edge that moves the word out of the elastic buffer.
    * - Edge
      - Register
      - Place
+   * - E-3
+     - lane readiness and join status (``eb_ready``, ``eb_join``)
+     - partition
    * - E-2
      - common read, slot, page and join
      - top
@@ -601,13 +712,52 @@ cycles are kept for repeater registers on long top-level routes.
 11 Floorplan
 ============
 
-11.1 Partition
+11.1 Size
+---------
+
+The two designs synthesize to the sizes in the following table, from the run
+record R01. Cell counts are standard cells without the mapping buffers, which
+the floorplan removes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 22 40
+
+   * - Design
+     - First estimate (cells)
+     - Synthesized (cells)
+     - Planned size
+   * - ``agc_port``
+     - about 16,000
+     - 14,222 (16,276 with tie cells at the floorplan)
+     - about 16,000, unchanged
+   * - ``niwot_agc``
+     - about 12,000
+     - 16,899
+     - about 17,000
+
+The top exceeds its first estimate because of storage the estimate left out:
+the AGC engine's per-port read and result buffers (about 5,400 cells for the
+engine), the histogram's 512 first-touch flags and its forwarding path (about
+3,800 cells for the histogram), and the beam switch (about 1,300 cells). The
+figure was taken before the arbiter's holding registers (section 7.6) were
+added, and the size of the top with them is to be measured. Nothing was added
+or removed to reach a size.
+
+11.2 Partition
 --------------
 
-The partition outline is planned at 1,510 × 800 µm and is set from the first
-synthesis to 52% starting utilization, counting cells and macros over the core
-area. It is divided into the bands in the following table, from north to
-south.
+The partition outline is set by the flow. Its width is that of macro row A,
+two accumulators (702.83 × 136.97 µm each) with a 200 µm corridor between
+them, and its height gives 52% utilization of the cells with tie cells and the
+macros over the core area. With the synthesized netlist the flow builds a core
+of 1,606.08 × 680.40 µm inside a 12 µm margin east and west and a 15.12 µm
+margin north and south, so the die is 1,630.08 × 710.64 µm. Scan replacement
+raises the utilization to 55.6%.
+
+The core is divided into the bands in the following table, from north to
+south. The macro rows keep their height, and the three logic bands share the
+rest in the planned proportions of 1 : 2 : 2.
 
 .. list-table::
    :header-rows: 1
@@ -617,50 +767,138 @@ south.
      - Height (µm)
      - Contents
    * - North band
-     - 100
+     - 81.3
      - Top-interface registers, accumulator read-modify-write, memory-access
        bus
    * - Macro row A
      - 137
-     - Both accumulators (702.83 × 136.97 µm each), orientation MX, pins
-       facing north
+     - Both accumulators, orientation MX, pins facing north
    * - Macro row B
      - 137
      - Both gain memories (419.95 × 136.97 µm each), orientation R0, pins
-       facing south
+       facing south, each centred under its own accumulator
    * - Datapath band
-     - 200
+     - 162.6
      - Gain capture, multiply, saturation, squares
    * - Lane band
-     - 200
+     - 162.6
      - Lane capture, elastic buffers, synchronizers, deskew, beam output
        registers
 
-The even parity lies on the west half and the odd parity on the east half. An
-80 µm corridor between the two accumulators carries the north-south signals.
+The even parity lies on the west half and the odd parity on the east half.
+Cell rows are cut under every macro and a 10 µm halo around it. A check of
+the placed partition on its earlier outline still found rows inside the halo
+of the west accumulator (run R03), and this is open.
+
+The SRAM abstracts block Metal1 to Metal4, so north-south wires cross row A
+only through the corridor. The plan's 80 µm corridor left about 200 tracks
+there, and the first global route overflowed on every routing layer over the
+two macro rows. The corridor was therefore widened to its present width, and
+the partition then routes globally without overflow.
+
 Lanes 0 to 3 are pinned west to east on the south edge in deserializer order,
 each clock pin amid its own lane's data pins, and the beam pins lie in the
 middle of the south edge. Every pin that meets the top is on the north edge.
 
-11.2 Block
+11.3 Block
 ----------
 
-The die is planned at about 6,170 × 1,170 µm. The four partitions stand in a
-row 20 µm above the south edge, with 30 µm channels between them, and the top
-logic fills the 350 µm strip to their north. The AGC engine, the beam switch
-and the memory-access arbiter sit at the centre of the strip. The histogram and
-map memories stand along its north edge with their pins facing south, and the
+The flow builds the die from the partition outline. The four partitions stand
+in a row 20 µm above the south edge, with 30 µm channels between them and
+20 µm at each end, and the top logic fills a 350 µm strip to their north. With
+the partition outline of section 11.2 this gives a die of
+6,650.32 × 1,080.64 µm and a core margin of 10 µm. The top has so far been
+placed only on the earlier 1,510.08 × 767.34 µm partition outline (run R04),
+and its placement on the present outline is to be run.
+
+The AGC engine, the beam switch and the memory-access arbiter sit at the
+centre of the strip. The two histogram banks stand along its north edge on
+either side of the centre line, 60 µm apart, and the map memory stands 60 µm
+east of them. All three have their pins facing south into the strip. The
 AXI4-Lite slave sits near its pins. Lanes, lane resets and beams leave on the
 south edge in the neighbours' pin order, and clocks, ``core_rst_n``,
 ``cfg_rst_n``, ``frame_sync``, AXI4-Lite and the scan ports on the north edge.
 
-11.3 Layers and power
+11.4 Layers and power
 ---------------------
 
 Partitions route signals on Metal1 to Metal5, with their power grid on Metal5
 and TopMetal1 and supply pins on TopMetal1. The top routes signals up to
 TopMetal1 and reaches the partitions' supply pins from TopMetal2, which carries
 power only.
+
+11.5 Clock trees
+----------------
+
+Each clock tree is built from its multiplexer output as a buffer tree of
+``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16`` with an
+``sg13g2_buf_16`` root, clusters of up to 8 sinks within 100 µm, and buffers
+up to 200 µm apart. The tree is not routed around obstructions, because
+detours round the macro rows more than doubled the ``core_clk`` skew. Three
+groups are then taken off their leaf nets and tapped back onto the built tree
+at the buffer whose arrival is nearest their target, within 0.04 ns, with an
+``sg13g2_buf_8`` leaf buffer for each register group. The groups and their
+targets are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Group
+     - Target
+     - Reason
+   * - SRAM macros
+     - 0.4 ns before the registers at their pins
+     - SRAM read path and macro input hold (section 12.3)
+   * - Lane capture registers
+     - 0.6 to 0.85 ns of ``rx_clk_N`` insertion
+     - Lane capture window (section 12.4)
+   * - Beam output registers
+     - 0.02 to 0.1 ns after the mean ``core_clk`` arrival
+     - Beam output hold (section 12.5)
+
+In the top each partition clock pin is fed through a chain of
+``sg13g2_buf_2`` until the pin arrival plus the partition's own insertion
+meets the mean arrival of the top's registers.
+
+The partition's tree on its present outline gives the figures in the
+following table at the slow corner, against the targets of section 2 and of
+the table above. No run record holds them yet, and they are to be confirmed by
+the sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Item
+     - Measured (ns)
+     - Met
+   * - ``core_clk`` insertion
+     - 1.226 to 1.556
+     - yes
+   * - ``core_clk`` skew
+     - 0.330
+     - yes
+   * - SRAM lead
+     - 0.384 to 0.400 (0.176 to 0.187 at the fast corner)
+     - yes
+   * - Lane capture insertion
+     - 0.825 to 0.860
+     - lane 3 no
+   * - Beam output registers after the mean arrival
+     - 0.047 to 0.175
+     - no
+   * - ``rx_clk_N`` skew, lanes 0 to 3
+     - 0.423, 0.466, 0.492, 0.607
+     - lane 3 no
+
+Three figures miss. The ``rx_clk_3`` skew is over its limit, because the gated
+entry registers of lane 3 reach 1.459 ns while its capture registers stay near
+0.86 ns. The capture registers of lane 3 lie up to 0.01 ns above their window,
+still inside the capture budget of section 12.4. The latest beam output
+registers lie 0.075 ns beyond their target, which takes that much from the
+output setup budget. The top's tree has been built only on the partition's
+earlier views, and the skew across the block is to be measured.
 
 12 Budgets
 ==========
@@ -669,10 +907,10 @@ power only.
 -------------------------
 
 The depth follows from the earliest lane of the fastest port. The read follows
-the slowest port, whose latest lane stays near the ready fill, while the
-fastest port gains words at the difference of the two rates. The contributions
-are given in the following table for the exit run of 30,000 core cycles with
-one port at +200 ppm and another at −200 ppm.
+the slowest port, whose latest lane stays near the ready count of section 5.2,
+while the fastest port gains words at the difference of the two rates. The
+contributions are given in the following table for the exit run of 30,000 core
+cycles with one port at +200 ppm and another at −200 ppm.
 
 .. list-table::
    :header-rows: 1
@@ -680,27 +918,29 @@ one port at +200 ppm and another at −200 ppm.
 
    * - Contribution
      - Words
-   * - Ready fill, covering the reads decided at E-3 to E-1
-     - 4
-   * - Written words not yet seen by the read side
+   * - Reads in flight, the highest ready count of the latest lane
+     - 3
+   * - Words written to the latest lane and not yet seen by its read side
      - 2
    * - Inter-lane skew
      - 6
    * - Drift, 400 ppm of 26,783 lane words in 214.3 µs
      - 10.7
    * - Fill of the earliest lane
-     - 22.7
+     - 21.7
    * - Pops not yet seen by the write side (three ``rx_clk`` cycles)
      - 3
-   * - Fill as the write side sees it
-     - 25.7
+   * - Fill as the write side sees it, every term at its maximum
+     - 24.7
 
-The depth is set to 24, the largest accepted, with Gray pointers over 48
-states. It holds the true fill of 22.7 words. The write side, however, refuses
-a word when its own view reaches 24, which the worst alignment of both
-synchronizer phases reaches after about 25,000 cycles of the exit run. With
-typical phases the view peaks near 23 words. Whether the exit run passes at
-its worst phase alignment is to be measured.
+The write side refuses a word when its own view reaches ``EB_DEPTH``. In the
+exit run on 12 seeds the view peaked at 23 words, and the read side's at 20.
+The same run refused a write at cycle 29,837 at depth 23 and at cycle 27,063
+at depth 22, one word of drift apart. The depth is therefore set to 24, the
+largest accepted, with Gray pointers over 48 states. It keeps one word beyond
+the measured peak, about 2,800 cycles of drift at 400 ppm. The sum of the
+maxima reaches 24 about 2,000 cycles before the end of the run. No run has
+shown every term at its maximum at once, and that alignment is not excluded.
 
 12.2 AGC engine time
 --------------------
@@ -708,9 +948,8 @@ its worst phase alignment is to be measured.
 A window is 8,192 reads. At the slowest port rate of 125 MHz − 200 ppm it
 lasts 9,178 core cycles, which leaves 986 cycles without a sample. One
 accumulator read per such cycle reaches all eight accumulators of the block at
-one address, so a pass needs 128 of them, after a guard of 8 cycles that keeps
-the reads away from the last sample writes of the finished page. A pass must
-end within 9,000 cycles of the window start.
+one address, so a pass needs 128 of them. A pass must end within 9,000 cycles
+of the window start.
 
 12.3 SRAM read path
 -------------------
@@ -737,11 +976,10 @@ core cycle, as the following table shows for the slow corner.
    * - Slack with equal clocks
      - about 0.98
 
-Each macro is clocked 0.3 to 0.5 ns before the registers at its pins, which
-raises this slack to 1.3 to 1.5 ns. The macro inputs need up to 1.05 ns of
-hold at the slow corner, about 0.77 ns more than the paths provide at equal
-clocks. The early macro clock covers 0.3 to 0.5 ns of it, and delay cells are
-budgeted for the remaining 0.27 to 0.47 ns.
+The macro clock lead of section 11.5 raises this slack to about 1.38 ns. The
+macro inputs need up to 1.05 ns of hold at the slow corner, about 0.77 ns more
+than the paths provide at equal clocks. The lead covers about half of it, and
+hold repair adds delay cells for the rest.
 
 12.4 Lane capture window
 ------------------------
@@ -749,17 +987,18 @@ budgeted for the remaining 0.27 to 0.47 ns.
 Lane data changes from 1.0 to 4.4 ns after the ``rx_clk_N`` edge at the pin.
 The capture register must take the old word before 1.0 ns, so its clock
 insertion plus its hold time and the 0.05 ns hold uncertainty must stay below
-1.0 ns. The capture registers are therefore kept below about 0.9 ns of
-insertion. Setup is not critical, because with zero insertion the path from
-pin to register still has 7.998 − 4.4 − 0.25 − 0.35 = 3.0 ns.
+1.0 ns. This sets the upper end of the capture window of section 11.5. Setup is
+not critical, because with zero insertion the path from pin to register still
+has 7.998 − 4.4 − 0.25 − 0.35 = 3.0 ns.
 
 12.5 Beam output hold
 ---------------------
 
 The beam output registers drive the pins directly. At the fast corner their
 clock to output is 0.20 ns, against 0.35 ns needed for the output hold and its
-uncertainty, so the registers are clocked at or after the mean clock arrival
-and at least 0.15 ns of delay cells is budgeted between them and the pins.
+uncertainty. The registers are therefore clocked after the mean clock arrival
+(section 11.5), and hold repair adds delay cells between them and the pins for
+the rest. The output hold is to be measured in the sign-off run.
 
 12.6 Gray pointer buses
 -----------------------
