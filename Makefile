@@ -8,7 +8,7 @@ OPENROAD    ?= openroad
 BUILD       ?= build
 
 DESIGNS := agc_port niwot_agc
-STAGES  := synth floorplan macros pins pdn place
+STAGES  := synth floorplan macros pins pdn place tree cts route detail_route final gds
 CORNERS := slow typ fast
 
 export NUM_THREADS
@@ -24,13 +24,26 @@ RTL_niwot_agc := $(RTL_COMMON) $(sort $(wildcard rtl/top/*.sv))
 SDC_agc_port  ?= constraints/agc_port.func.sdc
 SDC_niwot_agc ?= constraints/niwot_agc.func.sdc
 
-# The top reads the placed partition through its abstract and timing views
+# The top reads the routed partition through its abstract and timing views
 VIEWS_agc_port  := $(BUILD)/agc_port/agc_port.lef \
                    $(foreach corner,$(CORNERS),$(BUILD)/agc_port/agc_port_$(corner).lib)
 BLOCKS_agc_port  :=
 BLOCKS_niwot_agc := $(VIEWS_agc_port)
 
 FLOW_COMMON := flow/kit.tcl flow/common.tcl
+
+# Layout views for the GDS
+KLAYOUT      ?= klayout
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+TECH_LEF     := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEF     := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+CELL_GDS     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+
+MACROS_agc_port  := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
+MACROS_niwot_agc := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
+LEF_BLOCKS_niwot_agc := $(BUILD)/agc_port/agc_port.lef
+GDS_BLOCKS_niwot_agc := $(BUILD)/agc_port/final.gds
 
 # ----------------------------------------------------------------------------
 # Stage commands
@@ -63,38 +76,67 @@ $(BUILD)/%/pins.odb: $(BUILD)/%/macros.odb flow/pins.tcl $$(wildcard flow/pins/$
 $(BUILD)/%/pdn.odb: $(BUILD)/%/pins.odb flow/pdn.tcl $(FLOW_COMMON) flow/%.tcl
 	$(call run_openroad,$*,flow/pdn.tcl,$(BUILD)/$*/pdn.log)
 
-$(BUILD)/%/place.odb: $(BUILD)/%/pdn.odb flow/place.tcl flow/timing_report.tcl $(FLOW_COMMON) flow/%.tcl $$(SDC_$$*)
+$(BUILD)/%/place.odb: $(BUILD)/%/pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/timing_report.tcl $(FLOW_COMMON) flow/%.tcl $$(SDC_$$*)
 	$(call run_openroad,$*,flow/place.tcl,$(BUILD)/$*/place.log)
 
+$(BUILD)/%/tree.odb: $(BUILD)/%/place.odb flow/cts.tcl flow/clocks.tcl $(FLOW_COMMON) flow/%.tcl $$(SDC_$$*)
+	$(call run_openroad,$*,flow/cts.tcl,$(BUILD)/$*/cts.log)
+
+$(BUILD)/%/cts.odb: $(BUILD)/%/tree.odb flow/cts_repair.tcl flow/clocks.tcl flow/timing_report.tcl $(FLOW_COMMON) flow/%.tcl $$(SDC_$$*)
+	$(call run_openroad,$*,flow/cts_repair.tcl,$(BUILD)/$*/cts_repair.log)
+
+$(BUILD)/%/route.odb: $(BUILD)/%/cts.odb flow/route.tcl flow/clocks.tcl flow/timing_report.tcl $(FLOW_COMMON) flow/%.tcl $$(SDC_$$*)
+	$(call run_openroad,$*,flow/route.tcl,$(BUILD)/$*/route.log)
+
+$(BUILD)/%/detail_route.odb: $(BUILD)/%/route.odb flow/detail_route.tcl $(FLOW_COMMON) flow/%.tcl
+	$(call run_openroad,$*,flow/detail_route.tcl,$(BUILD)/$*/detail_route.log)
+
+$(BUILD)/%/final.odb: $(BUILD)/%/detail_route.odb flow/final.tcl flow/clocks.tcl flow/timing_report.tcl $(FLOW_COMMON) flow/%.tcl $$(SDC_$$*)
+	$(call run_openroad,$*,flow/final.tcl,$(BUILD)/$*/final.log)
+
+# The kit's cell and memory layouts, and the routed partition at the top
+$(BUILD)/%/final.gds: $(BUILD)/%/final.odb flow/gds.py $$(GDS_BLOCKS_$$*)
+	$(KLAYOUT) -b -r flow/gds.py \
+	  -rd tech=$(PLATFORM_DIR)/sg13g2.lyt \
+	  -rd def_file=$(BUILD)/$*/final.def \
+	  -rd top=$* \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEF) $(foreach macro,$(MACROS_$*),$(SRAM_DIR)/lef/$(macro).lef) $(LEF_BLOCKS_$*)" \
+	  -rd gds_files="$(CELL_GDS) $(foreach macro,$(MACROS_$*),$(SRAM_DIR)/gds/$(macro).gds) $(GDS_BLOCKS_$*)" \
+	  -rd out=$@.tmp > $(BUILD)/$*/gds.log 2>&1 || (tail -20 $(BUILD)/$*/gds.log; exit 1)
+	mv $@.tmp $@
+
 # Global placement alone, for CI
-$(BUILD)/%/global.odb: $(BUILD)/%/pdn.odb flow/place.tcl $(FLOW_COMMON) flow/%.tcl $$(SDC_$$*)
+$(BUILD)/%/global.odb: $(BUILD)/%/pdn.odb flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) flow/%.tcl $$(SDC_$$*)
 	$(call run_openroad,$*,flow/place.tcl,$(BUILD)/$*/global.log,PLACE_STOP=global)
 
 # ----------------------------------------------------------------------------
 # Partition views
 # ----------------------------------------------------------------------------
 
-$(BUILD)/agc_port/agc_port.lef: $(BUILD)/agc_port/place.odb flow/abstract.tcl $(FLOW_COMMON)
+$(BUILD)/agc_port/agc_port.lef: $(BUILD)/agc_port/final.odb flow/abstract.tcl $(FLOW_COMMON)
 	$(call run_openroad,agc_port,flow/abstract.tcl,$(BUILD)/agc_port/abstract.log)
 
-$(BUILD)/agc_port/view_tree.odb: $(BUILD)/agc_port/place.odb flow/view_tree.tcl $(FLOW_COMMON) $(SDC_agc_port)
-	$(call run_openroad,agc_port,flow/view_tree.tcl,$(BUILD)/agc_port/view_tree.log)
-
-# One corner a session: with several loaded, the fast view takes the slow
-# clock-to-output
-$(BUILD)/agc_port/agc_port_%.lib: $(BUILD)/agc_port/view_tree.odb flow/timing_model.tcl $(FLOW_COMMON) $(SDC_agc_port)
+# One corner a session, each with its own extraction; the SPEF comes with
+# the Liberty view
+$(BUILD)/agc_port/agc_port_%.lib: $(BUILD)/agc_port/final.odb flow/timing_model.tcl $(FLOW_COMMON) $(SDC_agc_port)
 	$(call run_openroad,agc_port,flow/timing_model.tcl,$(BUILD)/agc_port/timing_model_$*.log,CORNER=$*)
 
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
 
-STAGE_FILE_synth     := synth.v
-STAGE_FILE_floorplan := floorplan.odb
-STAGE_FILE_macros    := macros.odb
-STAGE_FILE_pins      := pins.odb
-STAGE_FILE_pdn       := pdn.odb
-STAGE_FILE_place     := place.odb
+STAGE_FILE_synth        := synth.v
+STAGE_FILE_floorplan    := floorplan.odb
+STAGE_FILE_macros       := macros.odb
+STAGE_FILE_pins         := pins.odb
+STAGE_FILE_pdn          := pdn.odb
+STAGE_FILE_place        := place.odb
+STAGE_FILE_tree         := tree.odb
+STAGE_FILE_cts          := cts.odb
+STAGE_FILE_route        := route.odb
+STAGE_FILE_detail_route := detail_route.odb
+STAGE_FILE_final        := final.odb
+STAGE_FILE_gds          := final.gds
 
 $(foreach design,$(DESIGNS),$(foreach stage,$(STAGES),\
   $(eval $(design)-$(stage): $(BUILD)/$(design)/$(STAGE_FILE_$(stage)))))
@@ -102,9 +144,35 @@ $(foreach design,$(DESIGNS),$(foreach stage,$(STAGES),\
 .PHONY: all views ci-flow $(DESIGNS) $(foreach design,$(DESIGNS),$(addprefix $(design)-,$(STAGES)) clean-$(design))
 
 all: $(DESIGNS)
-agc_port: agc_port-place views
-niwot_agc: niwot_agc-place
+agc_port: agc_port-gds views
+niwot_agc: niwot_agc-gds
 views: $(VIEWS_agc_port)
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+SIGNOFF     ?= signoff
+SIGNOFF_OUT ?= $(BUILD)/signoff
+
+# Every level from a clean checkout to GDS, the partition's run first since
+# the top's levels check reads it; then the project's own checks. Each run
+# is kept whatever its verdict, and the target fails if any of them fails.
+.PHONY: signoff signoff-agc_port signoff-niwot_agc
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-agc_port || status=1; \
+	$(MAKE) --no-print-directory signoff-niwot_agc || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+signoff-agc_port: agc_port
+	$(SIGNOFF) run signoff/agc_port.toml -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/agc_port-full > $(BUILD)/signoff-agc_port.log 2>&1; \
+	  status=$$?; tail -1 $(BUILD)/signoff-agc_port.log; exit $$status
+
+signoff-niwot_agc: niwot_agc
+	$(SIGNOFF) run signoff/niwot_agc.toml -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/niwot_agc-full > $(BUILD)/signoff-niwot_agc.log 2>&1; \
+	  status=$$?; tail -1 $(BUILD)/signoff-niwot_agc.log; exit $$status
 
 $(foreach design,$(DESIGNS),$(eval clean-$(design): ; rm -rf $(BUILD)/$(design)))
 
@@ -125,3 +193,30 @@ ci-flow: $(BUILD)/agc_port/global.odb flow/ci_check.tcl
 	else \
 	  echo "CI FLOW FAIL: agc_port through global placement (see $(BUILD)/agc_port/ci_check.log)"; exit 1; \
 	fi
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# Chains are checked and shifted on the database of SCAN_STAGE
+SCAN_STAGE ?= place
+
+$(BUILD)/%/scan.v: $(BUILD)/%/$(SCAN_STAGE).odb tests/scan/write_netlist.tcl
+	$(call run_openroad,$*,tests/scan/write_netlist.tcl,$(BUILD)/$*/scan_netlist.log,SCAN_STAGE=$(SCAN_STAGE))
+
+.PHONY: scan-sim scan-check
+scan-sim: $(BUILD)/agc_port/scan.v $(BUILD)/niwot_agc/scan.v tests/scan/scan_sim.py tests/scan/scan_tb.sv
+	python3 tests/scan/scan_sim.py --work $(BUILD)/scan_sim --jobs $(NUM_THREADS) \
+	  --port-netlist $(BUILD)/agc_port/scan.v --port-report $(BUILD)/agc_port/scan_chains.rpt \
+	  --top-netlist $(BUILD)/niwot_agc/scan.v --top-report $(BUILD)/niwot_agc/scan_chains.rpt
+
+scan-check: $(BUILD)/agc_port/$(SCAN_STAGE).odb $(BUILD)/niwot_agc/$(SCAN_STAGE).odb flow/scan_check.tcl
+	@$(call run_openroad,agc_port,flow/scan_check.tcl,$(BUILD)/agc_port/scan_check.log,SCAN_STAGE=$(SCAN_STAGE))
+	@$(call run_openroad,niwot_agc,flow/scan_check.tcl,$(BUILD)/niwot_agc/scan_check.log,SCAN_STAGE=$(SCAN_STAGE))
+	@grep -h "^SCAN CHECK" $(BUILD)/agc_port/scan_check.log $(BUILD)/niwot_agc/scan_check.log
+
+# Project checks beside sign-off
+include checks/checks.mk
+
+# The test command that CI runs
+include test.mk

@@ -119,3 +119,14 @@ set_false_path -hold -from [get_ports {scan_in[*]}]
 set_max_delay 6.0 -ignore_clock_latency -to [get_ports {scan_out[*]}]
 # Static scan output, so it has no hold relation
 set_false_path -hold -to [get_ports {scan_out[*]}]
+
+# The chains also pass through the partitions, where a lock-up latch on one
+# clock meets a partition chain on a lane clock or core_clk. They hold still
+# in this mode too, so these crossings get the same bound.
+set_max_delay 6.0 -ignore_clock_latency -to [get_pins {u_port*/scan_in[*]}]
+# Static partition scan input, so it has no hold relation
+set_false_path -hold -to [get_pins {u_port*/scan_in[*]}]
+# Static partition scan output, bounded like its input
+set_max_delay 6.0 -ignore_clock_latency -through [get_pins {u_port*/scan_out[*]}]
+# Static partition scan output, so it has no hold relation
+set_false_path -hold -through [get_pins {u_port*/scan_out[*]}]

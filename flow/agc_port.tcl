@@ -25,7 +25,7 @@ set abc_period_ps 7142
 # Width follows macro row A, height follows the synthesized area
 set utilization      0.52
 set core_margin      12.0
-set corridor         80.0
+set corridor         200.0
 set band_heights     {north 100.0 row_a 137.0 row_b 137.0 datapath 200.0 lane 200.0}
 set planned_outline  {1510.0 800.0}
 
@@ -71,3 +71,49 @@ set min_route_layer  Metal2
 set max_route_layer  Metal5
 set place_density    0.60
 set sdc_file         constraints/agc_port.func.sdc
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set cts_root_buffer      sg13g2_buf_16
+set cts_buffers          {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_cluster_size     8
+set cts_cluster_diameter 100
+set cts_buffer_distance  200
+set cts_leaf_buffer      sg13g2_buf_8
+set cts_leaf_delay       0.15
+set cts_wire_delay       0.03
+set cts_group_tolerance  0.04
+set memory_lead          0.4
+set capture_latency_min  0.6
+set capture_latency_max  0.85
+set capture_skew         0.45
+set beam_lag_min         0.02
+set beam_lag             0.1
+set hold_margin          0.05
+
+# Registers at the ports, for the clock report
+set port_register_groups {
+  lane_0 rx_clk_0 {rx_data_0[*] rx_marker_0}
+  lane_1 rx_clk_1 {rx_data_1[*] rx_marker_1}
+  lane_2 rx_clk_2 {rx_data_2[*] rx_marker_2}
+  lane_3 rx_clk_3 {rx_data_3[*] rx_marker_3}
+  beam   core_clk {beam_data[*] beam_valid beam_frame}
+}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set route_adjustments {
+  Metal2    0.65
+  Metal3    0.5
+  Metal4    0.15
+  Metal5    0.15
+}
+set max_wire_length  400
+set antenna_cell     sg13g2_antennanp
+set fill_cells       {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_iterations 64
+set antenna_rounds   3

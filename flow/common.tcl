@@ -43,6 +43,25 @@ proc open_checkpoint {stage {corner slow}} {
   read_timing_views $corner
 }
 
+# Slow and fast views in one session, for repairs that must see both
+proc read_corner_views {corners} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    read_liberty -corner $corner $::cell_lib($corner)
+    foreach macro $::macros {
+      read_liberty -corner $corner [sram_lib $macro $corner]
+    }
+    foreach block $::blocks {
+      read_liberty -corner $corner [block_view $block _$corner.lib]
+    }
+  }
+}
+
+proc open_checkpoint_corners {stage {corners {slow fast}}} {
+  read_db $::build_dir/$stage.odb
+  read_corner_views $corners
+}
+
 # ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------

@@ -33,3 +33,6 @@ set min_buffer {sg13g2_buf_1 A X}
 
 # Clock gates and probe cells stay out of synthesis and repair
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# Extraction rules of the flow platform
+set rcx_rules $platform_dir/rcx_patterns.rules

@@ -74,3 +74,50 @@ set macro_strap_pitch 20.0
 set min_route_layer  Metal2
 set max_route_layer  TopMetal1
 set place_density    0.60
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set cts_root_buffer      sg13g2_buf_16
+set cts_buffers          {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_cluster_size     8
+set cts_cluster_diameter 100
+set cts_buffer_distance  200
+set cts_leaf_buffer      sg13g2_buf_8
+set cts_leaf_delay       0.15
+set cts_wire_delay       0.03
+set cts_group_tolerance  0.04
+set cts_pin_buffer       sg13g2_buf_16
+set cts_pin_buffer_delay 0.15
+set cts_chain_buffer     sg13g2_buf_2
+set cts_chain_step       0.17
+set partition_clock_pin  core_clk
+set memory_lead          0.4
+set beam_lag_min         0.02
+set beam_lag             0.1
+set hold_margin          0.05
+
+# Registers at the ports, for the clock report
+set port_register_groups {
+  frame_sync core_clk frame_sync
+  beam       core_clk {beam_data_* beam_valid_* beam_frame_*}
+  axi        cfg_clk  {s_axi_*}
+}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set route_adjustments {
+  Metal2    0.65
+  Metal3    0.5
+  Metal4    0.15
+  Metal5    0.15
+  TopMetal1 0.15
+}
+set max_wire_length  400
+set antenna_cell     sg13g2_antennanp
+set fill_cells       {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_iterations 64
+set antenna_rounds   3

@@ -19,6 +19,11 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# The via stacks from the rails to TopMetal1 land on Metal2 to Metal5 too. At
+# the full strap width they covered the pins below and left signal shorts to
+# the supply on Metal2 after detailed routing, so they stay two cuts wide.
+set rail_via_columns 2
+
 set memory_masters {}
 foreach master [concat $macros] {
   lappend memory_masters $master
@@ -33,7 +38,7 @@ if {$design eq "agc_port"} {
   define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
   add_pdn_stripe -grid core -layer Metal1    -width $rail_width -followpins
   add_pdn_stripe -grid core -layer TopMetal1 -width $strap_tm1_width -pitch $strap_tm1_pitch -offset 13.6
-  add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+  add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $rail_via_columns
 
 } else {
 
@@ -45,7 +50,7 @@ if {$design eq "agc_port"} {
   add_pdn_stripe -grid core -layer Metal1    -width $rail_width -followpins
   add_pdn_stripe -grid core -layer TopMetal1 -width $strap_tm1_width -pitch $strap_tm1_pitch -offset 13.6
   add_pdn_stripe -grid core -layer TopMetal2 -width $strap_tm2_width -pitch $strap_tm2_pitch -offset 20.0
-  add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+  add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $rail_via_columns
   add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
   # The partitions' TopMetal1 supply pins meet the TopMetal2 straps above

@@ -69,7 +69,7 @@ proc place_edge_pin {name edge x} {
   set x [expr {round($x / $track) * $track}]
   set y [expr {$edge eq "south" ? 0.0 : $die_h}]
   place_pin -pin_name $name -layer $pin_layer_v -location [list $x $y] \
-    -pin_size {0.28 1.0} -force_to_die_boundary -placed_status
+    -pin_size {0.20 1.0} -force_to_die_boundary -placed_status
   dict set placed $name [list $edge $x]
 }
 

@@ -18,12 +18,30 @@ read_liberty -lib $cell_lib(slow)
 foreach macro $macros {
   read_liberty -lib [sram_lib $macro slow]
 }
-foreach block $blocks {
-  read_liberty -lib $build_dir/../$block/${block}_slow.lib
+# With BLOCK_STUBS set, a hardened block stands as a black box made from its
+# own RTL ports, so the top synthesizes before the block has views (CI)
+set block_stubs [expr {[info exists ::env(BLOCK_STUBS)] && $::env(BLOCK_STUBS) eq "1"}]
+if {!$block_stubs} {
+  foreach block $blocks {
+    read_liberty -lib $build_dir/../$block/${block}_slow.lib
+  }
+} else {
+  foreach block $blocks {
+    set channel [open rtl/port/$block.sv]
+    set text [read $channel]
+    close $channel
+    regexp {module\s+\S+.*?\n\);} $text header
+    set stub $build_dir/${block}_stub.sv
+    set channel [open $stub w]
+    puts $channel "(* blackbox *)\n$header\nendmodule"
+    close $channel
+    lappend rtl_files $stub
+  }
 }
 
 read_slang -D SYNTHESIS --top $top_module --compat=vcs --ignore-assertions {*}$rtl_files
 setattr -unset init
+
 
 hierarchy -check -top $top_module
 
@@ -83,8 +101,10 @@ set stat_args [list -liberty $cell_lib(slow)]
 foreach macro $macros {
   lappend stat_args -liberty [sram_lib $macro slow]
 }
-foreach block $blocks {
-  lappend stat_args -liberty $build_dir/../$block/${block}_slow.lib
+if {!$block_stubs} {
+  foreach block $blocks {
+    lappend stat_args -liberty $build_dir/../$block/${block}_slow.lib
+  }
 }
 tee -q -o $build_dir/synth_stat.txt stat {*}$stat_args
 

@@ -1,14 +1,22 @@
 # ============================================================================
-# timing_model.tcl : Liberty view of the placed partition, one corner
+# timing_model.tcl : Liberty view and SPEF of the routed partition, one corner
 # ============================================================================
 
+# One corner a session: with several loaded, the fast view takes the slow
+# clock-to-output and hides hold misses at the top
 source flow/common.tcl
 set corner $::env(CORNER)
-open_checkpoint view_tree $corner
-source $platform_dir/setRC.tcl
+open_checkpoint final $corner
+
+define_process_corner -ext_model_index 0 $corner
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build_dir/${design}_$corner.spef.tmp
+file rename -force $build_dir/${design}_$corner.spef.tmp $build_dir/${design}_$corner.spef
+read_spef $build_dir/${design}_$corner.spef
 
 # The model leaves out the board's driver, which write_timing_model would
 # otherwise count into every arc, and the derates, which the top applies
+set ::clock_tree_built 1
 rename set_driving_cell board_driving_cell
 proc set_driving_cell {args} {}
 read_sdc [sdc_path]
@@ -16,8 +24,6 @@ rename set_driving_cell {}
 rename board_driving_cell set_driving_cell
 unset_timing_derate
 set_propagated_clock [all_clocks]
-
-estimate_parasitics -placement
 
 set library ${design}_$corner
 write_timing_model -library_name $library -cell_name $design $build_dir/$library.lib.tmp

@@ -39,8 +39,12 @@ proc write_timing_summary {channel} {
   report_line $channel setup_wns_ns [format %.3f $design_wns]
   report_line $channel setup_tns_ns [format %.3f $design_tns]
 
+  set hold_key hold_wns_ideal_clock_ns
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set hold_key hold_wns_ns
+  }
   set hold [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack]
   if {[llength $hold] > 0} {
-    report_line $channel hold_wns_ideal_clock_ns [format %.3f [get_property [lindex $hold 0] slack]]
+    report_line $channel $hold_key [format %.3f [get_property [lindex $hold 0] slack]]
   }
 }

@@ -1,0 +1,150 @@
+# ============================================================================
+# route.tcl : global route, repair at route parasitics and antennas
+# ============================================================================
+
+source flow/common.tcl
+source flow/clocks.tcl
+open_checkpoint_corners cts
+set ::clock_tree_built 1
+read_constraints
+
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Partition edges at the top
+# ----------------------------------------------------------------------------
+
+# The partitions' abstracts carry no antenna values, so nets across their
+# edges get a diode at the top, beside each partition input and beside each
+# gate that a partition output drives
+proc add_edge_diode {iterm index} {
+  set net [$iterm getNet]
+  lassign [$iterm getAvgXY] found x y
+  set name edge_diode_$index
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $::antenna_cell] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $net
+}
+
+if {[llength $blocks] > 0} {
+  set diode_count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $blocks} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      if {[$iterm isInputSignal]} {
+        add_edge_diode $iterm [incr diode_count]
+      } elseif {[$iterm isOutputSignal]} {
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+            add_edge_diode $load [incr diode_count]
+          }
+        }
+      }
+    }
+  }
+  puts "partition edge diodes: $diode_count"
+  global_connect
+  detailed_placement
+}
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# Metal2 and Metal3 carry the pin access and most local wiring, so they keep
+# more room; detailed routing then runs in half the time
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+file delete {*}[glob -nocomplain $build_dir/congestion_*.rpt]
+source $platform_dir/setRC.tcl
+global_route -congestion_iterations 50 -allow_congestion \
+  -congestion_report_file $build_dir/congestion_global.rpt -verbose
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+
+# ----------------------------------------------------------------------------
+# Repair at route parasitics
+# ----------------------------------------------------------------------------
+
+repair_design -slew_margin 10 -cap_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -skip_last_gasp -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/congestion_timing.rpt
+
+# Nets rerouted round the macro rows come back longer than planned, so the
+# electrical repair runs once more on the final guides. Detailed routing
+# stretched a 0.15 pF datapath net to 0.24 pF, so long wires are buffered
+# whatever their slack.
+estimate_parasitics -global_routing
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $max_wire_length
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/congestion_final.rpt
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+repair_antennas $antenna_cell -iterations 5 -ratio_margin 10
+check_placement
+set antenna_nets [check_antennas -report_file $build_dir/antenna_global.rpt]
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+source flow/timing_report.tcl
+
+# Each congested gcell is one marker in the congestion report
+proc congestion_markers {path} {
+  if {![file exists $path]} {
+    return 0
+  }
+  set channel [open $path]
+  set count [regexp -all -line {^violation type} [read $channel]]
+  close $channel
+  return $count
+}
+set overflow [congestion_markers $build_dir/congestion_final.rpt]
+
+set report [open_report route]
+report_line $report design $design
+lassign [instance_areas] cell_count cell_area macro_area
+set core [$block getCoreArea]
+set core_area [expr {[micron [$core dx]] * [micron [$core dy]]}]
+report_line $report cells               $cell_count
+report_line $report cell_area_um2       [format %.1f $cell_area]
+report_line $report utilization_pct     [format %.1f [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+report_line $report overflow            $overflow
+report_line $report antenna_nets        $antenna_nets
+write_timing_summary $report
+write_clock_summary $report slow
+close_report $report route
+
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 \
+  > $build_dir/route_paths.rpt
+report_checks -path_delay min -group_path_count 5 -digits 3 -corner fast \
+  >> $build_dir/route_paths.rpt
+
+write_guides $build_dir/route.guide
+save_checkpoint route

@@ -1,0 +1,2186 @@
+// ============================================================================
+// niwot_agc_tb.sv : self-checking top-level testbench
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module niwot_agc_tb;
+
+  localparam int PERIOD_FRAMES = 4;
+  localparam int PERIOD_PAIRS  = PERIOD_FRAMES * 128;
+  localparam int PASSES        = 6;
+  localparam int TABLE_HOST    = PASSES;
+  localparam int TABLE_PLAN    = PASSES + 1;
+  localparam int TABLES        = PASSES + 2;
+  localparam int MAX_BACKLOG   = 48;
+  localparam int REJOIN_FRAMES = 6;
+
+  localparam logic [1:0] OKAY   = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  // --------------------------------------------------------------------------
+  // Run settings
+  // --------------------------------------------------------------------------
+
+  string test;
+  string case_name;
+  real   core_period;
+  real   port_ppm [4];
+  int    lane_skew [16];
+  real   lane_phase [16];
+  longint run_cycles;
+
+  // --------------------------------------------------------------------------
+  // Clocks, resets and pins
+  // --------------------------------------------------------------------------
+
+  logic        core_clk;
+  logic        cfg_clk;
+  logic        scan_clk;
+  logic        core_rst_n;
+  logic        cfg_rst_n;
+  logic        frame_sync;
+  logic        test_mode;
+  logic        scan_en;
+  logic [7:0]  scan_in;
+  logic [7:0]  scan_out;
+
+  logic        rx_clk [16];
+  logic        rx_rst_n [16];
+  logic [11:0] rx_data [16];
+  logic        rx_marker [16];
+
+  logic [47:0] beam_data [4];
+  logic        beam_valid [4];
+  logic        beam_frame [4];
+
+  logic [15:0] s_axi_awaddr;
+  logic        s_axi_awvalid;
+  logic        s_axi_awready;
+  logic [31:0] s_axi_wdata;
+  logic [3:0]  s_axi_wstrb;
+  logic        s_axi_wvalid;
+  logic        s_axi_wready;
+  logic [1:0]  s_axi_bresp;
+  logic        s_axi_bvalid;
+  logic        s_axi_bready;
+  logic [15:0] s_axi_araddr;
+  logic        s_axi_arvalid;
+  logic        s_axi_arready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0]  s_axi_rresp;
+  logic        s_axi_rvalid;
+  logic        s_axi_rready;
+
+  // --------------------------------------------------------------------------
+  // Design under test
+  // --------------------------------------------------------------------------
+
+  niwot_agc dut (
+    .core_clk      (core_clk),
+    .cfg_clk       (cfg_clk),
+    .scan_clk      (scan_clk),
+    .core_rst_n    (core_rst_n),
+    .cfg_rst_n     (cfg_rst_n),
+    .frame_sync    (frame_sync),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .rx_clk_0      (rx_clk[0]),
+    .rx_rst_n_0    (rx_rst_n[0]),
+    .rx_data_0     (rx_data[0]),
+    .rx_marker_0   (rx_marker[0]),
+    .rx_clk_1      (rx_clk[1]),
+    .rx_rst_n_1    (rx_rst_n[1]),
+    .rx_data_1     (rx_data[1]),
+    .rx_marker_1   (rx_marker[1]),
+    .rx_clk_2      (rx_clk[2]),
+    .rx_rst_n_2    (rx_rst_n[2]),
+    .rx_data_2     (rx_data[2]),
+    .rx_marker_2   (rx_marker[2]),
+    .rx_clk_3      (rx_clk[3]),
+    .rx_rst_n_3    (rx_rst_n[3]),
+    .rx_data_3     (rx_data[3]),
+    .rx_marker_3   (rx_marker[3]),
+    .rx_clk_4      (rx_clk[4]),
+    .rx_rst_n_4    (rx_rst_n[4]),
+    .rx_data_4     (rx_data[4]),
+    .rx_marker_4   (rx_marker[4]),
+    .rx_clk_5      (rx_clk[5]),
+    .rx_rst_n_5    (rx_rst_n[5]),
+    .rx_data_5     (rx_data[5]),
+    .rx_marker_5   (rx_marker[5]),
+    .rx_clk_6      (rx_clk[6]),
+    .rx_rst_n_6    (rx_rst_n[6]),
+    .rx_data_6     (rx_data[6]),
+    .rx_marker_6   (rx_marker[6]),
+    .rx_clk_7      (rx_clk[7]),
+    .rx_rst_n_7    (rx_rst_n[7]),
+    .rx_data_7     (rx_data[7]),
+    .rx_marker_7   (rx_marker[7]),
+    .rx_clk_8      (rx_clk[8]),
+    .rx_rst_n_8    (rx_rst_n[8]),
+    .rx_data_8     (rx_data[8]),
+    .rx_marker_8   (rx_marker[8]),
+    .rx_clk_9      (rx_clk[9]),
+    .rx_rst_n_9    (rx_rst_n[9]),
+    .rx_data_9     (rx_data[9]),
+    .rx_marker_9   (rx_marker[9]),
+    .rx_clk_10     (rx_clk[10]),
+    .rx_rst_n_10   (rx_rst_n[10]),
+    .rx_data_10    (rx_data[10]),
+    .rx_marker_10  (rx_marker[10]),
+    .rx_clk_11     (rx_clk[11]),
+    .rx_rst_n_11   (rx_rst_n[11]),
+    .rx_data_11    (rx_data[11]),
+    .rx_marker_11  (rx_marker[11]),
+    .rx_clk_12     (rx_clk[12]),
+    .rx_rst_n_12   (rx_rst_n[12]),
+    .rx_data_12    (rx_data[12]),
+    .rx_marker_12  (rx_marker[12]),
+    .rx_clk_13     (rx_clk[13]),
+    .rx_rst_n_13   (rx_rst_n[13]),
+    .rx_data_13    (rx_data[13]),
+    .rx_marker_13  (rx_marker[13]),
+    .rx_clk_14     (rx_clk[14]),
+    .rx_rst_n_14   (rx_rst_n[14]),
+    .rx_data_14    (rx_data[14]),
+    .rx_marker_14  (rx_marker[14]),
+    .rx_clk_15     (rx_clk[15]),
+    .rx_rst_n_15   (rx_rst_n[15]),
+    .rx_data_15    (rx_data[15]),
+    .rx_marker_15  (rx_marker[15]),
+    .beam_data_0   (beam_data[0]),
+    .beam_valid_0  (beam_valid[0]),
+    .beam_frame_0  (beam_frame[0]),
+    .beam_data_1   (beam_data[1]),
+    .beam_valid_1  (beam_valid[1]),
+    .beam_frame_1  (beam_frame[1]),
+    .beam_data_2   (beam_data[2]),
+    .beam_valid_2  (beam_valid[2]),
+    .beam_frame_2  (beam_frame[2]),
+    .beam_data_3   (beam_data[3]),
+    .beam_valid_3  (beam_valid[3]),
+    .beam_frame_3  (beam_frame[3]),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready)
+  );
+
+  // --------------------------------------------------------------------------
+  // Expected data from the model
+  // --------------------------------------------------------------------------
+
+  logic [47:0] stim_words [PERIOD_PAIRS * 4];
+  logic [47:0] exp_words [TABLES * 4 * PERIOD_PAIRS];
+  logic [15:0] gain_words [TABLES * 4 * 256];
+  logic [31:0] hist_words [4 * 256];
+  logic [31:0] acc_words [2 * 4 * 256];
+  logic [15:0] hold_words [2 * TABLES * 4 * 256];
+
+  function automatic logic [23:0] expected_half(int table_id, int port, longint m, int half);
+    logic [47:0] word;
+    word = exp_words[(table_id * 4 + port) * PERIOD_PAIRS + int'(m % PERIOD_PAIRS)];
+    return half == 0 ? word[23:0] : word[47:24];
+  endfunction
+
+  function automatic int table_gain(int table_id, int port, int sub);
+    return int'(gain_words[(table_id * 4 + port) * 256 + sub]);
+  endfunction
+
+  // Hold-off count after a number of passes; branch 1 takes every overload
+  // that depends on the switch frame as set, branch 0 as clear
+  function automatic int table_hold(int branch, int table_id, int port, int sub);
+    return int'(hold_words[((branch * TABLES + table_id) * 4 + port) * 256 + sub]);
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Error reporting
+  // --------------------------------------------------------------------------
+
+  int errors;
+  int checks_failed;
+  longint cyc = 0;
+
+  task automatic fail(input string what);
+    errors++;
+    if (errors <= 40) begin
+      $display("ERROR t=%0t cyc=%0d %s", $time, cyc, what);
+    end
+  endtask
+
+  task automatic fatal(input string what);
+    errors++;
+    $display("ERROR t=%0t cyc=%0d %s", $time, cyc, what);
+    finish_run();
+  endtask
+
+  task automatic check(input bit condition, input string name);
+    if (condition) begin
+      $display("CHECK %s PASS", name);
+    end else begin
+      checks_failed++;
+      fail({"check ", name, " failed"});
+      $display("CHECK %s FAIL", name);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Core and cfg clocks, aligned rising edges
+  // --------------------------------------------------------------------------
+
+  bit clocks_go = 1'b0;
+
+  initial begin
+    core_clk = 1'b0;
+    wait (clocks_go);
+    forever begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  // cfg_lead moves the cfg edges ahead of the core edges, as a longer
+  // core_clk tree does inside the block
+  real cfg_lead;
+
+  initial begin
+    cfg_clk = 1'b0;
+    wait (clocks_go);
+    #(core_period / 2.0 + 2.0 * core_period - cfg_lead);
+    forever begin
+      cfg_clk = ~cfg_clk;
+      #(core_period);
+    end
+  end
+
+  always @(posedge core_clk) begin
+    cyc <= cyc + 1;
+  end
+
+  // --------------------------------------------------------------------------
+  // Lanes
+  // --------------------------------------------------------------------------
+
+  // Lane n of port p sends stream word m = index - skew; marker on slot pair 0
+  longint lane_index [16];
+  int     lane_slip [16];
+  longint stream_base;
+
+  function automatic logic [12:0] lane_word(int lane, longint m);
+    logic [47:0] pair;
+    int port;
+    int role;
+    port = lane / 4;
+    role = lane % 4;
+    if (m < 0) begin
+      return 13'h0A5;
+    end
+    pair = stim_words[port * PERIOD_PAIRS + int'(m % PERIOD_PAIRS)];
+    return {(m % 128) == 0, pair[role*12 +: 12]};
+  endfunction
+
+  function automatic longint lane_stream(int lane);
+    return lane_index[lane] - lane_skew[lane];
+  endfunction
+
+  // Oldest slot pair that every lane of the port has sent
+  function automatic longint port_sent(int port);
+    longint sent;
+    sent = lane_stream(4 * port);
+    for (int n = 1; n < 4; n++) begin
+      if (lane_stream(4 * port + n) < sent) begin
+        sent = lane_stream(4 * port + n);
+      end
+    end
+    return sent;
+  endfunction
+
+  for (genvar lane = 0; lane < 16; lane++) begin : g_lane
+    initial begin : drive
+      real edge_time;
+      real rise_time;
+      real period;
+      logic [12:0] word;
+      rx_clk[lane] = 1'b0;
+      rx_data[lane] = '0;
+      rx_marker[lane] = 1'b0;
+      wait (clocks_go);
+      edge_time = $realtime + lane_phase[lane];
+      forever begin
+        period = 8.0 / (1.0 + port_ppm[lane / 4] * 1.0e-6);
+        // Edges are placed on a 1 ns grid to keep the number of distinct event
+        // times low; the average frequency stays exact, the jitter is 0.5 ns
+        rise_time = real'($rtoi(edge_time + 0.5));
+        #(rise_time - $realtime);
+        rx_clk[lane] = 1'b1;
+
+        // Data changes with the falling edge, 4 ns after the rise
+        #(4.0);
+        rx_clk[lane] = 1'b0;
+        lane_index[lane] = lane_index[lane] + 1 + lane_slip[lane];
+        lane_slip[lane] = 0;
+        word = lane_word(lane, lane_stream(lane));
+        rx_marker[lane] = word[12];
+        rx_data[lane] = word[11:0];
+        edge_time = edge_time + period;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Expected gain per sub-channel
+  // --------------------------------------------------------------------------
+
+  // Each sub-channel holds an ordered list of gain tables that its samples may
+  // use.  Samples move along the list only forwards; once the deadline passes,
+  // only the last entry is accepted.
+  int     gain_list [4][256][4];
+  int     gain_pos [4][256];
+  int     gain_len [4][256];
+  longint gain_deadline [4][256];
+  int     gain_deadline_window [4][256];
+  bit     gain_pinned [4][256];
+  longint gain_switch_cycle [4][256];
+  int     port_passes [4];
+  localparam longint NO_DEADLINE = 64'h7FFF_FFFF_FFFF_FFFF;
+
+  task automatic gain_reset(int port);
+    port_passes[port] = 0;
+    for (int s = 0; s < 256; s++) begin
+      gain_list[port][s][0] = 0;
+      gain_pos[port][s] = 0;
+      gain_len[port][s] = 1;
+      gain_deadline[port][s] = NO_DEADLINE;
+      gain_deadline_window[port][s] = -1;
+      gain_pinned[port][s] = 1'b0;
+      gain_switch_cycle[port][s] = NO_DEADLINE;
+    end
+  endtask
+
+  task automatic gain_push(int port, int sub, int table_id, longint deadline, int deadline_window);
+    int keep;
+    keep = gain_len[port][sub] - gain_pos[port][sub];
+    for (int n = 0; n < keep; n++) begin
+      gain_list[port][sub][n] = gain_list[port][sub][gain_pos[port][sub] + n];
+    end
+    gain_pos[port][sub] = 0;
+    gain_len[port][sub] = keep;
+    if (keep == 4) begin
+      fail($sformatf("gain list full, port %0d sub-channel %0d", port, sub));
+      return;
+    end
+    gain_list[port][sub][keep] = table_id;
+    gain_len[port][sub] = keep + 1;
+    gain_deadline[port][sub] = deadline;
+    gain_deadline_window[port][sub] = deadline_window;
+  endtask
+
+  function automatic bit gain_read_ok(int port, int sub, logic [31:0] value);
+    for (int n = gain_pos[port][sub]; n < gain_len[port][sub]; n++) begin
+      if (value === 32'(table_gain(gain_list[port][sub][n], port, sub))) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic int gain_current(int port, int sub);
+    return gain_list[port][sub][gain_len[port][sub] - 1];
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Beam monitor state
+  // --------------------------------------------------------------------------
+
+  typedef enum int {PORT_IDLE, PORT_RUN} port_state_t;
+
+  port_state_t port_state [4];
+  longint port_m [4];
+  bit     port_may_drop [4];
+
+  // A lane slip goes unseen until the next marker; until the port drops,
+  // its words are shifted and are counted, not checked
+  bit     port_slipped [4];
+  int     slip_words;
+  longint port_join_frame [4];
+  int     port_joins [4];
+  int     port_drops [4];
+  longint port_first_join_cycle [4];
+  longint init_low_cycle;
+
+  longint out_frames;
+  int     out_slot;
+  bit     out_started;
+  longint out_valid_count;
+  real    out_valid_first_time;
+  real    out_valid_last_time;
+  longint out_valid_measured;
+  longint out_window_cycle [int];
+  int     out_windows;
+  bit     measure_rate;
+
+  int     map_active [4][128][2];
+  int     map_next [4][128][2];
+  bit     map_pending;
+  longint map_from_cycle;
+  longint map_by_cycle;
+  int     map_swaps;
+
+  bit     agc_on;
+  longint hist_expected [256];
+
+  task automatic map_identity();
+    for (int b = 0; b < 4; b++) begin
+      for (int k = 0; k < 128; k++) begin
+        map_active[b][k][0] = b;
+        map_active[b][k][1] = b;
+      end
+    end
+  endtask
+
+  task automatic monitor_reset();
+    for (int p = 0; p < 4; p++) begin
+      port_state[p] = PORT_IDLE;
+      port_first_join_cycle[p] = -1;
+      gain_reset(p);
+    end
+    init_low_cycle = cyc;
+    out_started = 1'b0;
+    out_frames = 0;
+    out_slot = 127;
+    map_identity();
+    map_pending = 1'b0;
+    for (int n = 0; n < 256; n++) begin
+      hist_expected[n] = 0;
+    end
+  endtask
+
+  // Window start at the pins: the engine passes over every port whose page
+  // holds a complete window since it joined
+  task automatic window_deadline(int window);
+    for (int p = 0; p < 4; p++) begin
+      for (int s = 0; s < 256; s++) begin
+        if (gain_deadline_window[p][s] >= 0 && gain_deadline_window[p][s] <= window) begin
+          gain_deadline[p][s] = cyc;
+          gain_deadline_window[p][s] = -1;
+        end
+      end
+    end
+  endtask
+
+  task automatic window_start_seen(int window);
+    window_deadline(window);
+    if (window == 0) begin
+      return;
+    end
+    for (int p = 0; p < 4; p++) begin
+      if (port_state[p] == PORT_RUN && port_join_frame[p] <= 64 * (window - 1)) begin
+        for (int n = 0; n < 256; n++) begin
+          hist_expected[n] += hist_words[p * 256 + n];
+        end
+        if (agc_on) begin
+          if (port_passes[p] + 1 >= PASSES) begin
+            fail($sformatf("port %0d needs more engine passes than the cases hold", p));
+          end else begin
+            port_passes[p]++;
+            for (int s = 0; s < 256; s++) begin
+              if (!gain_pinned[p][s]) begin
+                gain_push(p, s, port_passes[p], NO_DEADLINE, window + 1);
+              end
+            end
+          end
+        end
+      end
+    end
+  endtask
+
+  // One half of a port's slot pair, seen at the pins
+  function automatic bit half_matches(int port, longint m, int half, logic [23:0] seen);
+    int sub;
+    sub = 2 * int'(m % 128) + half;
+    if (cyc >= gain_deadline[port][sub]) begin
+      gain_pos[port][sub] = gain_len[port][sub] - 1;
+    end
+    for (int n = gain_pos[port][sub]; n < gain_len[port][sub]; n++) begin
+      if (expected_half(gain_list[port][sub][n], port, m, half) == seen) begin
+        if (n > gain_pos[port][sub]) begin
+          gain_switch_cycle[port][sub] = cyc;
+        end
+        gain_pos[port][sub] = n;
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit half_matches_quiet(int port, longint m, int half, logic [23:0] seen);
+    int sub;
+    sub = 2 * int'(m % 128) + half;
+    for (int n = gain_pos[port][sub]; n < gain_len[port][sub]; n++) begin
+      if (expected_half(gain_list[port][sub][n], port, m, half) == seen) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Beam monitor
+  // --------------------------------------------------------------------------
+
+  bit     monitor_on;
+  int     mismatches;
+  int     misaligned;
+
+  always @(posedge core_clk) begin
+    if (monitor_on) begin
+      monitor_cycle();
+    end
+  end
+
+  task automatic monitor_cycle();
+    bit          any_valid;
+    bit          any_frame;
+    int          slot;
+    logic [23:0] seen [4][2];
+    bit          seen_valid [4][2];
+    bit          all_zero;
+    bit          matched;
+    longint      m;
+    int          src;
+
+    any_valid = beam_valid[0] | beam_valid[1] | beam_valid[2] | beam_valid[3];
+    any_frame = beam_frame[0] | beam_frame[1] | beam_frame[2] | beam_frame[3];
+    for (int b = 1; b < 4; b++) begin
+      if (beam_valid[b] !== beam_valid[0] || beam_frame[b] !== beam_frame[0]) begin
+        misaligned++;
+        fail($sformatf("beam flags differ: valid %b%b%b%b frame %b%b%b%b", beam_valid[3], beam_valid[2],
+                       beam_valid[1], beam_valid[0], beam_frame[3], beam_frame[2], beam_frame[1], beam_frame[0]));
+        break;
+      end
+    end
+    if (!any_valid) begin
+      if (any_frame) begin
+        fail("beam_frame without beam_valid");
+      end
+      return;
+    end
+
+    // Slot count and frame flags
+    if (any_frame) begin
+      if (out_started && out_slot != 127) begin
+        fail($sformatf("frame flag after slot pair %0d", out_slot));
+      end
+      slot = 0;
+    end else begin
+      if (!out_started) begin
+        fail("output before the first frame flag");
+        return;
+      end
+      if (out_slot == 127) begin
+        fail("frame flag missing after slot pair 127");
+      end
+      slot = (out_slot + 1) % 128;
+    end
+    out_slot = slot;
+
+    if (slot == 0) begin
+      if (!out_started) begin
+        out_started = 1'b1;
+        out_frames = 0;
+      end else begin
+        out_frames++;
+      end
+      if (map_pending && cyc > map_by_cycle) begin
+        fail("beam map swap missed its frame start");
+        map_active = map_next;
+        map_pending = 1'b0;
+      end else if (map_pending && cyc >= map_from_cycle) begin
+        map_choose();
+      end
+      // A pass ends within 9,000 cycles, before frame 63 of its window
+      if (out_frames % 64 == 63) begin
+        window_deadline(int'(out_frames / 64) + 1);
+      end
+      if (out_frames % 64 == 0) begin
+        out_windows = int'(out_frames / 64);
+        out_window_cycle[out_windows] = cyc;
+        window_start_seen(out_windows);
+      end
+    end
+
+    // Rate measurement
+    if (measure_rate) begin
+      if (out_valid_measured == 0) begin
+        out_valid_first_time = $realtime;
+      end
+      out_valid_last_time = $realtime;
+      out_valid_measured++;
+    end
+    out_valid_count++;
+
+    // Gather each port's halves through the map
+    for (int p = 0; p < 4; p++) begin
+      seen_valid[p][0] = 1'b0;
+      seen_valid[p][1] = 1'b0;
+    end
+    for (int b = 0; b < 4; b++) begin
+      for (int h = 0; h < 2; h++) begin
+        src = map_active[b][slot][h];
+        if (seen_valid[src][h] && seen[src][h] !== beam_data[b][24*h +: 24]) begin
+          fail($sformatf("port %0d half %0d differs between beams at slot %0d", src, h, slot));
+        end
+        seen[src][h] = beam_data[b][24*h +: 24];
+        seen_valid[src][h] = 1'b1;
+      end
+    end
+
+    for (int p = 0; p < 4; p++) begin
+      if (!seen_valid[p][0] && !seen_valid[p][1]) begin
+        if (port_state[p] == PORT_RUN) begin
+          port_m[p]++;
+        end
+        continue;
+      end
+      all_zero = 1'b1;
+      for (int h = 0; h < 2; h++) begin
+        if (seen_valid[p][h] && seen[p][h] !== 24'd0) begin
+          all_zero = 1'b0;
+        end
+      end
+
+      if (port_state[p] == PORT_RUN) begin
+        m = port_m[p];
+        if (int'(m % 128) != slot) begin
+          fail($sformatf("port %0d stream index %0d out of step with slot %0d", p, m, slot));
+        end
+        matched = 1'b1;
+        for (int h = 0; h < 2; h++) begin
+          if (seen_valid[p][h] && !half_matches(p, m, h, seen[p][h])) begin
+            matched = 1'b0;
+          end
+        end
+        if (!matched) begin
+          if (all_zero && port_may_drop[p]) begin
+            port_slipped[p] = 1'b0;
+            port_state[p] = PORT_IDLE;
+            port_drops[p]++;
+            $display("NOTE cyc=%0d port %0d left lockstep at slot pair %0d", cyc, p, slot);
+          end else if (port_slipped[p]) begin
+            slip_words++;
+          end else begin
+            mismatches++;
+            fail($sformatf("port %0d slot %0d index %0d: seen %h %h, tables %0d..%0d expect %h %h", p, slot, m,
+                           seen[p][1], seen[p][0], gain_pos[p][2*slot], gain_len[p][2*slot] - 1,
+                           expected_half(gain_current(p, 2*slot + 1), p, m, 1),
+                           expected_half(gain_current(p, 2*slot), p, m, 0)));
+          end
+        end
+        port_m[p]++;
+      end else begin
+        if (all_zero) begin
+          continue;
+        end
+        if (slot != 0) begin
+          mismatches++;
+          fail($sformatf("port %0d output from outside lockstep at slot pair %0d", p, slot));
+          continue;
+        end
+        port_rejoin(p, seen, seen_valid);
+      end
+    end
+  endtask
+
+  // A port joins with slot pair 0; find which frame of the stimulus it carries
+  task automatic port_rejoin(int port, logic [23:0] seen [4][2], bit seen_valid [4][2]);
+    longint sent;
+    longint m;
+    bit     ok;
+    int     found;
+    found = -1;
+    for (int f = 0; f < PERIOD_FRAMES; f++) begin
+      ok = 1'b1;
+      for (int h = 0; h < 2; h++) begin
+        if (seen_valid[port][h] && !half_matches_quiet(port, 128 * f, h, seen[port][h])) begin
+          ok = 1'b0;
+        end
+      end
+      if (ok) begin
+        found = f;
+      end
+    end
+    if (found < 0) begin
+      mismatches++;
+      fail($sformatf("port %0d joined with data of no frame start: %h %h", port, seen[port][1], seen[port][0]));
+      return;
+    end
+
+    // Nearest stream index at or below what the lanes have sent
+    sent = port_sent(port);
+    m = sent - ((sent - 128 * found) % PERIOD_PAIRS + PERIOD_PAIRS) % PERIOD_PAIRS;
+    for (int h = 0; h < 2; h++) begin
+      if (seen_valid[port][h]) begin
+        void'(half_matches(port, m, h, seen[port][h]));
+      end
+    end
+    port_m[port] = m + 1;
+    port_state[port] = PORT_RUN;
+    port_join_frame[port] = out_frames;
+    if (port_first_join_cycle[port] < 0) begin
+      port_first_join_cycle[port] = cyc;
+    end
+    port_joins[port]++;
+    $display("NOTE cyc=%0d port %0d joined at output frame %0d, stream index %0d, lanes at %0d", cyc, port,
+             out_frames, m, sent);
+  endtask
+
+  // No port left in lockstep: the next join restarts frame and window counts
+  always @(posedge core_clk) begin
+    if (monitor_on && out_started && port_state[0] == PORT_IDLE && port_state[1] == PORT_IDLE &&
+        port_state[2] == PORT_IDLE && port_state[3] == PORT_IDLE) begin
+      out_started = 1'b0;
+      for (int p = 0; p < 4; p++) begin
+        for (int s = 0; s < 256; s++) begin
+          if (gain_deadline_window[p][s] >= 0) begin
+            gain_deadline[p][s] = cyc;
+            gain_deadline_window[p][s] = -1;
+          end
+        end
+      end
+    end
+  end
+
+  // Lanes must stay within the buffer depth of the output
+  task automatic check_backlog(string name);
+    longint backlog;
+    bit ok;
+    ok = 1'b1;
+    for (int p = 0; p < 4; p++) begin
+      if (port_state[p] == PORT_RUN) begin
+        backlog = port_sent(p) - port_m[p];
+        $display("NOTE port %0d backlog %0d slot pairs (lanes sent %0d, output reached %0d)", p, backlog,
+                 port_sent(p), port_m[p]);
+        if (backlog < 0 || backlog > MAX_BACKLOG) begin
+          ok = 1'b0;
+        end
+      end
+    end
+    check(ok, name);
+  endtask
+
+  // Beam map swap: the frame chosen by the data must lie inside the window
+  task automatic map_choose();
+    bit new_ok;
+    int src;
+    new_ok = 1'b1;
+    for (int b = 0; b < 4; b++) begin
+      for (int h = 0; h < 2; h++) begin
+        src = map_next[b][0][h];
+        if (port_state[src] == PORT_RUN &&
+            !half_matches_quiet(src, port_m[src], h, beam_data[b][24*h +: 24])) begin
+          new_ok = 1'b0;
+        end
+      end
+    end
+    if (new_ok) begin
+      map_active = map_next;
+      map_pending = 1'b0;
+      map_swaps++;
+      $display("NOTE cyc=%0d beam map swapped at the pins", cyc);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // AXI4-Lite master
+  // --------------------------------------------------------------------------
+
+  bit axi_abort;
+  bit axi_immediate;
+  int axi_rready_delay;
+  int axi_bready_delay;
+  longint axi_last_write_cycles;
+
+  task automatic axi_write(input logic [15:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                           output logic [1:0] resp, output bit done);
+    int wait_cycles;
+    longint start;
+    bit aw_taken;
+    bit w_taken;
+    done = 1'b0;
+    resp = 2'bxx;
+    start = cyc;
+    if (!axi_immediate) begin
+      @(posedge cfg_clk);
+      #1;
+    end
+    s_axi_awaddr = addr;
+    s_axi_awvalid = 1'b1;
+    s_axi_wdata = data;
+    s_axi_wstrb = strb;
+    s_axi_wvalid = 1'b1;
+    s_axi_bready = (axi_bready_delay == 0);
+    wait_cycles = 0;
+    forever begin
+      @(posedge cfg_clk);
+      if (axi_abort) begin
+        #1;
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        s_axi_bready = 1'b0;
+        return;
+      end
+      aw_taken = s_axi_awready && s_axi_awvalid;
+      w_taken = s_axi_wready && s_axi_wvalid;
+      #1;
+      if (aw_taken) begin
+        s_axi_awvalid = 1'b0;
+      end
+      if (w_taken) begin
+        s_axi_wvalid = 1'b0;
+      end
+      if (!s_axi_awvalid && !s_axi_wvalid) begin
+        break;
+      end
+      if (++wait_cycles > 4000) begin
+        fatal($sformatf("AXI write to %h never accepted", addr));
+      end
+    end
+    wait_cycles = 0;
+    forever begin
+      @(posedge cfg_clk);
+      if (axi_abort) begin
+        #1;
+        s_axi_bready = 1'b0;
+        return;
+      end
+      if (s_axi_bvalid && s_axi_bready) begin
+        break;
+      end
+      if (s_axi_bvalid && !s_axi_bready) begin
+        for (int n = 1; n < axi_bready_delay; n++) begin
+          @(posedge cfg_clk);
+        end
+        #1;
+        s_axi_bready = 1'b1;
+      end
+      if (++wait_cycles > 4000) begin
+        fatal($sformatf("AXI write to %h never answered", addr));
+      end
+    end
+    resp = s_axi_bresp;
+    done = 1'b1;
+    #1;
+    s_axi_bready = 1'b0;
+    axi_last_write_cycles = cyc - start;
+  endtask
+
+  longint axi_read_min;
+  longint axi_read_max;
+
+  task automatic axi_read(input logic [15:0] addr, output logic [31:0] data, output logic [1:0] resp,
+                          output bit done);
+    int wait_cycles;
+    longint start;
+    done = 1'b0;
+    start = cyc;
+    resp = 2'bxx;
+    data = 'x;
+    if (!axi_immediate) begin
+      @(posedge cfg_clk);
+      #1;
+    end
+    s_axi_araddr = addr;
+    s_axi_arvalid = 1'b1;
+    s_axi_rready = (axi_rready_delay == 0);
+    wait_cycles = 0;
+    forever begin
+      @(posedge cfg_clk);
+      if (axi_abort) begin
+        #1;
+        s_axi_arvalid = 1'b0;
+        s_axi_rready = 1'b0;
+        return;
+      end
+      if (s_axi_arready) begin
+        #1;
+        s_axi_arvalid = 1'b0;
+        break;
+      end
+      if (++wait_cycles > 4000) begin
+        fatal($sformatf("AXI read of %h never accepted", addr));
+      end
+    end
+    wait_cycles = 0;
+    forever begin
+      @(posedge cfg_clk);
+      if (axi_abort) begin
+        #1;
+        s_axi_rready = 1'b0;
+        return;
+      end
+      if (s_axi_rvalid && s_axi_rready) begin
+        break;
+      end
+      if (s_axi_rvalid && !s_axi_rready) begin
+        for (int n = 1; n < axi_rready_delay; n++) begin
+          @(posedge cfg_clk);
+        end
+        #1;
+        s_axi_rready = 1'b1;
+      end
+      if (++wait_cycles > 4000) begin
+        fatal($sformatf("AXI read of %h never answered", addr));
+      end
+    end
+    data = s_axi_rdata;
+    resp = s_axi_rresp;
+    done = 1'b1;
+    if (cyc - start < axi_read_min) axi_read_min = cyc - start;
+    if (cyc - start > axi_read_max) axi_read_max = cyc - start;
+    #1;
+    s_axi_rready = 1'b0;
+  endtask
+
+  // Checked accesses
+  task automatic reg_write(input logic [15:0] addr, input logic [31:0] data);
+    logic [1:0] resp;
+    bit done;
+    axi_write(addr, data, 4'hF, resp, done);
+    if (!done || resp !== OKAY) begin
+      fail($sformatf("write %h to %h: response %b", data, addr, resp));
+    end
+  endtask
+
+  task automatic reg_read(input logic [15:0] addr, output logic [31:0] data);
+    logic [1:0] resp;
+    bit done;
+    axi_read(addr, data, resp, done);
+    if (!done || resp !== OKAY) begin
+      fail($sformatf("read of %h: response %b", addr, resp));
+    end
+  endtask
+
+  task automatic reg_expect(input logic [15:0] addr, input logic [31:0] expected, input string name);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if (data !== expected) begin
+      fail($sformatf("%s: read %h from %h, expected %h", name, data, addr, expected));
+    end
+  endtask
+
+  // A sub-channel whose host-table output saturates in some frame of the
+  // period but not in the last one
+  function automatic bit partial_saturation(int port, int sub);
+    logic [23:0] half;
+    bit          early;
+    bit          last;
+    early = 1'b0;
+    last = 1'b0;
+    for (int f = 0; f < PERIOD_FRAMES; f++) begin
+      half = expected_half(TABLE_HOST, port, 128 * f + sub / 2, sub % 2);
+      if (half[11:0] == 12'h7FF || half[11:0] == 12'h800 || half[23:12] == 12'h7FF || half[23:12] == 12'h800) begin
+        if (f == PERIOD_FRAMES - 1) last = 1'b1;
+        else early = 1'b1;
+      end
+    end
+    return early && !last;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Frame sync and cycle stamps
+  // --------------------------------------------------------------------------
+
+  longint fsync_edge;
+
+  task automatic pulse_frame_sync();
+    @(posedge core_clk);
+    #1;
+    frame_sync = 1'b1;
+    fsync_edge = cyc;
+    @(posedge core_clk);
+    #1;
+    frame_sync = 1'b0;
+  endtask
+
+  // Latency from the E0 edge of a window's first read to the pins
+  task automatic measure_latency(output longint latency);
+    logic [31:0] fsync_stamp;
+    logic [31:0] window_stamp;
+    longint offset;
+    int window;
+    pulse_frame_sync();
+    reg_read(16'h0028, fsync_stamp);
+    offset = longint'(fsync_stamp) - fsync_edge;
+    window = out_windows;
+    reg_read(16'h002C, window_stamp);
+    if (out_windows != window) begin
+      fail("window changed during the latency measurement");
+    end
+    latency = out_window_cycle[window] - (longint'(window_stamp) - offset);
+    $display("NOTE latency: FSYNC_STAMP %0d at bench edge %0d, WINDOW_STAMP %0d, window %0d at pins at %0d",
+             fsync_stamp, fsync_edge, window_stamp, window, out_window_cycle[window]);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Waiting
+  // --------------------------------------------------------------------------
+
+  task automatic wait_cycles(longint n);
+    repeat (n) @(posedge core_clk);
+  endtask
+
+  task automatic wait_window(int window);
+    longint limit;
+    limit = cyc + 12000;
+    while (!(out_started && out_windows >= window)) begin
+      @(posedge core_clk);
+      if (cyc > limit) begin
+        fatal($sformatf("window %0d never started at the pins", window));
+      end
+    end
+  endtask
+
+  task automatic wait_all_running(longint limit_cycles, string name);
+    longint limit;
+    limit = cyc + limit_cycles;
+    while (!(port_state[0] == PORT_RUN && port_state[1] == PORT_RUN && port_state[2] == PORT_RUN &&
+             port_state[3] == PORT_RUN)) begin
+      @(posedge core_clk);
+      if (cyc > limit) begin
+        check(1'b0, name);
+        finish_run();
+      end
+    end
+    check(1'b1, name);
+  endtask
+
+  // No port may join before init_done; a read that still saw it low bounds
+  // the earliest legal join from below
+
+  task automatic wait_init_done();
+    logic [31:0] status;
+    longint start;
+    for (int n = 0; n < 200; n++) begin
+      start = cyc;
+      reg_read(16'h000C, status);
+      if (status[10]) begin
+        for (int p = 0; p < 4; p++) begin
+          if (port_first_join_cycle[p] >= 0 && port_first_join_cycle[p] - 8 < init_low_cycle) begin
+            fail($sformatf("port %0d joined at the pins at %0d, before init_done (still low at %0d)", p,
+                           port_first_join_cycle[p], init_low_cycle));
+          end
+        end
+        return;
+      end
+      init_low_cycle = start;
+    end
+    fail("STATUS.init_done never set");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Histogram
+  // --------------------------------------------------------------------------
+
+  // Swap the histogram banks and compare the readable bank with the passes
+  // counted since the previous swap.  Request only after a window's pass has
+  // begun, so that the swap follows that pass.
+  task automatic histogram_check(string name);
+    logic [31:0] command;
+    logic [31:0] data;
+    longint expected [256];
+    longint total;
+    bit ok;
+    expected = hist_expected;
+    for (int n = 0; n < 256; n++) begin
+      hist_expected[n] = 0;
+    end
+    total = 0;
+    for (int n = 0; n < 256; n++) begin
+      total += expected[n];
+    end
+    reg_write(16'h0008, 32'h2);
+    for (int n = 0; n < 2000; n++) begin
+      reg_read(16'h0008, command);
+      if (!command[1]) begin
+        break;
+      end
+    end
+    if (command[1]) begin
+      fail("histogram swap never done");
+    end
+    ok = 1'b1;
+    for (int n = 0; n < 256; n++) begin
+      reg_read(16'h8000 + 16'(4 * n), data);
+      if (longint'(data) != expected[n]) begin
+        ok = 1'b0;
+        fail($sformatf("%s: histogram bin %0d holds %0d, expected %0d", name, n, data, expected[n]));
+      end
+    end
+    $display("NOTE %s: readable bank expected %0d counts", name, total);
+    check(ok, name);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run control
+  // --------------------------------------------------------------------------
+
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("NOTE %0d core cycles, %0d output slot pairs", cyc, out_valid_count);
+      $display("BENCH PASS");
+    end else begin
+      $display("NOTE %0d errors, %0d failed checks", errors, checks_failed);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  initial begin : watchdog
+    wait (clocks_go);
+    #(real'(run_cycles) * core_period);
+    fatal($sformatf("watchdog: run %s still going after %0d core cycles", test, run_cycles));
+  end
+
+  // Every bench variable starts from a known value, also when a simulator
+  // fills uninitialized state at random
+  task automatic clear_state();
+    errors = 0;
+    checks_failed = 0;
+    mismatches = 0;
+    misaligned = 0;
+    slip_words = 0;
+    map_swaps = 0;
+    monitor_on = 1'b0;
+    measure_rate = 1'b0;
+    agc_on = 1'b0;
+    axi_abort = 1'b0;
+    axi_immediate = 1'b0;
+    axi_last_write_cycles = 0;
+    axi_read_min = 1000000;
+    axi_read_max = 0;
+    out_valid_count = 0;
+    out_valid_measured = 0;
+    out_valid_first_time = 0.0;
+    out_valid_last_time = 0.0;
+    out_windows = 0;
+    out_started = 1'b0;
+    out_slot = 127;
+    out_frames = 0;
+    fsync_edge = 0;
+    init_low_cycle = 0;
+    map_pending = 1'b0;
+    map_from_cycle = 0;
+    map_by_cycle = 0;
+    for (int p = 0; p < 4; p++) begin
+      port_state[p] = PORT_IDLE;
+      port_m[p] = 0;
+      port_may_drop[p] = 1'b0;
+      port_slipped[p] = 1'b0;
+      port_join_frame[p] = 0;
+      port_joins[p] = 0;
+      port_drops[p] = 0;
+      port_first_join_cycle[p] = -1;
+      port_passes[p] = 0;
+    end
+    for (int lane = 0; lane < 16; lane++) begin
+      lane_index[lane] = 0;
+      lane_slip[lane] = 0;
+    end
+  endtask
+
+  task automatic set_defaults();
+    core_period = 7.142;
+    for (int p = 0; p < 4; p++) begin
+      port_ppm[p] = 0.0;
+    end
+    for (int lane = 0; lane < 16; lane++) begin
+      lane_skew[lane] = 0;
+      lane_phase[lane] = real'((3 * lane + lane / 4) % 8) + 0.2;
+      lane_slip[lane] = 0;
+    end
+    case_name = "mixed";
+    run_cycles = 40000;
+    cfg_lead = 0.0;
+  endtask
+
+  // Lane skews 0..6 words; port 2 carries the latest data
+  task automatic set_skew();
+    int skew [16] = '{0, 2, 4, 1, 3, 0, 5, 2, 6, 5, 6, 4, 1, 6, 0, 3};
+    for (int lane = 0; lane < 16; lane++) begin
+      lane_skew[lane] = skew[lane];
+    end
+  endtask
+
+  task automatic load_case();
+    $readmemh({"tests/cases/", case_name, "_stim.hex"}, stim_words);
+    $readmemh({"tests/cases/", case_name, "_exp.hex"}, exp_words);
+    $readmemh({"tests/cases/", case_name, "_gain.hex"}, gain_words);
+    $readmemh({"tests/cases/", case_name, "_hist.hex"}, hist_words);
+    $readmemh({"tests/cases/", case_name, "_acc.hex"}, acc_words);
+    $readmemh({"tests/cases/", case_name, "_hold.hex"}, hold_words);
+    if (^stim_words[PERIOD_PAIRS * 4 - 1] === 1'bx || ^exp_words[TABLES * 4 * PERIOD_PAIRS - 1] === 1'bx ||
+        ^gain_words[TABLES * 4 * 256 - 1] === 1'bx || ^acc_words[2047] === 1'bx ||
+        ^hold_words[2 * TABLES * 4 * 256 - 1] === 1'bx) begin
+      $display("ERROR case files of %s incomplete", case_name);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endtask
+
+  // Reset everything, start clocks and lanes, release in domain order
+  task automatic start_up();
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    frame_sync = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    scan_clk = 1'b0;
+    s_axi_awaddr = '0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wdata = '0;
+    s_axi_wstrb = '0;
+    s_axi_wvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    s_axi_araddr = '0;
+    s_axi_arvalid = 1'b0;
+    s_axi_rready = 1'b0;
+    cyc = 0;
+    for (int lane = 0; lane < 16; lane++) begin
+      rx_rst_n[lane] = 1'b0;
+      lane_index[lane] = stream_base;
+    end
+    monitor_reset();
+    clocks_go = 1'b1;
+    #100;
+    for (int lane = 0; lane < 16; lane++) begin
+      rx_rst_n[lane] = 1'b1;
+    end
+    @(posedge cfg_clk);
+    #1;
+    cfg_rst_n = 1'b1;
+    core_rst_n = 1'b1;
+    monitor_on = 1'b1;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Main
+  // --------------------------------------------------------------------------
+
+  initial begin : main
+    real period_arg;
+    clear_state();
+    set_defaults();
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "workload";
+    end
+    if ($value$plusargs("period_ns=%f", period_arg)) begin
+      core_period = period_arg;
+    end
+    stream_base = 300;
+    axi_rready_delay = 0;
+    axi_bready_delay = 0;
+    $display("NOTE run %s", test);
+
+    case (test)
+      "workload":   run_workload();
+      "core_reset": run_core_reset();
+      "cfg_reset":  run_cfg_reset();
+      "lane_reset": run_lane_reset();
+      "overflow":   run_overflow();
+      "axi":        run_axi();
+      "agc_host":   run_agc_host();
+      "holdoff":    run_holdoff();
+      default: begin
+        $display("ERROR unknown test %s", test);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    endcase
+    finish_run();
+  end
+
+  // --------------------------------------------------------------------------
+  // workload: sustained traffic, the 30,000-cycle exit case
+  // --------------------------------------------------------------------------
+
+  // Ports at +200 and -200 ppm at once, 6 words of lane skew, engine on
+  task automatic run_workload();
+    longint latency;
+    longint latency_first;
+    bit     latency_same;
+    real    msps;
+    logic [31:0] data;
+    int     acc_ok;
+
+    port_ppm[0] = 200.0;
+    port_ppm[1] = 60.0;
+    port_ppm[2] = -60.0;
+    port_ppm[3] = -200.0;
+    set_skew();
+    run_cycles = 31000;
+    load_case();
+    start_up();
+    wait_init_done();
+    reg_write(16'h0004, 32'hF1);
+    agc_on = 1'b1;
+    wait_all_running(3000, "exit_all_ports_join_together");
+    check(port_join_frame[0] == 0 && port_join_frame[1] == 0 && port_join_frame[2] == 0 &&
+          port_join_frame[3] == 0, "exit_joined_same_frame");
+    measure_rate = 1'b1;
+
+    // Window 1: first pass, histogram of pass 1, accumulators, latency
+    wait_window(1);
+    measure_latency(latency_first);
+    wait_cycles(400);
+    histogram_check("dr8_hist_window1");
+    acc_ok = 0;
+    for (int n = 0; n < 16; n++) begin
+      int p;
+      int s;
+      p = n % 4;
+      s = (n * 37 + 5) % 256;
+      reg_read(16'h6000 + 16'(4 * (256 * p + s)), data);
+      if (data === acc_words[256 * p + s]) begin
+        acc_ok++;
+      end else begin
+        fail($sformatf("accumulator port %0d sub-channel %0d: read %h, expected %h", p, s, data,
+                       acc_words[256 * p + s]));
+      end
+    end
+    check(acc_ok == 16, "dr5_accumulators_finished_page");
+
+    // Window 2: second pass, swap requested later in the window
+    wait_window(2);
+    measure_latency(latency);
+    latency_same = (latency == latency_first);
+    wait_cycles(2500);
+    pulse_frame_sync();
+    histogram_check("dr8_hist_window2");
+
+    while (cyc < 30000) begin
+      @(posedge core_clk);
+    end
+    measure_rate = 1'b0;
+
+    msps = 2.0 * real'(out_valid_measured - 1) / ((out_valid_last_time - out_valid_first_time) / 1000.0);
+    check(mismatches == 0, "exit_output_equals_model");
+    check(misaligned == 0, "exit_beams_frame_aligned");
+    check(port_drops[0] + port_drops[1] + port_drops[2] + port_drops[3] == 0 &&
+          port_joins[0] == 1 && port_joins[1] == 1 && port_joins[2] == 1 && port_joins[3] == 1,
+          "exit_no_port_left_lockstep");
+    check_backlog("exit_no_lost_sample");
+    check(latency_same && latency_first > 0 && latency_first <= 10, "exit_latency_equal_and_within_10");
+    reg_expect(16'h0010, 32'h0, "workload EVENTS");
+    $display("FIGURE beam_msps %0.3f", msps);
+    $display("FIGURE latency_cycles %0d", latency_first);
+    $display("FIGURE cycles %0d", cyc);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // core_reset: core reset in mid-traffic with AXI transactions outstanding
+  // --------------------------------------------------------------------------
+
+  task automatic run_core_reset();
+    logic [31:0] rdata;
+    logic [1:0]  rresp;
+    logic [1:0]  wresp;
+    bit          rdone;
+    bit          wdone;
+    logic [31:0] data;
+    logic [31:0] id_data;
+    logic [1:0]  id_resp;
+    logic [1:0]  tgt_resp;
+    bit          id_done;
+    bit          tgt_done;
+
+    port_ppm[0] = 100.0;
+    port_ppm[2] = -100.0;
+    set_skew();
+    run_cycles = 40000;
+    load_case();
+    start_up();
+    wait_init_done();
+    reg_write(16'h0004, 32'hF1);
+    reg_write(16'h0014, 32'hC0);
+    agc_on = 1'b1;
+    wait_all_running(3000, "core_reset_start");
+
+    // Gains that the reset must bring back to unity, late in the init order
+    for (int s = 200; s < 256; s++) begin
+      gain_push(1, s, TABLE_HOST, NO_DEADLINE, -1);
+      reg_write(16'h4000 + 16'(4 * (256 + s)), 32'(table_gain(TABLE_HOST, 1, s)));
+      gain_deadline[1][s] = cyc + 16;
+    end
+    wait_cycles(300);
+
+    // Accumulator read (waits for a free cycle) and a write, then the reset
+    fork
+      axi_read(16'h6000 + 16'(4 * 17), rdata, rresp, rdone);
+      axi_write(16'h001C, 32'd7, 4'hF, wresp, wdone);
+      begin
+        while (!(s_axi_arvalid && s_axi_arready)) @(posedge cfg_clk);
+        @(posedge core_clk);
+        #1;
+        core_rst_n = 1'b0;
+        for (int p = 0; p < 4; p++) begin
+          port_may_drop[p] = 1'b1;
+        end
+
+        // Traffic keeps running through the reset
+        wait_cycles(40);
+        @(posedge cfg_clk);
+        #1;
+        core_rst_n = 1'b1;
+        monitor_reset();
+        for (int p = 0; p < 4; p++) begin
+          port_may_drop[p] = 1'b0;
+        end
+      end
+    join
+    check(rdone && wdone, "dr3_core_reset_transactions_complete");
+    check(rresp === SLVERR, "dr3_core_reset_read_spanning_slverr");
+    $display("NOTE write spanning or following core reset answered %b", wresp);
+    axi_immediate = 1'b1;
+    fork
+      axi_read(16'h0000, id_data, id_resp, id_done);
+      axi_write(16'h0014, 32'hC0, 4'hF, tgt_resp, tgt_done);
+      begin
+        #2;
+        axi_immediate = 1'b0;
+      end
+    join
+    check(id_done && id_resp === OKAY && id_data === 32'h4E414743, "core_reset_first_cycle_read");
+    check(tgt_done && tgt_resp === OKAY, "core_reset_first_cycle_write");
+    wait_init_done();
+    reg_expect(16'h0004, 32'hF0, "CONTROL after core reset");
+    reg_expect(16'h4000 + 16'(4 * 300), 32'd4096, "gain after core reset");
+    reg_read(16'h001C, data);
+    check((wresp === OKAY && data === 32'd7) || (wresp === SLVERR && data === 32'd4),
+          "dr3_core_reset_write_response_matches_effect");
+    reg_write(16'h001C, 32'd4);
+
+    reg_write(16'h0004, 32'hF1);
+    wait_all_running(3000, "core_reset_rejoin");
+
+    // First window after reset: no gain change, no histogram count
+    wait_cycles(600);
+    histogram_check("dr7_core_reset_hist_first_window");
+    wait_window(1);
+    wait_cycles(300);
+    histogram_check("dr7_core_reset_hist_second_window");
+    wait_window(2);
+    wait_cycles(200);
+    check(mismatches == 0, "core_reset_output_equals_model");
+    check(misaligned == 0, "core_reset_beams_aligned");
+    check_backlog("core_reset_no_lost_sample");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // cfg_reset: cfg reset in mid-traffic with AXI transactions outstanding
+  // --------------------------------------------------------------------------
+
+  task automatic run_cfg_reset();
+    logic [31:0] rdata;
+    logic [1:0]  rresp;
+    logic [1:0]  wresp;
+    bit          rdone;
+    bit          wdone;
+    logic [31:0] first_data;
+    logic [1:0]  first_resp;
+    bit          first_done;
+    logic [1:0]  w2_resp;
+    bit          w2_done;
+    logic [31:0] data;
+    int          ok;
+
+    port_ppm[1] = 150.0;
+    port_ppm[3] = -150.0;
+    cfg_lead = 4.0;
+    set_skew();
+    run_cycles = 12000;
+    load_case();
+    start_up();
+    wait_init_done();
+    reg_write(16'h4000 + 16'(4 * (256 * 1 + 9)), 32'(table_gain(TABLE_HOST, 1, 9)));
+    gain_push(1, 9, TABLE_HOST, cyc + 60, -1);
+    wait_all_running(3000, "cfg_reset_start");
+    wait_cycles(800);
+
+    // Read of an accumulator and a gain write in flight when cfg_rst_n falls
+    gain_push(1, 11, TABLE_HOST, NO_DEADLINE, -1);
+    fork
+      axi_read(16'h6000 + 16'(4 * 40), rdata, rresp, rdone);
+      axi_write(16'h4000 + 16'(4 * (256 * 1 + 11)), 32'(table_gain(TABLE_HOST, 1, 11)), 4'hF, wresp, wdone);
+      begin
+        while (!(s_axi_arvalid && s_axi_arready)) @(posedge cfg_clk);
+        @(posedge cfg_clk);
+        #1;
+        cfg_rst_n = 1'b0;
+        axi_abort = 1'b1;
+      end
+    join
+    $display("NOTE transactions cut by cfg reset: read done %0d, write done %0d", rdone, wdone);
+    wait_cycles(20);
+    @(posedge cfg_clk);
+    #1;
+    axi_abort = 1'b0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    cfg_rst_n = 1'b1;
+
+    // First cycle after release: a read of a known gain and a write
+    axi_immediate = 1'b1;
+    fork
+      axi_read(16'h4000 + 16'(4 * (256 * 1 + 9)), first_data, first_resp, first_done);
+      axi_write(16'h0018, 32'd80, 4'hF, w2_resp, w2_done);
+      begin
+        #2;
+        axi_immediate = 1'b0;
+      end
+    join
+    check(first_done && first_resp === OKAY && first_data === 32'(table_gain(TABLE_HOST, 1, 9)),
+          "dr3_cfg_reset_first_read_own_data");
+    check(w2_done && w2_resp === OKAY, "cfg_reset_first_cycle_write");
+    reg_expect(16'h0018, 32'd80, "AGC_STEP written after cfg reset");
+
+    // The cut write either landed or was dropped; later reads give their own data
+    reg_read(16'h4000 + 16'(4 * (256 * 1 + 11)), data);
+    check(data === 32'(table_gain(TABLE_HOST, 1, 11)) || data === 32'd4096, "dr3_cfg_reset_cut_write_whole");
+    if (data === 32'd4096) begin
+      gain_reset_sub(1, 11);
+    end else begin
+      gain_push(1, 11, TABLE_HOST, cyc + 60, -1);
+    end
+    ok = 0;
+    for (int n = 0; n < 8; n++) begin
+      reg_read(16'h0000, data);
+      if (data === 32'h4E414743) ok++;
+      reg_read(16'h0014, data);
+      if (data === 32'hC0) ok++;
+    end
+    check(ok == 16, "dr3_cfg_reset_no_stale_response");
+    wait_cycles(2000);
+    check(mismatches == 0 && port_drops[0] + port_drops[1] + port_drops[2] + port_drops[3] == 0,
+          "cfg_reset_traffic_bit_exact");
+    check(misaligned == 0, "cfg_reset_beams_aligned");
+    check_backlog("cfg_reset_no_lost_sample");
+  endtask
+
+  task automatic gain_reset_sub(int port, int sub);
+    gain_list[port][sub][0] = 0;
+    gain_pos[port][sub] = 0;
+    gain_len[port][sub] = 1;
+    gain_deadline[port][sub] = NO_DEADLINE;
+    gain_deadline_window[port][sub] = -1;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // lane_reset: one lane of the latest port reset in mid-traffic
+  // --------------------------------------------------------------------------
+
+  task automatic run_lane_reset();
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [1:0]  resp;
+    bit          done;
+    longint      release_cycle;
+    int          joins_before;
+    int          rejoin_window;
+
+    port_ppm[0] = 120.0;
+    port_ppm[3] = -120.0;
+    set_skew();
+    run_cycles = 40000;
+    load_case();
+    start_up();
+    wait_init_done();
+    reg_write(16'h0004, 32'hF1);
+    agc_on = 1'b1;
+    wait_all_running(3000, "lane_reset_start");
+    wait_cycles(3000);
+
+    // Lane 9 belongs to port 2, whose lanes are up to 6 words late
+    port_may_drop[2] = 1'b1;
+    joins_before = port_joins[2];
+    @(posedge core_clk);
+    #0.7;
+    rx_rst_n[9] = 1'b0;
+    wait_cycles(30);
+    #0.3;
+    rx_rst_n[9] = 1'b1;
+    release_cycle = cyc;
+    @(posedge cfg_clk);
+    #0.5;
+    axi_immediate = 1'b1;
+    fork
+      axi_read(16'h000C, status, resp, done);
+      begin
+        #0.1;
+        axi_immediate = 1'b0;
+      end
+    join
+    check(done && resp === OKAY, "lane_reset_first_cycle_access");
+    while (port_joins[2] == joins_before && cyc < release_cycle + 128 * 9 * REJOIN_FRAMES) begin
+      @(posedge core_clk);
+    end
+    check(port_joins[2] == joins_before + 1 && port_drops[2] == 1, "s2_latest_port_rejoins");
+    check(port_drops[0] + port_drops[1] + port_drops[3] == 0 && mismatches == 0, "s4_other_ports_bit_exact");
+    port_may_drop[2] = 1'b0;
+    reg_read(16'h0010, data);
+    check(data[15:12] === 4'b0100 && data[3:0] === 4'b0000, "lane_reset_events_left_lockstep");
+    reg_write(16'h0010, data);
+    reg_read(16'h000C, status);
+    check(status[3:0] === 4'hF && status[7:4] === 4'h0, "lane_reset_status_all_running");
+
+    // Rejoined port keeps its gains until a complete window has been counted
+    rejoin_window = int'(port_join_frame[2] / 64) + 1;
+    wait_window(rejoin_window);
+    wait_cycles(300);
+    histogram_check("dr7_realign_hist_partial_window");
+    wait_window(rejoin_window + 1);
+    wait_cycles(300);
+    histogram_check("dr7_realign_hist_complete_window");
+    wait_cycles(200);
+    check(mismatches == 0, "dr7_realign_gains_and_output");
+    check(misaligned == 0, "lane_reset_beams_aligned");
+    check_backlog("dr2_no_lost_sample");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // overflow: a lasting frequency offset and a marker slip
+  // --------------------------------------------------------------------------
+
+  task automatic run_overflow();
+    logic [31:0] data;
+    longint      limit;
+    longint      drift_start;
+
+    port_ppm[1] = 3000.0;
+    set_skew();
+    run_cycles = 26000;
+    load_case();
+    start_up();
+    wait_init_done();
+    port_may_drop[1] = 1'b1;
+    wait_all_running(3000, "overflow_start");
+
+    // Port 1 fills its buffers until they overflow, then re-aligns
+    drift_start = cyc;
+    limit = cyc + 12000;
+    while (port_drops[1] == 0 && cyc < limit) @(posedge core_clk);
+    check(port_drops[1] >= 1, "dr1_overflow_leaves_lockstep");
+
+    // The port now leads by more than a buffer; run it slow for as long to
+    // bring its frames back within the skew range, then expect the re-alignment
+    port_ppm[1] = -3000.0;
+    wait_cycles(cyc - drift_start);
+    port_ppm[1] = 0.0;
+    limit = cyc + 128 * 9 * REJOIN_FRAMES;
+    while (port_state[1] != PORT_RUN && cyc < limit) @(posedge core_clk);
+    check(port_state[1] == PORT_RUN, "dr1_overflow_realigns_at_frame_start");
+    reg_read(16'h0010, data);
+    check(data[1] === 1'b1 && data[13] === 1'b1, "dr1_events_overflow_and_left");
+    reg_write(16'h0010, data);
+    wait_cycles(200);
+    reg_read(16'h0010, data);
+    check(data === 32'h0, "events_cleared_by_write_one");
+
+    // One lane of port 3 slips a word: markers disagree, the port re-aligns
+    port_may_drop[3] = 1'b1;
+    wait_cycles(500);
+    port_slipped[3] = 1'b1;
+    lane_slip[13] = 1;
+    limit = cyc + 3000;
+    while (port_drops[3] == 0 && cyc < limit) @(posedge core_clk);
+    check(port_drops[3] == 1, "misalign_leaves_lockstep");
+    $display("NOTE %0d slot pairs of port 3 shifted by the slip before it left lockstep", slip_words);
+    check(slip_words <= 128, "misalign_detected_at_next_marker");
+    limit = cyc + 128 * 9 * REJOIN_FRAMES;
+    while (port_state[3] != PORT_RUN && cyc < limit) @(posedge core_clk);
+    check(port_state[3] == PORT_RUN, "misalign_realigns");
+    reg_read(16'h0010, data);
+    check(data[7] === 1'b1, "events_misalign");
+    wait_cycles(500);
+    check(mismatches == 0 && port_drops[0] == 0 && port_drops[2] == 0, "overflow_other_ports_bit_exact");
+    check(misaligned == 0, "overflow_beams_aligned");
+    check_backlog("overflow_no_lost_sample");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // axi: register map, response latencies, gain writes under traffic, map swap
+  // --------------------------------------------------------------------------
+
+  task automatic run_axi();
+    logic [31:0] data;
+    logic [31:0] previous;
+    logic [1:0]  resp;
+    bit          done;
+    int          ok;
+    int          sub;
+    int          word;
+    logic [15:0] map_word [128];
+    logic [3:0]  overload;
+    int          written;
+    int          written_subs [192];
+    longint      last_write;
+    int          port;
+    int          window;
+
+    port_ppm[0] = -80.0;
+    port_ppm[2] = 80.0;
+    set_skew();
+    run_cycles = 40000;
+    load_case();
+    start_up();
+
+    // Reset values
+    reg_expect(16'h0000, 32'h4E414743, "ID");
+    reg_expect(16'h0004, 32'hF0, "CONTROL reset");
+    reg_expect(16'h0008, 32'h0, "COMMAND reset");
+    reg_expect(16'h0014, 32'hC0, "AGC_TARGET reset");
+    reg_expect(16'h0018, 32'd64, "AGC_STEP reset");
+    reg_expect(16'h001C, 32'd4, "AGC_HOLDOFF reset");
+    wait_init_done();
+    reg_expect(16'h4000 + 16'(4 * 511), 32'd4096, "gain after init");
+    reg_expect(16'h5000 + 16'(4 * 700), 32'd0, "hold-off after init");
+    wait_all_running(3000, "axi_start");
+
+    // Read-write registers
+    reg_write(16'h0014, 32'hA5);
+    reg_expect(16'h0014, 32'hA5, "AGC_TARGET");
+    reg_write(16'h0018, 32'h3FFF);
+    reg_expect(16'h0018, 32'h3FFF, "AGC_STEP");
+    reg_write(16'h001C, 32'hFFFF);
+    reg_expect(16'h001C, 32'hFFFF, "AGC_HOLDOFF");
+    reg_write(16'h0014, 32'hC0);
+    reg_write(16'h0018, 32'd64);
+    reg_write(16'h001C, 32'd4);
+    reg_write(16'h5000 + 16'(4 * 5), 32'hBEEF);
+    reg_expect(16'h5000 + 16'(4 * 5), 32'hBEEF, "hold-off word");
+    reg_write(16'h5000 + 16'(4 * 5), 32'h0);
+
+    // Errors: read-only words, unlisted addresses, partial strobes
+    ok = 0;
+    axi_write(16'h0000, 32'h1234, 4'hF, resp, done);
+    ok += (resp === SLVERR);
+    axi_write(16'h000C, 32'h1234, 4'hF, resp, done);
+    ok += (resp === SLVERR);
+    axi_write(16'h0024, 32'h1234, 4'hF, resp, done);
+    ok += (resp === SLVERR);
+    axi_write(16'h6000, 32'h1234, 4'hF, resp, done);
+    ok += (resp === SLVERR);
+    axi_write(16'h8000, 32'h1234, 4'hF, resp, done);
+    ok += (resp === SLVERR);
+    axi_write(16'h0030, 32'h1234, 4'hF, resp, done);
+    ok += (resp === SLVERR);
+    axi_read(16'h0030, data, resp, done);
+    ok += (resp === SLVERR);
+    axi_read(16'h3000, data, resp, done);
+    ok += (resp === SLVERR);
+    axi_read(16'hA000, data, resp, done);
+    ok += (resp === SLVERR);
+    axi_write(16'h0014, 32'h11, 4'h3, resp, done);
+    ok += (resp === SLVERR);
+    axi_read(16'h0002, data, resp, done);
+    ok += (resp === SLVERR);
+    axi_write(16'h0016, 32'h22, 4'hF, resp, done);
+    ok += (resp === SLVERR);
+    axi_read(16'h7000, data, resp, done);
+    ok += (resp === SLVERR);
+    axi_read(16'h8400, data, resp, done);
+    ok += (resp === SLVERR);
+    axi_read(16'h9200, data, resp, done);
+    ok += (resp === SLVERR);
+    axi_write(16'h9200, 32'h1, 4'hF, resp, done);
+    ok += (resp === SLVERR);
+    check(ok == 16, "axi_slverr_cases");
+    reg_expect(16'h0014, 32'hC0, "AGC_TARGET unchanged by partial strobe");
+    reg_expect(16'h0000, 32'h4E414743, "ID unchanged");
+
+    // Back-to-back reads with every ready delay: cycle count strictly rises
+    axi_read_min = 1000000;
+    axi_read_max = 0;
+    ok = 1;
+    previous = 0;
+    for (int n = 0; n < 24; n++) begin
+      axi_rready_delay = n % 4;
+      reg_read(16'h0024, data);
+      if (n > 0 && data <= previous) ok = 0;
+      previous = data;
+    end
+    for (int n = 0; n < 24; n++) begin
+      axi_rready_delay = n % 4;
+      axi_bready_delay = (n / 4) % 3;
+      sub = (n * 53) % 256;
+      reg_write(16'h5000 + 16'(4 * (768 + sub)), 32'(n + 1));
+      reg_read(16'h5000 + 16'(4 * (768 + sub)), data);
+      if (data !== 32'(n + 1)) ok = 0;
+      reg_read(16'h6000 + 16'(4 * sub), data);
+      reg_read(16'h0000, data);
+      if (data !== 32'h4E414743) ok = 0;
+    end
+    axi_rready_delay = 0;
+    axi_bready_delay = 0;
+    for (int n = 0; n < 24; n++) begin
+      sub = (n * 53) % 256;
+      reg_write(16'h5000 + 16'(4 * (768 + sub)), 32'h0);
+    end
+    check(ok == 1 && errors == 0, "dr4_s1_back_to_back_every_latency");
+    $display("NOTE read durations from %0d to %0d core cycles", axi_read_min, axi_read_max);
+
+    // Gain writes aimed near the slot being read, some of which saturate.
+    // Ports 0 and 2 get even sub-channels only and ports 1 and 3 odd ones, so
+    // that each overload flag rests on one parity.
+    overload = 4'b0000;
+    written = 0;
+    for (int n = 0; n < 128; n++) begin
+      port = n % 4;
+      sub = 2 * ((out_slot + 2 + (n % 24)) % 128) + port % 2;
+      if (gain_current(port, sub) == TABLE_HOST) begin
+        continue;
+      end
+      written_subs[written] = 256 * port + sub;
+      written++;
+      gain_push(port, sub, TABLE_HOST, NO_DEADLINE, -1);
+      reg_write(16'h4000 + 16'(4 * (256 * port + sub)), 32'(table_gain(TABLE_HOST, port, sub)));
+      gain_deadline[port][sub] = cyc + 16;
+      overload[port] |= acc_words[1024 + 256 * port + sub][30];
+    end
+    last_write = cyc;
+    wait_cycles(400);
+    ok = 0;
+    for (int s = 0; s < 1024; s += 13) begin
+      reg_read(16'h4000 + 16'(4 * s), data);
+      if (data === 32'(table_gain(gain_current(s / 256, s % 256), s / 256, s % 256))) ok++;
+    end
+    check(ok == 79 && mismatches == 0, "dr6_gain_writes_of_slots_in_use");
+    reg_read(16'h0010, data);
+    $display("NOTE EVENTS %h after the gain writes, overloads expected on ports %b", data, overload);
+    check(data[11:8] === overload, "events_overload_per_port");
+
+    // The other parity of every port, preferring sub-channels that saturate in
+    // some frames but not in the last frame of the period, so that the sticky
+    // overload bit must carry through the window
+    for (int p = 0; p < 4; p++) begin
+      int picked;
+      picked = 0;
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int k = 0; k < 128 && picked < 8; k++) begin
+          sub = 2 * k + 1 - p % 2;
+          if (gain_current(p, sub) == TABLE_HOST || (pass == 0 && !partial_saturation(p, sub))) begin
+            continue;
+          end
+          if (pass == 1 && acc_words[1024 + 256 * p + sub][30] !== 1'b1) begin
+            continue;
+          end
+          written_subs[written] = 256 * p + sub;
+          written++;
+          picked++;
+          gain_push(p, sub, TABLE_HOST, NO_DEADLINE, -1);
+          reg_write(16'h4000 + 16'(4 * (256 * p + sub)), 32'(table_gain(TABLE_HOST, p, sub)));
+          gain_deadline[p][sub] = cyc + 16;
+        end
+      end
+    end
+    last_write = cyc;
+
+    // Beam map: write the inactive page, swap at the frame start after frame_sync
+    for (int k = 0; k < 128; k++) begin
+      word = 0;
+      for (int b = 0; b < 4; b++) begin
+        word |= ((b + 1 + k) % 4) << (2 * b);
+        word |= ((b + 3 + k / 2) % 4) << (8 + 2 * b);
+      end
+      map_word[k] = 16'(word);
+      reg_write(16'h9000 + 16'(4 * k), 32'(word));
+    end
+    ok = 0;
+    for (int k = 0; k < 128; k += 9) begin
+      reg_read(16'h9000 + 16'(4 * k), data);
+      if (data === 32'(map_word[k])) ok++;
+    end
+    check(ok == 15, "map_words_read_back");
+    for (int b = 0; b < 4; b++) begin
+      for (int k = 0; k < 128; k++) begin
+        map_next[b][k][0] = int'(map_word[k] >> (2 * b)) & 3;
+        map_next[b][k][1] = int'(map_word[k] >> (8 + 2 * b)) & 3;
+      end
+    end
+    reg_write(16'h0008, 32'h1);
+    wait_cycles(300);
+    check(map_swaps == 0, "map_no_swap_before_frame_sync");
+    @(posedge core_clk);
+    while (out_slot < 40 || out_slot > 60) @(posedge core_clk);
+    map_from_cycle = cyc + 70;
+    map_by_cycle = cyc + 160 + 20;
+    map_pending = 1'b1;
+    pulse_frame_sync();
+    wait_cycles(600);
+    check(map_swaps == 1, "map_swap_at_frame_start_after_frame_sync");
+    reg_read(16'h0008, data);
+    check(data[0] === 1'b0, "map_swap_request_cleared");
+    reg_read(16'h000C, data);
+    check(data[8] === 1'b1, "status_map_page");
+
+    // Map words of the page now inactive, written while the switch reads the other
+    ok = 0;
+    for (int k = 0; k < 16; k++) begin
+      reg_write(16'h9000 + 16'(4 * (8 * k + 3)), 32'(16'hA5C3 ^ 16'(k)));
+    end
+    for (int k = 0; k < 16; k++) begin
+      reg_read(16'h9000 + 16'(4 * (8 * k + 3)), data);
+      if (data === 32'(16'hA5C3 ^ 16'(k))) ok++;
+    end
+    check(ok == 16, "map_inactive_page_access_during_traffic");
+
+    // Accumulators of the first window wholly under the new gains: sums and
+    // sticky overload bits per sub-channel
+    window = 1;
+    forever begin
+      wait_window(window);
+      if (out_window_cycle[window] > last_write + 16) break;
+      window++;
+    end
+    wait_window(window + 1);
+    wait_cycles(200);
+    ok = 0;
+    for (int n = 0; n < written + 16; n++) begin
+      port = n % 4;
+      sub = (n * 37 + 11) % 256;
+      if (n < written) begin
+        port = written_subs[n] / 256;
+        sub = written_subs[n] % 256;
+      end
+      reg_read(16'h6000 + 16'(4 * (256 * port + sub)), data);
+      if (data === acc_words[(gain_current(port, sub) == TABLE_HOST ? 1024 : 0) + 256 * port + sub]) begin
+        ok++;
+      end else begin
+        fail($sformatf("accumulator port %0d sub-channel %0d reads %h, expected %h", port, sub, data,
+                       acc_words[(gain_current(port, sub) == TABLE_HOST ? 1024 : 0) + 256 * port + sub]));
+      end
+    end
+    check(ok == written + 16, "accumulators_with_overload_bits");
+    wait_cycles(300);
+    check(mismatches == 0, "axi_output_equals_model");
+    check(misaligned == 0, "axi_beams_aligned");
+    check_backlog("axi_no_lost_sample");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // agc_host: engine passes at +200 ppm, host writes during a pass, one bin
+  // --------------------------------------------------------------------------
+
+  task automatic run_agc_host();
+    logic [31:0] data;
+    int          ok;
+    int          sub;
+    int          pair;
+    int          port;
+    int          switched;
+    longint      window_cycle;
+    longint      latency_max;
+    longint      latency_min;
+    longint      seen [128];
+    real         sum_a;
+    real         sum_t;
+    real         sum_at;
+    real         sum_aa;
+    real         pace;
+    real         start;
+    int          host_writes;
+    int          host_subs [96];
+
+    case_name = "uniform";
+    for (int p = 0; p < 4; p++) begin
+      port_ppm[p] = 200.0;
+    end
+    set_skew();
+    run_cycles = 36000;
+    load_case();
+    start_up();
+    wait_init_done();
+    reg_write(16'h0004, 32'hF1);
+    agc_on = 1'b1;
+    wait_all_running(3000, "agc_host_start");
+
+    // Pass 1: every sub-channel must switch gain in window 1
+    wait_window(1);
+    window_cycle = out_window_cycle[1];
+    wait_cycles(300);
+    histogram_check("dr9_one_bin_pass1");
+    switched = 0;
+    for (int p = 0; p < 4; p++) begin
+      for (int s = 0; s < 256; s++) begin
+        if (gain_switch_cycle[p][s] >= window_cycle && gain_list[p][s][gain_pos[p][s]] == 1) begin
+          switched++;
+        end
+      end
+    end
+    $display("NOTE %0d of 1024 sub-channels switched to the gain of pass 1", switched);
+    check(switched == 1024, "dr5_1024_updates_in_pass1");
+
+    // Pace of the engine from the earliest switch of each pair at the pins.
+    // A pair shows its new gain up to one frame after the engine writes it.
+    sum_a = 0.0;
+    sum_t = 0.0;
+    sum_at = 0.0;
+    sum_aa = 0.0;
+    for (int a = 0; a < 128; a++) begin
+      seen[a] = gain_switch_cycle[0][2 * a];
+      for (int p = 0; p < 4; p++) begin
+        for (int h = 0; h < 2; h++) begin
+          if (gain_switch_cycle[p][2 * a + h] < seen[a]) seen[a] = gain_switch_cycle[p][2 * a + h];
+        end
+      end
+      seen[a] = seen[a] - window_cycle;
+      sum_a += real'(a);
+      sum_t += real'(seen[a]);
+      sum_at += real'(a) * real'(seen[a]);
+      sum_aa += real'(a) * real'(a);
+    end
+    pace = (128.0 * sum_at - sum_a * sum_t) / (128.0 * sum_aa - sum_a * sum_a);
+    start = 1.0e9;
+    for (int a = 0; a < 128; a++) begin
+      if (real'(seen[a]) - pace * real'(a) < start) start = real'(seen[a]) - pace * real'(a);
+    end
+    start = start - 8.0;
+    $display("NOTE engine pace %0.2f cycles per pair, first write %0.0f cycles after the window at the pins", pace,
+             start);
+
+    // Pass 2: host gain writes aimed at the pair the engine is updating; the
+    // lead sweeps the unknown time a write takes to land
+    wait_window(2);
+    window_cycle = out_window_cycle[2];
+    latency_max = 0;
+    latency_min = 1000000;
+    host_writes = 0;
+    while (host_writes < 96) begin
+      pair = int'((real'(cyc - window_cycle) - start + 4.0 * real'(host_writes % 9)) / pace);
+      if (pair > 127) begin
+        break;
+      end
+      if (pair < 0) begin
+        @(posedge core_clk);
+        continue;
+      end
+      port = host_writes % 4;
+      sub = 2 * pair + (host_writes / 4) % 2;
+      if (gain_pinned[port][sub]) begin
+        sub = sub ^ 1;
+      end
+      if (gain_pinned[port][sub]) begin
+        @(posedge core_clk);
+        continue;
+      end
+      host_subs[host_writes] = 256 * port + sub;
+      host_writes++;
+      gain_pinned[port][sub] = 1'b1;
+      gain_push(port, sub, TABLE_PLAN, NO_DEADLINE, -1);
+      reg_write(16'h4000 + 16'(4 * (256 * port + sub)), 32'(table_gain(TABLE_PLAN, port, sub)));
+      gain_deadline[port][sub] = cyc + 16;
+      if (axi_last_write_cycles > latency_max) latency_max = axi_last_write_cycles;
+      if (axi_last_write_cycles < latency_min) latency_min = axi_last_write_cycles;
+    end
+    $display("NOTE %0d host gain writes during pass 2", host_writes);
+    $display("FIGURE s3_host_write_cycles_min %0d", latency_min);
+    $display("FIGURE s3_host_write_cycles_max %0d", latency_max);
+    histogram_check("dr9_one_bin_pass2");
+    ok = 0;
+    for (int n = 0; n < host_writes; n++) begin
+      reg_read(16'h4000 + 16'(4 * host_subs[n]), data);
+      if (data === 32'(table_gain(TABLE_PLAN, host_subs[n] / 256, host_subs[n] % 256))) ok++;
+    end
+    check(host_writes > 0 && ok == host_writes, "s3_host_gain_write_wins");
+    reg_read(16'h4000 + 16'(4 * (256 * 2 + 77)), data);
+    $display("NOTE port 2 sub-channel 77 gain %0d after %0d passes", data, port_passes[2]);
+    check(port_passes[2] >= 2 && gain_read_ok(2, 77, data), "dr5_gain_read_matches_pass_count");
+    check(mismatches == 0, "dr5_every_gain_update_seen");
+    check(misaligned == 0, "agc_host_beams_aligned");
+    check_backlog("agc_host_no_lost_sample");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // holdoff: overloads load the hold-off counts; a port enabled late
+  // --------------------------------------------------------------------------
+
+  task automatic run_holdoff();
+    logic [31:0] data;
+    int          ok;
+    int          loaded;
+    int          passes;
+    longint      limit;
+
+    case_name = "holdoff";
+    port_ppm[0] = 50.0;
+    port_ppm[1] = -50.0;
+    set_skew();
+    run_cycles = 46000;
+    load_case();
+    start_up();
+
+    // Port 1 stays out until its start gains, some of which saturate, are in
+    reg_write(16'h0004, 32'hD1);
+    agc_on = 1'b1;
+    wait_init_done();
+    for (int s = 0; s < 256; s++) begin
+      reg_write(16'h4000 + 16'(4 * (256 + s)), 32'(table_gain(0, 1, s)));
+    end
+    check(port_joins[1] == 0 && port_state[0] == PORT_RUN && port_state[2] == PORT_RUN &&
+          port_state[3] == PORT_RUN, "port_enable_keeps_port_out");
+    reg_write(16'h0004, 32'hF1);
+    limit = cyc + 128 * 9 * REJOIN_FRAMES;
+    while (port_state[1] != PORT_RUN && cyc < limit) @(posedge core_clk);
+    check(port_state[1] == PORT_RUN, "port_enable_joins_at_frame_start");
+    reg_read(16'h0010, data);
+    check(data[9] === 1'b1, "holdoff_events_overload_port1");
+
+    // Hold-off counts of port 1 after each of three passes over it
+    ok = 0;
+    loaded = 0;
+    for (int n = 1; n <= 3; n++) begin
+      limit = cyc + 12000;
+      while (port_passes[1] < n && cyc < limit) @(posedge core_clk);
+      wait_cycles(3200);
+      passes = port_passes[1];
+      if (passes != n) begin
+        fail($sformatf("port 1 had %0d passes where %0d were due", passes, n));
+      end
+      for (int s = 0; s < 256; s++) begin
+        if (table_hold(0, 1, 1, s) != 0 || s % 16 == 0) begin
+          reg_read(16'h5000 + 16'(4 * (256 + s)), data);
+          if (data === 32'(table_hold(0, passes, 1, s)) || data === 32'(table_hold(1, passes, 1, s))) begin
+            ok++;
+          end else begin
+            fail($sformatf("hold-off of port 1 sub-channel %0d reads %0d after %0d passes, expected %0d or %0d",
+                           s, data, passes, table_hold(0, passes, 1, s), table_hold(1, passes, 1, s)));
+          end
+          if (n == 1 && table_hold(0, 1, 1, s) != 0) loaded++;
+        end
+      end
+    end
+    $display("NOTE %0d hold-off counts read, %0d sub-channels loaded by an overload", ok, loaded);
+    check(loaded > 0 && errors == 0, "holdoff_counts_follow_overloads");
+    check(mismatches == 0, "holdoff_output_equals_model");
+    check(misaligned == 0, "holdoff_beams_aligned");
+    check_backlog("holdoff_no_lost_sample");
+  endtask
+
+endmodule
