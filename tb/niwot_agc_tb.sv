@@ -1876,15 +1876,17 @@ module niwot_agc_tb;
     $display("NOTE EVENTS %h after the gain writes, overloads expected on ports %b", data, overload);
     check(data[11:8] === overload, "events_overload_per_port");
 
-    // The other parity of every port, preferring sub-channels that saturate in
+    // Both parities of every port, preferring sub-channels that saturate in
     // some frames but not in the last frame of the period, so that the sticky
     // overload bit must carry through the window
-    for (int p = 0; p < 4; p++) begin
+    for (int q = 0; q < 8; q++) begin
+      int p;
       int picked;
+      p = q / 2;
       picked = 0;
       for (int pass = 0; pass < 2; pass++) begin
-        for (int k = 0; k < 128 && picked < 8; k++) begin
-          sub = 2 * k + 1 - p % 2;
+        for (int k = 0; k < 128 && picked < 6; k++) begin
+          sub = 2 * k + q % 2;
           if (gain_current(p, sub) == TABLE_HOST || (pass == 0 && !partial_saturation(p, sub))) begin
             continue;
           end

@@ -250,13 +250,13 @@ module mem_arbiter
 
   // The partition returns every CSR read exactly MEM_RD_LATENCY cycles later
   csr_read_returns : assert property (
-    @(posedge clk) !(csr_read_line[MEM_RD_LATENCY] && !mem_rvalid[csr_port])
+    @(posedge clk) disable iff (!rst_n) !(csr_read_line[MEM_RD_LATENCY] && !mem_rvalid[csr_port])
   );
 
   // Nothing is launched while a write is on the same bus
   for (genvar p = 0; p < PORTS; p++) begin : g_check
     write_gap : assert property (
-      @(posedge clk) !(mem_req[p] && mem_we[p] && (init_launch || held_launch[p] || csr_launch[p]))
+      @(posedge clk) disable iff (!rst_n) !(mem_req[p] && mem_we[p] && (init_launch || held_launch[p] || csr_launch[p]))
     );
   end
 
