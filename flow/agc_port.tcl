@@ -117,3 +117,10 @@ set antenna_cell     sg13g2_antennanp
 set fill_cells       {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_iterations 64
 set antenna_rounds   3
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+# Inputs with no input delay, bounded by set_max_delay in the SDC
+set async_inputs {scan_in[*] rx_rst_n_*}

@@ -26,7 +26,9 @@ set abc_period_ps 7142
 set partition_master agc_port
 set channel          30.0
 set edge_space       20.0
-set strip_height     350.0
+# The engine and switch feed every partition along the strip, and at 350 um
+# its horizontal tracks overflowed at global route
+set strip_height     550.0
 set core_margin      10.0
 
 # Scan
@@ -121,3 +123,10 @@ set antenna_cell     sg13g2_antennanp
 set fill_cells       {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_iterations 64
 set antenna_rounds   3
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+# Inputs with no input delay, bounded by set_max_delay in the SDC
+set async_inputs {scan_in[*] core_rst_n cfg_rst_n rx_rst_n_*}

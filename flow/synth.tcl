@@ -31,6 +31,8 @@ if {!$block_stubs} {
     set text [read $channel]
     close $channel
     regexp {module\s+\S+.*?\n\);} $text header
+    # The netlist readers of the timing tools take no parameter on a black box
+    regsub {#\(\s*parameter[^)]*\)\s*} $header {} header
     set stub $build_dir/${block}_stub.sv
     set channel [open $stub w]
     puts $channel "(* blackbox *)\n$header\nendmodule"

@@ -29,3 +29,14 @@ sdc  = ["constraints/niwot_agc.func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/niwot_agc.shift.sdc"]
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lock-up latches where a scan chain passes from one clock tree to another"
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after global placement; the RTL declares the scan ports and ties scan_out low"
