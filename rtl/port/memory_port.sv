@@ -70,10 +70,11 @@ module memory_port
   // Issue register, drives the memories
   // --------------------------------------------------------------------------
 
-  // Issued at E0 of the free slot, so an accumulator read takes port A at E1 as a sample would
+  // Gain requests are issued from here. An accumulator read comes one cycle
+  // after its free slot and goes to port A straight from the input register,
+  // so it still takes port A at E1 of that slot.
   logic        issue_req;
   logic        issue_we;
-  logic        issue_acc;
   logic [7:0]  issue_addr;
   logic [1:0]  issue_wmask;
   logic [31:0] issue_wdata;
@@ -84,16 +85,14 @@ module memory_port
     if (!rst_n) begin
       issue_req   <= 1'b0;
       issue_we    <= 1'b0;
-      issue_acc   <= 1'b0;
       issue_addr  <= '0;
       issue_wmask <= '0;
       issue_wdata <= '0;
       held        <= 1'b0;
     end else begin
       if (!hold) begin
-        issue_req   <= in_req;
+        issue_req   <= in_req & ~in_acc;
         issue_we    <= in_we;
-        issue_acc   <= in_acc;
         issue_addr  <= in_addr;
         issue_wmask <= in_wmask;
         issue_wdata <= in_wdata;
@@ -111,8 +110,8 @@ module memory_port
   logic gain_write;
   logic gain_read;
 
-  assign gain_write = issue_req & ~issue_acc & issue_we;
-  assign gain_read  = issue_req & ~issue_acc & ~issue_we;
+  assign gain_write = issue_req & issue_we;
+  assign gain_read  = issue_req & ~issue_we;
   assign hold       = gain_write & ~held & pre_read & (issue_addr == {1'b0, pre_slot});
 
   for (genvar k = 0; k < 2; k++) begin : g_gain
@@ -128,11 +127,11 @@ module memory_port
 
   logic acc_read;
 
-  assign acc_read = issue_req & issue_acc & ~issue_we;
+  assign acc_read = in_req & in_acc & ~in_we;
 
   for (genvar k = 0; k < 2; k++) begin : g_acc
     assign acc_a_en[k]   = est_a_en[k] | acc_read;
-    assign acc_a_addr[k] = acc_read ? issue_addr : est_a_addr[k];
+    assign acc_a_addr[k] = acc_read ? in_addr : est_a_addr[k];
   end
 
   // --------------------------------------------------------------------------
@@ -144,8 +143,10 @@ module memory_port
   logic             memory_acc_read;
   logic             pin_gain_read;
   logic             pin_acc_read;
+  logic             late_acc_read;
   logic [1:0][15:0] pin_gain;
   logic [1:0][31:0] pin_acc;
+  logic [1:0][31:0] late_acc;
   logic [63:0]      gain_word;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -154,15 +155,19 @@ module memory_port
       memory_acc_read  <= 1'b0;
       pin_gain_read    <= 1'b0;
       pin_acc_read     <= 1'b0;
+      late_acc_read    <= 1'b0;
       pin_gain         <= '0;
       pin_acc          <= '0;
+      late_acc         <= '0;
     end else begin
       memory_gain_read <= gain_read;
       memory_acc_read  <= acc_read;
       pin_gain_read    <= memory_gain_read;
       pin_acc_read     <= memory_acc_read;
+      late_acc_read    <= pin_acc_read;
       pin_gain         <= gain_b_rdata;
       pin_acc          <= acc_a_rdata;
+      late_acc         <= pin_acc;
     end
   end
 
@@ -173,8 +178,8 @@ module memory_port
       mem_rvalid <= 1'b0;
       mem_rdata  <= '0;
     end else begin
-      mem_rvalid <= pin_gain_read | pin_acc_read;
-      mem_rdata  <= ({64{pin_gain_read}} & gain_word) | ({64{pin_acc_read}} & pin_acc);
+      mem_rvalid <= pin_gain_read | late_acc_read;
+      mem_rdata  <= ({64{pin_gain_read}} & gain_word) | ({64{late_acc_read}} & late_acc);
     end
   end
 

@@ -7,7 +7,7 @@ module mem_arbiter
 (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             read_next,
+  input  logic             lock_read,
   input  logic             window_start,
   output logic             init_done,
 
@@ -85,7 +85,10 @@ module mem_arbiter
     end
   end
 
-  assign free_cycle = !read_next && !window_start && (guard_count == '0);
+  // An accumulator read goes out in the cycle after the lockstep launched a
+  // free slot (lock_read low), so it depends on registers only; the
+  // partition runs it in that slot.
+  assign free_cycle = !lock_read && !window_start && (guard_count == '0);
 
   // --------------------------------------------------------------------------
   // Memory initialisation after reset
@@ -120,8 +123,7 @@ module mem_arbiter
   assign csr_open = csr_req && !csr_busy && !csr_done;
 
   // An engine request is taken into a holding register before it goes out,
-  // so the grant back to the engine comes from registers; read_next arrives
-  // late from the partitions and only gates the launch. The holding
+  // so the grant back to the engine comes from registers. The holding
   // register is the bus's owner while it is full, so requests leave in order.
   // A waiting host request claims its bus ahead of the engine's next one,
   // except a write while the engine's read-update-write of a pair has begun

@@ -192,7 +192,6 @@ module niwot_agc
   logic [6:0]        lock_slot;
   logic              lock_page;
   logic              lock_wfirst;
-  logic              read_next;
   logic              window_start;
   logic [3:0]        page_valid;
   logic [15:0]       window_count;
@@ -491,7 +490,7 @@ module niwot_agc
     .lock_slot    (lock_slot),
     .lock_page    (lock_page),
     .lock_wfirst  (lock_wfirst),
-    .read_next    (read_next),
+    .read_next    (),
     .window_start (window_start),
     .page_valid   (page_valid),
     .window_count (window_count)
@@ -623,7 +622,7 @@ module niwot_agc
   mem_arbiter u_arbiter (
     .clk          (clk),
     .rst_n        (rst_n),
-    .read_next    (read_next),
+    .lock_read    (lock_read),
     .window_start (window_start),
     .init_done    (init_done),
     .eng_req      (eng_req),
