@@ -71,3 +71,31 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after global placement; the RTL declares the scan ports and ties scan_out low"
+
+# Clock-domain crossings (specification, elastic buffer and resets)
+[[crossing]]
+scheme = "synchroniser"
+from   = ["g_lane[*].u_eb.rd_gray", "g_lane[*].u_eb.wr_drop", "g_lane[*].u_eb.wr_gray"]
+reason = "Gray pointers and the refused-write toggle cross between rx_clk_N and core_clk through two-stage synchronizers"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["core_rst_n", "rx_rst_n_*"]
+to     = ["g_lane[*].u_rx_rst_sync.stage1", "g_lane[*].u_rx_rst_sync.stage2"]
+reason = "a lane's write side is reset by its lane reset or the core reset, asserted at once and released through its own reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["g_lane[*].u_rx_rst_sync.stage2"]
+reason = "the read side sees the stretched write-side reset only through the two-stage u_lane_rst_sync in core_clk, which clears the lane synchronously"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["g_lane[*].u_eb.g_entry[*].entry_word"]
+reason = "buffer words are held from their write until the read side sees them through the synchronized write pointer, and only then selected into the core_clk output register"
+
+# Registers clocked apart from their trees for pin timing
+[[timing.offset]]
+name   = ["g_lane[*].u_lane_capture.word*"]
+reason = "lane capture registers are clocked early, below about 0.9 ns of insertion, because lane data may change 1.0 ns after the rx_clk edge at the pin"
