@@ -113,6 +113,17 @@ if {[catch {read_db $database} message]} {
 }
 puts "NOTE database $database"
 
+# Cells of a global placement stand off the rows until they are legalized,
+# so such a database is legalized here, in this session only, before the
+# keep-outs are judged.
+if {[string match "*global*" [file tail $database]]} {
+  if {[catch {detailed_placement} message]} {
+    item 0 "legalizing $database for the keep-out check: $message"
+    finish
+  }
+  puts "NOTE $database legalized in this session for the keep-out check"
+}
+
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 

@@ -111,6 +111,92 @@ if {$design eq "agc_port"} {
 # No cell rows under a macro or inside its halo
 cut_rows -halo_width_x [lindex $macro_halo 0] -halo_width_y [lindex $macro_halo 1]
 
+# cut_rows leaves a row segment that an earlier cut made whole when a second
+# macro's halo covers it (seen under the west accumulator, where the rows
+# between the two gain memories ran under its lower edge). Each row is cut
+# again here against every macro's halo.
+set blocked {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend blocked [list \
+      [expr {[$box xMin] - [dbu [lindex $macro_halo 0]]}] [expr {[$box yMin] - [dbu [lindex $macro_halo 1]]}] \
+      [expr {[$box xMax] + [dbu [lindex $macro_halo 0]]}] [expr {[$box yMax] + [dbu [lindex $macro_halo 1]]}]]
+  }
+}
+set recut 0
+foreach row [$block getRows] {
+  set box  [$row getBBox]
+  set free [list [list [$box xMin] [$box xMax]]]
+  foreach area $blocked {
+    lassign $area x0 y0 x1 y1
+    if {[$box yMax] <= $y0 || [$box yMin] >= $y1} {
+      continue
+    }
+    set next {}
+    foreach span $free {
+      lassign $span a b
+      if {$b <= $x0 || $a >= $x1} {
+        lappend next $span
+        continue
+      }
+      if {$a < $x0} {
+        lappend next [list $a $x0]
+      }
+      if {$b > $x1} {
+        lappend next [list $x1 $b]
+      }
+    }
+    set free $next
+  }
+  if {[llength $free] == 1 && [lindex $free 0] eq [list [$box xMin] [$box xMax]]} {
+    continue
+  }
+  incr recut
+  set site    [$row getSite]
+  set pitch   [$site getWidth]
+  set name    [$row getName]
+  set y       [$box yMin]
+  set orient  [$row getOrient]
+  set origin  [$row getOrigin]
+  odb::dbRow_destroy $row
+  set piece 0
+  foreach span $free {
+    lassign $span a b
+    set first [expr {[lindex $origin 0] + int(ceil(double($a - [lindex $origin 0]) / $pitch)) * $pitch}]
+    set count [expr {int(($b - $first) / $pitch)}]
+    if {$count < 10} {
+      continue
+    }
+    odb::dbRow_create $block ${name}_$piece $site $first $y $orient HORIZONTAL $count $pitch
+    incr piece
+  }
+}
+puts "rows cut again against the macro halos: $recut"
+
+# cut_rows left row segments that start in the halo of one memory running on
+# under its neighbour (three rows under the even accumulator, filled with
+# fill cells over its array), so every row that still meets a halo goes
+set halo_x [dbu [lindex $macro_halo 0]]
+set halo_y [dbu [lindex $macro_halo 1]]
+set removed_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set macro [$inst getBBox]
+    if {[$box xMin] < [$macro xMax] + $halo_x && [$box xMax] > [$macro xMin] - $halo_x &&
+        [$box yMin] < [$macro yMax] + $halo_y && [$box yMax] > [$macro yMin] - $halo_y} {
+      odb::dbRow_destroy $row
+      incr removed_rows
+      break
+    }
+  }
+}
+puts "rows still under a macro halo, removed: $removed_rows"
+
 set report [open_report macros]
 set macro_list {}
 foreach inst [$block getInsts] {
