@@ -31,12 +31,12 @@ step() {
   fi
 }
 
-# Function: model, bench and mutants at both levels
+# Function: model, bench, coverage and mutants at both levels
 step model python3 model/test_model.py
 step signoff-niwot_agc signoff run signoff/niwot_agc.toml -j "$JOBS" \
-  --only lock,design,bench,mutants --out "$BUILD/signoff/ci-niwot_agc"
+  --only lock,design,bench,coverage,mutants --out "$BUILD/signoff/ci-niwot_agc"
 step signoff-agc_port signoff run signoff/agc_port.toml -j "$JOBS" \
-  --only lock,design,bench,mutants --out "$BUILD/signoff/ci-agc_port"
+  --only lock,design,bench,coverage,mutants --out "$BUILD/signoff/ci-agc_port"
 
 # Partition flow through global placement, with its own checks
 step flow-agc_port make ci-flow BUILD="$BUILD"
