@@ -47,7 +47,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 40.0,
       "target_ns": 40.0
     }
   ],
@@ -106,7 +106,8 @@
       "+test=overflow",
       "+test=axi",
       "+test=agc_host",
-      "+test=holdoff"
+      "+test=holdoff",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

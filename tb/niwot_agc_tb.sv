@@ -11,7 +11,8 @@ module niwot_agc_tb;
   localparam int PASSES        = 6;
   localparam int TABLE_HOST    = PASSES;
   localparam int TABLE_PLAN    = PASSES + 1;
-  localparam int TABLES        = PASSES + 2;
+  localparam int TABLE_STICKY  = PASSES + 2;
+  localparam int TABLES        = PASSES + 3;
   localparam int MAX_BACKLOG   = 48;
   localparam int REJOIN_FRAMES = 6;
 
@@ -190,7 +191,7 @@ module niwot_agc_tb;
   logic [47:0] exp_words [TABLES * 4 * PERIOD_PAIRS];
   logic [15:0] gain_words [TABLES * 4 * 256];
   logic [31:0] hist_words [4 * 256];
-  logic [31:0] acc_words [2 * 4 * 256];
+  logic [31:0] acc_words [3 * 4 * 256];
   logic [15:0] hold_words [2 * TABLES * 4 * 256];
 
   function automatic logic [23:0] expected_half(int table_id, int port, longint m, int half);
@@ -269,7 +270,14 @@ module niwot_agc_tb;
     end
   end
 
-  always @(posedge core_clk) begin
+  // Bench timing follows the clocks the block runs on
+  logic bench_clk;
+  logic host_clk;
+
+  assign bench_clk = test_mode === 1'b1 ? scan_clk : core_clk;
+  assign host_clk  = test_mode === 1'b1 ? scan_clk : cfg_clk;
+
+  always @(posedge bench_clk) begin
     cyc <= cyc + 1;
   end
 
@@ -344,6 +352,41 @@ module niwot_agc_tb;
   end
 
   // --------------------------------------------------------------------------
+  // Scan clock and lanes in test mode
+  // --------------------------------------------------------------------------
+
+  // Only scan_clk toggles in test mode. It stops low while scan_run is clear.
+  bit scan_go = 1'b0;
+  bit scan_run;
+
+  initial begin
+    scan_clk = 1'b0;
+    wait (scan_go);
+    forever begin
+      #20.0;
+      if (scan_run || scan_clk) begin
+        scan_clk = ~scan_clk;
+      end
+    end
+  end
+
+  // Lane words change 10 ns after each scan_clk rise
+  initial begin : scan_lanes
+    logic [12:0] word;
+    wait (scan_go);
+    forever begin
+      @(posedge scan_clk);
+      #10.0;
+      for (int lane = 0; lane < 16; lane++) begin
+        lane_index[lane] = lane_index[lane] + 1;
+        word = lane_word(lane, lane_stream(lane));
+        rx_marker[lane] = word[12];
+        rx_data[lane] = word[11:0];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Expected gain per sub-channel
   // --------------------------------------------------------------------------
 
@@ -402,6 +445,15 @@ module niwot_agc_tb;
 
   function automatic int gain_current(int port, int sub);
     return gain_list[port][sub][gain_len[port][sub] - 1];
+  endfunction
+
+  // Accumulator word of a complete window under the sub-channel's last gain
+  function automatic logic [31:0] acc_expected(int port, int sub);
+    int block;
+    block = 0;
+    if (gain_current(port, sub) == TABLE_HOST) block = 1;
+    if (gain_current(port, sub) == TABLE_STICKY) block = 2;
+    return acc_words[1024 * block + 256 * port + sub];
   endfunction
 
   // --------------------------------------------------------------------------
@@ -548,7 +600,7 @@ module niwot_agc_tb;
   int     mismatches;
   int     misaligned;
 
-  always @(posedge core_clk) begin
+  always @(posedge bench_clk) begin
     if (monitor_on) begin
       monitor_cycle();
     end
@@ -750,8 +802,25 @@ module niwot_agc_tb;
              out_frames, m, sent);
   endtask
 
+  // Beam outputs stay clear while the core reset is asserted
+  always @(posedge bench_clk) begin
+    if (clocks_go && core_rst_n === 1'b0 && cyc > 2) begin
+      check_beams_clear("beam outputs active during core reset");
+    end
+  end
+
+  task automatic check_beams_clear(string what);
+    for (int b = 0; b < 4; b++) begin
+      if (beam_valid[b] !== 1'b0 || beam_frame[b] !== 1'b0 || beam_data[b] !== 48'd0) begin
+        fail($sformatf("%s: beam %0d valid %b frame %b data %h", what, b, beam_valid[b], beam_frame[b],
+                       beam_data[b]));
+        break;
+      end
+    end
+  endtask
+
   // No port left in lockstep: the next join restarts frame and window counts
-  always @(posedge core_clk) begin
+  always @(posedge bench_clk) begin
     if (monitor_on && out_started && port_state[0] == PORT_IDLE && port_state[1] == PORT_IDLE &&
         port_state[2] == PORT_IDLE && port_state[3] == PORT_IDLE) begin
       out_started = 1'b0;
@@ -826,7 +895,7 @@ module niwot_agc_tb;
     resp = 2'bxx;
     start = cyc;
     if (!axi_immediate) begin
-      @(posedge cfg_clk);
+      @(posedge host_clk);
       #1;
     end
     s_axi_awaddr = addr;
@@ -837,7 +906,7 @@ module niwot_agc_tb;
     s_axi_bready = (axi_bready_delay == 0);
     wait_cycles = 0;
     forever begin
-      @(posedge cfg_clk);
+      @(posedge host_clk);
       if (axi_abort) begin
         #1;
         s_axi_awvalid = 1'b0;
@@ -863,7 +932,7 @@ module niwot_agc_tb;
     end
     wait_cycles = 0;
     forever begin
-      @(posedge cfg_clk);
+      @(posedge host_clk);
       if (axi_abort) begin
         #1;
         s_axi_bready = 1'b0;
@@ -874,7 +943,7 @@ module niwot_agc_tb;
       end
       if (s_axi_bvalid && !s_axi_bready) begin
         for (int n = 1; n < axi_bready_delay; n++) begin
-          @(posedge cfg_clk);
+          @(posedge host_clk);
         end
         #1;
         s_axi_bready = 1'b1;
@@ -902,7 +971,7 @@ module niwot_agc_tb;
     resp = 2'bxx;
     data = 'x;
     if (!axi_immediate) begin
-      @(posedge cfg_clk);
+      @(posedge host_clk);
       #1;
     end
     s_axi_araddr = addr;
@@ -910,7 +979,7 @@ module niwot_agc_tb;
     s_axi_rready = (axi_rready_delay == 0);
     wait_cycles = 0;
     forever begin
-      @(posedge cfg_clk);
+      @(posedge host_clk);
       if (axi_abort) begin
         #1;
         s_axi_arvalid = 1'b0;
@@ -928,7 +997,7 @@ module niwot_agc_tb;
     end
     wait_cycles = 0;
     forever begin
-      @(posedge cfg_clk);
+      @(posedge host_clk);
       if (axi_abort) begin
         #1;
         s_axi_rready = 1'b0;
@@ -939,7 +1008,7 @@ module niwot_agc_tb;
       end
       if (s_axi_rvalid && !s_axi_rready) begin
         for (int n = 1; n < axi_rready_delay; n++) begin
-          @(posedge cfg_clk);
+          @(posedge host_clk);
         end
         #1;
         s_axi_rready = 1'b1;
@@ -1002,6 +1071,20 @@ module niwot_agc_tb;
     return early && !last;
   endfunction
 
+  // Frames of the period in which a sub-channel saturates under the sticky table
+  function automatic logic [3:0] sticky_frames(int port, int sub);
+    logic [23:0] half;
+    logic [3:0]  frames;
+    frames = '0;
+    for (int f = 0; f < PERIOD_FRAMES; f++) begin
+      half = expected_half(TABLE_STICKY, port, 128 * f + sub / 2, sub % 2);
+      if (half[11:0] == 12'h7FF || half[11:0] == 12'h800 || half[23:12] == 12'h7FF || half[23:12] == 12'h800) begin
+        frames[f] = 1'b1;
+      end
+    end
+    return frames;
+  endfunction
+
   // --------------------------------------------------------------------------
   // Frame sync and cycle stamps
   // --------------------------------------------------------------------------
@@ -1009,11 +1092,11 @@ module niwot_agc_tb;
   longint fsync_edge;
 
   task automatic pulse_frame_sync();
-    @(posedge core_clk);
+    @(posedge bench_clk);
     #1;
     frame_sync = 1'b1;
     fsync_edge = cyc;
-    @(posedge core_clk);
+    @(posedge bench_clk);
     #1;
     frame_sync = 1'b0;
   endtask
@@ -1042,14 +1125,14 @@ module niwot_agc_tb;
   // --------------------------------------------------------------------------
 
   task automatic wait_cycles(longint n);
-    repeat (n) @(posedge core_clk);
+    repeat (n) @(posedge bench_clk);
   endtask
 
   task automatic wait_window(int window);
     longint limit;
     limit = cyc + 12000;
     while (!(out_started && out_windows >= window)) begin
-      @(posedge core_clk);
+      @(posedge bench_clk);
       if (cyc > limit) begin
         fatal($sformatf("window %0d never started at the pins", window));
       end
@@ -1061,7 +1144,7 @@ module niwot_agc_tb;
     limit = cyc + limit_cycles;
     while (!(port_state[0] == PORT_RUN && port_state[1] == PORT_RUN && port_state[2] == PORT_RUN &&
              port_state[3] == PORT_RUN)) begin
-      @(posedge core_clk);
+      @(posedge bench_clk);
       if (cyc > limit) begin
         check(1'b0, name);
         finish_run();
@@ -1152,8 +1235,8 @@ module niwot_agc_tb;
   endtask
 
   initial begin : watchdog
-    wait (clocks_go);
-    #(real'(run_cycles) * core_period);
+    wait (clocks_go || scan_go);
+    #(real'(run_cycles) * (test == "test_mode" ? 40.0 : core_period));
     fatal($sformatf("watchdog: run %s still going after %0d core cycles", test, run_cycles));
   end
 
@@ -1235,7 +1318,7 @@ module niwot_agc_tb;
     $readmemh({"tests/cases/", case_name, "_acc.hex"}, acc_words);
     $readmemh({"tests/cases/", case_name, "_hold.hex"}, hold_words);
     if (^stim_words[PERIOD_PAIRS * 4 - 1] === 1'bx || ^exp_words[TABLES * 4 * PERIOD_PAIRS - 1] === 1'bx ||
-        ^gain_words[TABLES * 4 * 256 - 1] === 1'bx || ^acc_words[2047] === 1'bx ||
+        ^gain_words[TABLES * 4 * 256 - 1] === 1'bx || ^acc_words[3071] === 1'bx ||
         ^hold_words[2 * TABLES * 4 * 256 - 1] === 1'bx) begin
       $display("ERROR case files of %s incomplete", case_name);
       $display("BENCH FAIL");
@@ -1272,7 +1355,7 @@ module niwot_agc_tb;
     for (int lane = 0; lane < 16; lane++) begin
       rx_rst_n[lane] = 1'b1;
     end
-    @(posedge cfg_clk);
+    @(posedge host_clk);
     #1;
     cfg_rst_n = 1'b1;
     core_rst_n = 1'b1;
@@ -1307,6 +1390,7 @@ module niwot_agc_tb;
       "axi":        run_axi();
       "agc_host":   run_agc_host();
       "holdoff":    run_holdoff();
+      "test_mode":  run_test_mode();
       default: begin
         $display("ERROR unknown test %s", test);
         $display("BENCH FAIL");
@@ -1375,7 +1459,7 @@ module niwot_agc_tb;
     histogram_check("dr8_hist_window2");
 
     while (cyc < 30000) begin
-      @(posedge core_clk);
+      @(posedge bench_clk);
     end
     measure_rate = 1'b0;
 
@@ -1413,7 +1497,7 @@ module niwot_agc_tb;
     port_ppm[0] = 100.0;
     port_ppm[2] = -100.0;
     set_skew();
-    run_cycles = 40000;
+    run_cycles = 50000;
     load_case();
     start_up();
     wait_init_done();
@@ -1428,15 +1512,21 @@ module niwot_agc_tb;
       reg_write(16'h4000 + 16'(4 * (256 + s)), 32'(table_gain(TABLE_HOST, 1, s)));
       gain_deadline[1][s] = cyc + 16;
     end
-    wait_cycles(300);
+
+    // The reset falls inside the first engine pass, before it reaches the
+    // pairs written above, with settings written after the pass took its own
+    wait_window(1);
+    wait_cycles(400);
+    reg_write(16'h0018, 32'd80);
+    reg_write(16'h5000 + 16'(4 * (512 + 20)), 32'd5);
 
     // Accumulator read (waits for a free cycle) and a write, then the reset
     fork
       axi_read(16'h6000 + 16'(4 * 17), rdata, rresp, rdone);
       axi_write(16'h001C, 32'd7, 4'hF, wresp, wdone);
       begin
-        while (!(s_axi_arvalid && s_axi_arready)) @(posedge cfg_clk);
-        @(posedge core_clk);
+        while (!(s_axi_arvalid && s_axi_arready)) @(posedge host_clk);
+        @(posedge bench_clk);
         #1;
         core_rst_n = 1'b0;
         for (int p = 0; p < 4; p++) begin
@@ -1445,7 +1535,7 @@ module niwot_agc_tb;
 
         // Traffic keeps running through the reset
         wait_cycles(40);
-        @(posedge cfg_clk);
+        @(posedge host_clk);
         #1;
         core_rst_n = 1'b1;
         monitor_reset();
@@ -1471,6 +1561,14 @@ module niwot_agc_tb;
     wait_init_done();
     reg_expect(16'h0004, 32'hF0, "CONTROL after core reset");
     reg_expect(16'h4000 + 16'(4 * 300), 32'd4096, "gain after core reset");
+    reg_expect(16'h4000 + 16'(4 * 500), 32'd4096, "gain after core reset, pair of the pass");
+    reg_expect(16'h5000 + 16'(4 * (512 + 20)), 32'd0, "hold-off after core reset");
+    reg_expect(16'h0018, 32'd64, "AGC_STEP after core reset");
+    reg_expect(16'h0008, 32'd0, "COMMAND after core reset");
+    reg_expect(16'h0010, 32'd0, "EVENTS after core reset");
+    for (int n = 0; n < 256; n += 17) begin
+      reg_expect(16'h8000 + 16'(4 * n), 32'd0, "readable histogram bin after core reset");
+    end
     reg_read(16'h001C, data);
     check((wresp === OKAY && data === 32'd7) || (wresp === SLVERR && data === 32'd4),
           "dr3_core_reset_write_response_matches_effect");
@@ -1529,8 +1627,8 @@ module niwot_agc_tb;
       axi_read(16'h6000 + 16'(4 * 40), rdata, rresp, rdone);
       axi_write(16'h4000 + 16'(4 * (256 * 1 + 11)), 32'(table_gain(TABLE_HOST, 1, 11)), 4'hF, wresp, wdone);
       begin
-        while (!(s_axi_arvalid && s_axi_arready)) @(posedge cfg_clk);
-        @(posedge cfg_clk);
+        while (!(s_axi_arvalid && s_axi_arready)) @(posedge host_clk);
+        @(posedge host_clk);
         #1;
         cfg_rst_n = 1'b0;
         axi_abort = 1'b1;
@@ -1538,7 +1636,7 @@ module niwot_agc_tb;
     join
     $display("NOTE transactions cut by cfg reset: read done %0d, write done %0d", rdone, wdone);
     wait_cycles(20);
-    @(posedge cfg_clk);
+    @(posedge host_clk);
     #1;
     axi_abort = 1'b0;
     s_axi_awvalid = 1'b0;
@@ -1608,7 +1706,7 @@ module niwot_agc_tb;
     port_ppm[0] = 120.0;
     port_ppm[3] = -120.0;
     set_skew();
-    run_cycles = 40000;
+    run_cycles = 45000;
     load_case();
     start_up();
     wait_init_done();
@@ -1620,14 +1718,14 @@ module niwot_agc_tb;
     // Lane 9 belongs to port 2, whose lanes are up to 6 words late
     port_may_drop[2] = 1'b1;
     joins_before = port_joins[2];
-    @(posedge core_clk);
+    @(posedge bench_clk);
     #0.7;
     rx_rst_n[9] = 1'b0;
     wait_cycles(30);
     #0.3;
     rx_rst_n[9] = 1'b1;
     release_cycle = cyc;
-    @(posedge cfg_clk);
+    @(posedge host_clk);
     #0.5;
     axi_immediate = 1'b1;
     fork
@@ -1639,7 +1737,7 @@ module niwot_agc_tb;
     join
     check(done && resp === OKAY, "lane_reset_first_cycle_access");
     while (port_joins[2] == joins_before && cyc < release_cycle + 128 * 9 * REJOIN_FRAMES) begin
-      @(posedge core_clk);
+      @(posedge bench_clk);
     end
     check(port_joins[2] == joins_before + 1 && port_drops[2] == 1, "s2_latest_port_rejoins");
     check(port_drops[0] + port_drops[1] + port_drops[3] == 0 && mismatches == 0, "s4_other_ports_bit_exact");
@@ -1662,6 +1760,29 @@ module niwot_agc_tb;
     check(mismatches == 0, "dr7_realign_gains_and_output");
     check(misaligned == 0, "lane_reset_beams_aligned");
     check_backlog("dr2_no_lost_sample");
+
+    // A lane reset pulse shorter than a core cycle still clears both sides of
+    // lane 1; port 0 leaves, the other ports carry on, and port 0 rejoins
+    reg_write(16'h0010, 32'hFFFF);
+    port_may_drop[0] = 1'b1;
+    joins_before = port_joins[0];
+    @(posedge bench_clk);
+    #2.0;
+    rx_rst_n[1] = 1'b0;
+    #2.5;
+    rx_rst_n[1] = 1'b1;
+    release_cycle = cyc;
+    while (port_joins[0] == joins_before && cyc < release_cycle + 128 * 9 * REJOIN_FRAMES) begin
+      @(posedge bench_clk);
+    end
+    check(port_drops[0] == 1 && port_joins[0] == joins_before + 1, "c3_short_lane_reset_leaves_and_rejoins");
+    port_may_drop[0] = 1'b0;
+    reg_read(16'h0010, data);
+    check(data[15:12] === 4'b0001 && data[7:0] === 8'h00, "c3_short_lane_reset_events");
+    wait_cycles(300);
+    check(mismatches == 0 && port_drops[1] == 0 && port_drops[2] == 1 && port_drops[3] == 0,
+          "c3_other_ports_bit_exact");
+    check_backlog("c3_no_lost_sample");
   endtask
 
   // --------------------------------------------------------------------------
@@ -1675,7 +1796,7 @@ module niwot_agc_tb;
 
     port_ppm[1] = 3000.0;
     set_skew();
-    run_cycles = 26000;
+    run_cycles = 40000;
     load_case();
     start_up();
     wait_init_done();
@@ -1685,7 +1806,7 @@ module niwot_agc_tb;
     // Port 1 fills its buffers until they overflow, then re-aligns
     drift_start = cyc;
     limit = cyc + 12000;
-    while (port_drops[1] == 0 && cyc < limit) @(posedge core_clk);
+    while (port_drops[1] == 0 && cyc < limit) @(posedge bench_clk);
     check(port_drops[1] >= 1, "dr1_overflow_leaves_lockstep");
 
     // The port now leads by more than a buffer; run it slow for as long to
@@ -1694,7 +1815,7 @@ module niwot_agc_tb;
     wait_cycles(cyc - drift_start);
     port_ppm[1] = 0.0;
     limit = cyc + 128 * 9 * REJOIN_FRAMES;
-    while (port_state[1] != PORT_RUN && cyc < limit) @(posedge core_clk);
+    while (port_state[1] != PORT_RUN && cyc < limit) @(posedge bench_clk);
     check(port_state[1] == PORT_RUN, "dr1_overflow_realigns_at_frame_start");
     reg_read(16'h0010, data);
     check(data[1] === 1'b1 && data[13] === 1'b1, "dr1_events_overflow_and_left");
@@ -1709,17 +1830,44 @@ module niwot_agc_tb;
     port_slipped[3] = 1'b1;
     lane_slip[13] = 1;
     limit = cyc + 3000;
-    while (port_drops[3] == 0 && cyc < limit) @(posedge core_clk);
+    while (port_drops[3] == 0 && cyc < limit) @(posedge bench_clk);
     check(port_drops[3] == 1, "misalign_leaves_lockstep");
     $display("NOTE %0d slot pairs of port 3 shifted by the slip before it left lockstep", slip_words);
     check(slip_words <= 128, "misalign_detected_at_next_marker");
     limit = cyc + 128 * 9 * REJOIN_FRAMES;
-    while (port_state[3] != PORT_RUN && cyc < limit) @(posedge core_clk);
+    while (port_state[3] != PORT_RUN && cyc < limit) @(posedge bench_clk);
     check(port_state[3] == PORT_RUN, "misalign_realigns");
     reg_read(16'h0010, data);
     check(data[7] === 1'b1, "events_misalign");
     wait_cycles(500);
     check(mismatches == 0 && port_drops[0] == 0 && port_drops[2] == 0, "overflow_other_ports_bit_exact");
+
+    // Ports 0, 2 and 3 overflow in turn at a faster drift; each must leave at
+    // once with only its own overflow and left-lockstep bits, and rejoin
+    port_may_drop[3] = 1'b0;
+    for (int p = 0; p < 4; p++) begin
+      int drops;
+      if (p == 1) continue;
+      reg_write(16'h0010, 32'hFFFF);
+      drops = port_drops[p];
+      port_may_drop[p] = 1'b1;
+      port_ppm[p] = 20000.0;
+      drift_start = cyc;
+      limit = cyc + 6000;
+      while (port_drops[p] == drops && cyc < limit) @(posedge bench_clk);
+      check(port_drops[p] == drops + 1, $sformatf("overflow_port%0d_leaves_lockstep", p));
+      port_ppm[p] = -20000.0;
+      wait_cycles(cyc - drift_start);
+      port_ppm[p] = 0.0;
+      limit = cyc + 128 * 9 * REJOIN_FRAMES;
+      while (port_state[p] != PORT_RUN && cyc < limit) @(posedge bench_clk);
+      check(port_state[p] == PORT_RUN, $sformatf("overflow_port%0d_realigns", p));
+      reg_read(16'h0010, data);
+      $display("NOTE EVENTS %h after the overflow of port %0d", data, p);
+      check(data[15:0] === 16'((16'h1001 << p) | (data[11:8] << 8)), $sformatf("overflow_port%0d_events", p));
+      port_may_drop[p] = 1'b0;
+    end
+    check(mismatches == 0, "overflow_every_port_bit_exact");
     check(misaligned == 0, "overflow_beams_aligned");
     check_backlog("overflow_no_lost_sample");
   endtask
@@ -1739,11 +1887,13 @@ module niwot_agc_tb;
     logic [15:0] map_word [128];
     logic [3:0]  overload;
     int          written;
-    int          written_subs [192];
+    int          written_subs [320];
     longint      last_write;
     int          port;
     int          window;
+    int          sticky_picked [8];
 
+    sticky_picked = '{default: 0};
     port_ppm[0] = -80.0;
     port_ppm[2] = 80.0;
     set_skew();
@@ -1902,6 +2052,35 @@ module niwot_agc_tb;
         end
       end
     end
+
+    // Two sub-channels per frame of the period on each parity of every port,
+    // each overloaded in that frame alone, so that only the sticky bit
+    // carries the overload to the last sample of the window
+    for (int q = 0; q < 8; q++) begin
+      int p;
+      int picked;
+      p = q / 2;
+      for (int f = 0; f < PERIOD_FRAMES; f++) begin
+        picked = 0;
+        for (int k = 1; k < 128 && picked < 2; k++) begin
+          sub = 2 * k + q % 2;
+          if (gain_current(p, sub) != 0 || table_gain(TABLE_STICKY, p, sub) == 4096 ||
+              sticky_frames(p, sub) != 4'(1 << f)) begin
+            continue;
+          end
+          written_subs[written] = 256 * p + sub;
+          written++;
+          picked++;
+          gain_push(p, sub, TABLE_STICKY, NO_DEADLINE, -1);
+          reg_write(16'h4000 + 16'(4 * (256 * p + sub)), 32'(table_gain(TABLE_STICKY, p, sub)));
+          gain_deadline[p][sub] = cyc + 16;
+        end
+        sticky_picked[q] += picked;
+      end
+    end
+    check(sticky_picked[0] >= 4 && sticky_picked[1] >= 4 && sticky_picked[2] >= 4 && sticky_picked[3] >= 4 &&
+          sticky_picked[4] >= 4 && sticky_picked[5] >= 4 && sticky_picked[6] >= 4 && sticky_picked[7] >= 4,
+          "sticky_overload_cases_every_datapath");
     last_write = cyc;
 
     // Beam map: write the inactive page, swap at the frame start after frame_sync
@@ -1929,8 +2108,8 @@ module niwot_agc_tb;
     reg_write(16'h0008, 32'h1);
     wait_cycles(300);
     check(map_swaps == 0, "map_no_swap_before_frame_sync");
-    @(posedge core_clk);
-    while (out_slot < 40 || out_slot > 60) @(posedge core_clk);
+    @(posedge bench_clk);
+    while (out_slot < 40 || out_slot > 60) @(posedge bench_clk);
     map_from_cycle = cyc + 70;
     map_by_cycle = cyc + 160 + 20;
     map_pending = 1'b1;
@@ -1972,11 +2151,11 @@ module niwot_agc_tb;
         sub = written_subs[n] % 256;
       end
       reg_read(16'h6000 + 16'(4 * (256 * port + sub)), data);
-      if (data === acc_words[(gain_current(port, sub) == TABLE_HOST ? 1024 : 0) + 256 * port + sub]) begin
+      if (data === acc_expected(port, sub)) begin
         ok++;
       end else begin
         fail($sformatf("accumulator port %0d sub-channel %0d reads %h, expected %h", port, sub, data,
-                       acc_words[(gain_current(port, sub) == TABLE_HOST ? 1024 : 0) + 256 * port + sub]));
+                       acc_expected(port, sub)));
       end
     end
     check(ok == written + 16, "accumulators_with_overload_bits");
@@ -2080,7 +2259,7 @@ module niwot_agc_tb;
         break;
       end
       if (pair < 0) begin
-        @(posedge core_clk);
+        @(posedge bench_clk);
         continue;
       end
       port = host_writes % 4;
@@ -2089,7 +2268,7 @@ module niwot_agc_tb;
         sub = sub ^ 1;
       end
       if (gain_pinned[port][sub]) begin
-        @(posedge core_clk);
+        @(posedge bench_clk);
         continue;
       end
       host_subs[host_writes] = 256 * port + sub;
@@ -2117,6 +2296,106 @@ module niwot_agc_tb;
     check(mismatches == 0, "dr5_every_gain_update_seen");
     check(misaligned == 0, "agc_host_beams_aligned");
     check_backlog("agc_host_no_lost_sample");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // test_mode: every domain on scan_clk through the clock multiplexers
+  // --------------------------------------------------------------------------
+
+  // Lane and core clocks are one clock in test mode, so a lane drains only
+  // while the read side runs before its words arrive. The lanes are
+  // therefore released after init_done.
+  task automatic release_lanes_scan();
+    @(posedge bench_clk);
+    #5.0;
+    for (int lane = 0; lane < 16; lane++) begin
+      rx_rst_n[lane] = 1'b1;
+    end
+  endtask
+
+  // Resets pass straight through in test mode, so they are applied and
+  // released here with scan_clk stopped
+  task automatic run_test_mode();
+    run_cycles = 5000;
+    load_case();
+
+    // Resets rise first, so that their assertion is an edge at every register
+    core_rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    for (int lane = 0; lane < 16; lane++) begin
+      rx_rst_n[lane] = 1'b1;
+    end
+    test_mode = 1'b1;
+    #10.0;
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    frame_sync = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    s_axi_awaddr = '0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wdata = '0;
+    s_axi_wstrb = '0;
+    s_axi_wvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    s_axi_araddr = '0;
+    s_axi_arvalid = 1'b0;
+    s_axi_rready = 1'b0;
+    cyc = 0;
+    for (int lane = 0; lane < 16; lane++) begin
+      rx_rst_n[lane] = 1'b0;
+      lane_index[lane] = stream_base;
+    end
+    monitor_reset();
+    scan_run = 1'b0;
+    scan_go = 1'b1;
+    #100;
+    cfg_rst_n = 1'b1;
+    core_rst_n = 1'b1;
+    #100;
+    monitor_on = 1'b1;
+    scan_run = 1'b1;
+
+    wait_init_done();
+    release_lanes_scan();
+    wait_all_running(1500, "test_mode_ports_join");
+    reg_expect(16'h0000, 32'h4E414743, "ID in test mode");
+    reg_write(16'h0018, 32'd80);
+    reg_expect(16'h0018, 32'd80, "AGC_STEP in test mode");
+    reg_expect(16'h4000 + 16'(4 * 777), 32'd4096, "gain after init in test mode");
+    wait_cycles(3 * 128);
+    check(mismatches == 0 && misaligned == 0, "test_mode_output_equals_model");
+
+    // Core reset with scan_clk stopped: the outputs clear without a clock
+    // edge, and the block starts again once the clock returns
+    for (int p = 0; p < 4; p++) begin
+      port_may_drop[p] = 1'b1;
+    end
+    @(posedge bench_clk);
+    #25.0;
+    scan_run = 1'b0;
+    #60.0;
+    core_rst_n = 1'b0;
+    for (int lane = 0; lane < 16; lane++) begin
+      rx_rst_n[lane] = 1'b0;
+    end
+    #5.0;
+    check_beams_clear("beam outputs after a core reset without clock");
+    #100.0;
+    core_rst_n = 1'b1;
+    #100.0;
+    monitor_reset();
+    for (int p = 0; p < 4; p++) begin
+      port_may_drop[p] = 1'b0;
+    end
+    scan_run = 1'b1;
+    wait_init_done();
+    release_lanes_scan();
+    reg_expect(16'h0018, 32'd64, "AGC_STEP after core reset in test mode");
+    wait_all_running(1500, "test_mode_rejoin_after_core_reset");
+    wait_cycles(3 * 128);
+    check(errors == 0 && mismatches == 0 && misaligned == 0, "test_mode_output_after_core_reset");
+    check_backlog("test_mode_no_lost_sample");
   endtask
 
   // --------------------------------------------------------------------------
@@ -2149,7 +2428,7 @@ module niwot_agc_tb;
           port_state[3] == PORT_RUN, "port_enable_keeps_port_out");
     reg_write(16'h0004, 32'hF1);
     limit = cyc + 128 * 9 * REJOIN_FRAMES;
-    while (port_state[1] != PORT_RUN && cyc < limit) @(posedge core_clk);
+    while (port_state[1] != PORT_RUN && cyc < limit) @(posedge bench_clk);
     check(port_state[1] == PORT_RUN, "port_enable_joins_at_frame_start");
     reg_read(16'h0010, data);
     check(data[9] === 1'b1, "holdoff_events_overload_port1");
@@ -2159,7 +2438,7 @@ module niwot_agc_tb;
     loaded = 0;
     for (int n = 1; n <= 3; n++) begin
       limit = cyc + 12000;
-      while (port_passes[1] < n && cyc < limit) @(posedge core_clk);
+      while (port_passes[1] < n && cyc < limit) @(posedge bench_clk);
       wait_cycles(3200);
       passes = port_passes[1];
       if (passes != n) begin
