@@ -34,9 +34,11 @@ module beam_switch
   localparam int HALF_W = PAIR_W / 2;
 
   // Stage k of the delay line holds the read registered at edge E(k-2).
-  // The map is read at E3 from stage 4 and taken at the pins at E4.
-  localparam int ADDR_STAGE   = 4;
-  localparam int SELECT_STAGE = 6;
+  // The samples of E4 are registered once more on their way in (E5), since
+  // the partitions stand up to 2.5 mm from the switch; the map is read at E4
+  // from stage 5, taken at the pins at E5, and the select registers at E6.
+  localparam int ADDR_STAGE   = 5;
+  localparam int SELECT_STAGE = 7;
 
   // --------------------------------------------------------------------------
   // Page swap
@@ -192,7 +194,7 @@ module beam_switch
   end
 
   // --------------------------------------------------------------------------
-  // E5: beam select
+  // E6: beam select
   // --------------------------------------------------------------------------
 
   // smp_valid is not used, because a port out of lockstep already sends zero samples
@@ -202,8 +204,15 @@ module beam_switch
 
   logic [PAIR_W-1:0] sample [PORTS];
 
+  // Repeater registers between the partitions and the select
   for (genvar p = 0; p < PORTS; p++) begin : g_sample
-    assign sample[p] = smp_data[p];
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        sample[p] <= '0;
+      end else begin
+        sample[p] <= smp_data[p];
+      end
+    end
   end
 
   for (genvar b = 0; b < PORTS; b++) begin : g_beam

@@ -137,7 +137,8 @@ module lockstep_ctrl
         lock_page   <= read_page;
         lock_wfirst <= read_first;
       end
-      if (window_next) begin
+      // Counted from the registered window_start, off the readiness path
+      if (window_start) begin
         window_count <= window_count + 16'd1;
       end
     end
