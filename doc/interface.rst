@@ -403,12 +403,12 @@ table with the top. Every output comes from a register.
      - in
      - 48, 1, 1
      - input 0.0 to 4.9
-     - beam b from the switch (E5), registered at E6
+     - beam b from the switch (E6), registered at E7
    * - ``beam_data``, ``beam_valid``, ``beam_frame``
      - out
      - 48, 1, 1
      - output max 3.2, hold 0.3
-     - beam output register (E7), the block's beam pins
+     - beam output register (E8), the block's beam pins
 
 2.3 Memory-access bus
 ---------------------

@@ -599,10 +599,14 @@ The arbiter of each bus works by the following rules.
   value. Host reads are never held by the engine's lock.
 - The engine releases its lock for two cycles between pairs, so a waiting host
   write gets the bus.
-- An accumulator read, by the engine or the host, is launched only from a cycle
-  in which no common read is decided, and never from the cycle of
-  ``window_start`` or the 8 cycles that follow it, to keep it away from the
-  last sample writes of the finished page.
+- An accumulator read, by the engine or the host, is launched in the cycle
+  after the lockstep control launched a slot with no common read
+  (``lock_read`` low), so the decision rests on registers alone. The
+  partition takes it to accumulator port A straight from its input register,
+  so the read falls in that slot's E1, and holds its data one cycle longer to
+  keep the five-cycle bus latency. No accumulator read is launched in the
+  cycle of ``window_start`` or the 8 cycles that follow it, to keep it away
+  from the last sample writes of the finished page.
 - No request follows a write in the next cycle, so a gain write held for a
   colliding sample read never meets another request.
 
@@ -696,18 +700,25 @@ edge E0 is the edge that moves the word out of the elastic buffer.
      - rounded and saturated sample, overload
      - partition, north band
    * - E5
+     - repeater register of each port's samples
+     - top, between the partition and the centre
+   * - E6
      - beam switch output
      - top, centre of the strip
-   * - E6
+   * - E7
      - beam feedthrough, north register
      - partition, north band
-   * - E7
+   * - E8
      - beam output register
      - partition, south edge
 
-The output changes after E7, so the latency from the elastic-buffer read to the
-pin is 8 core cycles on every port, against a limit of 10. The two spare
-cycles are kept for repeater registers on long top-level routes.
+The output changes after E8, so the latency from the elastic-buffer read to the
+pin is 9 core cycles on every port, against a limit of 10. The plan kept two
+spare cycles for repeater registers on long top-level routes, and the routed
+top used one of them (run record R05): the samples of the west and east
+partitions arrive at the centre of the strip through about 2.4 ns of wire.
+The map memory is read one cycle later to match, so page swaps keep their
+timing against the common read.
 
 11 Floorplan
 ============
