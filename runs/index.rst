@@ -67,6 +67,56 @@ without macros.
      - n/a
      - 22,831
      - 357,684
+   * - R04
+     - 02aafb6 (RTL), flow before 34b3d26
+     - agc_port, clock tree and repair
+     - +0.178
+     - 0.000
+     - +0.041
+     - n/a
+     - n/a
+     - 18,803
+     - 343,497
+   * - R06
+     - 02aafb6 (RTL), flow before 34b3d26
+     - agc_port, global route, 80 um corridor
+     - n/a
+     - n/a
+     - n/a
+     - 2,590
+     - n/a
+     - n/a
+     - n/a
+   * - R06
+     - 02aafb6 (RTL), flow before 34b3d26
+     - agc_port, global route, 200 um corridor
+     - -0.064
+     - n/a
+     - +0.047
+     - 0
+     - n/a
+     - 19,554
+     - 350,969
+   * - R07
+     - 02aafb6 (RTL), flow before 34b3d26
+     - agc_port, routed, sign-off (max RC)
+     - -0.349
+     - n/a
+     - -0.026 (output hold, fast)
+     - 0
+     - 518 markers (rows under a macro)
+     - 19,570
+     - n/a
+   * - R05
+     - cb29017 (RTL)
+     - niwot_agc, routed, flow extraction
+     - -1.111
+     - -16.55
+     - +0.037
+     - 0
+     - 0 (router)
+     - n/a
+     - n/a
 
 2 Records
 =========
@@ -77,3 +127,7 @@ they were made.
 - `R01 First synthesis and elastic-buffer depth <r01_first_synthesis.rst>`_
 - `R02 Top placement misses on the readiness path <r02_top_placement.rst>`_
 - `R03 Partition placement <r03_partition_placement.rst>`_
+- `R04 Partition clock trees <r04_partition_clock_tree.rst>`_
+- `R05 Top timing: three cross-die paths moved in RTL <r05_top_timing_rtl.rst>`_
+- `R06 Partition global route: the corridor widened <r06_partition_corridor.rst>`_
+- `R07 First whole sign-off of the partition <r07_partition_signoff.rst>`_
