@@ -40,3 +40,77 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after global placement; the RTL declares the scan ports and ties scan_out low"
+
+# The slave answers OKAY or SLVERR only, and every register and memory word
+# is at most 16 bits wide (interface, AXI4-Lite behaviour)
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (00) or SLVERR (10), never EXOKAY or DECERR, so bit 0 of each response stays low"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "no register or memory word is wider than 16 bits; the upper half of a write is ignored, as the interface states"
+
+# Clock-domain crossings (specification, clocks and resets)
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_axi_slave.xfer_req", "u_csr.xfer_ack"]
+reason = "four-phase handshake between cfg_clk and core_clk; request and acknowledge each pass two-stage synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_axi_slave.xfer_we", "u_axi_slave.xfer_addr", "u_axi_slave.xfer_wdata"]
+reason = "the request fields are held from before the request rises until the acknowledge is seen, and the core side takes them only after its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_csr.xfer_rdata", "u_csr.xfer_error"]
+reason = "the response is held from before the acknowledge rises until the request falls, and the cfg side takes it only after its synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["core_rst_n"]
+to     = ["u_core_rst_sync.stage1", "u_core_rst_sync.stage2"]
+reason = "the core reset is asserted at once and released through its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["cfg_rst_n"]
+to     = ["u_cfg_rst_sync.stage1", "u_cfg_rst_sync.stage2"]
+reason = "the cfg reset is asserted at once and released through its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["core_rst_n"]
+to     = ["u_core_rst_cfg_sync.stage1"]
+reason = "the cfg side sees the core reset only through two synchronous stages, asserted and released on cfg_clk"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["cfg_rst_n"]
+to     = ["u_cfg_rst_core_sync.stage1"]
+reason = "the core side sees the cfg reset only through two synchronous stages, asserted and released on core_clk"
+
+[[crossing]]
+scheme = "other"
+from   = ["rx_rst_n_*"]
+to     = ["u_port*.rx_rst_n_*"]
+reason = "lane resets pass straight to the partitions, whose own reset synchronizers and core-side synchronizers take them (listed in the partition's configuration)"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_core_rst_sync.stage2"]
+to     = ["u_port*.core_rst_n"]
+reason = "the synchronized core reset enters each partition in core_clk; inside, it reaches the lane write sides only through their reset synchronizers"
+
+[[crossing]]
+scheme = "static"
+from   = ["u_port0.scan_out", "u_port1.scan_out", "u_port2.scan_out", "scan_lockup_*"]
+to     = ["u_port1.scan_in", "u_port2.scan_in", "u_port3.scan_in", "u_port0.scan_in"]
+reason = "scan chain links between partitions; scan_en holds every chain still in func mode"
