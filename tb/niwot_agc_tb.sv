@@ -15,6 +15,7 @@ module niwot_agc_tb;
   localparam int TABLES        = PASSES + 3;
   localparam int MAX_BACKLOG   = 48;
   localparam int REJOIN_FRAMES = 6;
+  localparam int HOLD_START    = 9;
 
   localparam logic [1:0] OKAY   = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
@@ -1085,6 +1086,16 @@ module niwot_agc_tb;
     return frames;
   endfunction
 
+  // A sub-channel whose I and Q are -2048 in every frame of the period
+  function automatic bit full_scale(int port, int sub);
+    logic [23:0] half;
+    for (int f = 0; f < PERIOD_FRAMES; f++) begin
+      half = stim_words[port * PERIOD_PAIRS + 128 * f + sub / 2][24 * (sub % 2) +: 24];
+      if (half !== 24'h800800) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
   // --------------------------------------------------------------------------
   // Frame sync and cycle stamps
   // --------------------------------------------------------------------------
@@ -1412,6 +1423,7 @@ module niwot_agc_tb;
     real    msps;
     logic [31:0] data;
     int     acc_ok;
+    int     found;
 
     port_ppm[0] = 200.0;
     port_ppm[1] = 60.0;
@@ -1449,6 +1461,32 @@ module niwot_agc_tb;
       end
     end
     check(acc_ok == 16, "dr5_accumulators_finished_page");
+
+    // Full-scale sub-channels: a window sum of exactly 2^29, its log-power bin
+    // (counted above) and the gain the first pass leaves
+    acc_ok = 0;
+    found = 0;
+    for (int p = 0; p < 4; p++) begin
+      for (int s = 0; s < 256; s++) begin
+        if (!full_scale(p, s)) continue;
+        found++;
+        reg_read(16'h6000 + 16'(4 * (256 * p + s)), data);
+        if (data === 32'h2000_0000 && data === acc_words[256 * p + s]) begin
+          acc_ok++;
+        end else begin
+          fail($sformatf("full-scale accumulator port %0d sub-channel %0d: read %h, expected %h", p, s, data,
+                         acc_words[256 * p + s]));
+        end
+        reg_read(16'h4000 + 16'(4 * (256 * p + s)), data);
+        if (data === 32'(table_gain(1, p, s)) && table_gain(1, p, s) < table_gain(0, p, s)) begin
+          acc_ok++;
+        end else begin
+          fail($sformatf("full-scale gain port %0d sub-channel %0d: read %0d, expected %0d", p, s, data,
+                         table_gain(1, p, s)));
+        end
+      end
+    end
+    check(found == 4 && acc_ok == 2 * found, "full_scale_window_sum_and_gain");
 
     // Window 2: second pass, swap requested later in the window
     wait_window(2);
@@ -1794,8 +1832,11 @@ module niwot_agc_tb;
     longint      limit;
     longint      drift_start;
 
+    // Lane 2 leads port 1, so its refused writes are the ones reported
     port_ppm[1] = 3000.0;
     set_skew();
+    lane_skew[5] = 5;
+    lane_skew[6] = 0;
     run_cycles = 40000;
     load_case();
     start_up();
@@ -1842,12 +1883,12 @@ module niwot_agc_tb;
     wait_cycles(500);
     check(mismatches == 0 && port_drops[0] == 0 && port_drops[2] == 0, "overflow_other_ports_bit_exact");
 
-    // Ports 0, 2 and 3 overflow in turn at a faster drift; each must leave at
-    // once with only its own overflow and left-lockstep bits, and rejoin
+    // Every port overflows in turn at a faster drift; each must leave at once
+    // with only its own overflow and left-lockstep bits, and rejoin. Port 1
+    // overflows on lane 2 for the second time without a lane reset between.
     port_may_drop[3] = 1'b0;
     for (int p = 0; p < 4; p++) begin
       int drops;
-      if (p == 1) continue;
       reg_write(16'h0010, 32'hFFFF);
       drops = port_drops[p];
       port_may_drop[p] = 1'b1;
@@ -2408,7 +2449,11 @@ module niwot_agc_tb;
     int          loaded;
     int          passes;
     longint      limit;
+    int          held;
+    int          held_ok;
+    int          held_subs [8];
 
+    held_ok = 0;
     case_name = "holdoff";
     port_ppm[0] = 50.0;
     port_ppm[1] = -50.0;
@@ -2421,6 +2466,25 @@ module niwot_agc_tb;
     reg_write(16'h0004, 32'hD1);
     agc_on = 1'b1;
     wait_init_done();
+
+    // Hold-off counts written to sub-channels of ports 0 and 2 whose gains
+    // are below plan and would rise; their gains must stay while the counts
+    // fall by one per window
+    held = 0;
+    for (int n = 0; n < 2 * 256 && held < 8; n++) begin
+      int p;
+      int s;
+      p = 2 * (n % 2);
+      s = (n / 2 * 29 + 3) % 256;
+      if (table_gain(1, p, s) <= table_gain(0, p, s) || table_gain(PASSES - 1, p, s) <= table_gain(1, p, s)) begin
+        continue;
+      end
+      held_subs[held] = 256 * p + s;
+      held++;
+      gain_pinned[p][s] = 1'b1;
+      reg_write(16'h5000 + 16'(4 * (256 * p + s)), 32'(HOLD_START));
+    end
+    check(held == 8 && out_windows == 0 && port_passes[0] == 0 && port_passes[2] == 0, "holdoff_counts_written");
     for (int s = 0; s < 256; s++) begin
       reg_write(16'h4000 + 16'(4 * (256 + s)), 32'(table_gain(0, 1, s)));
     end
@@ -2456,7 +2520,28 @@ module niwot_agc_tb;
           if (n == 1 && table_hold(0, 1, 1, s) != 0) loaded++;
         end
       end
+      for (int h = 0; h < held; h++) begin
+        int p;
+        int s;
+        p = held_subs[h] / 256;
+        s = held_subs[h] % 256;
+        reg_read(16'h5000 + 16'(4 * held_subs[h]), data);
+        if (data === 32'(HOLD_START - port_passes[p])) begin
+          held_ok++;
+        end else begin
+          fail($sformatf("written hold-off of port %0d sub-channel %0d reads %0d after %0d passes, expected %0d", p,
+                         s, data, port_passes[p], HOLD_START - port_passes[p]));
+        end
+        reg_read(16'h4000 + 16'(4 * held_subs[h]), data);
+        if (data === 32'(table_gain(0, p, s))) begin
+          held_ok++;
+        end else begin
+          fail($sformatf("gain of port %0d sub-channel %0d rose to %0d under a hold-off count, expected %0d", p, s,
+                         data, table_gain(0, p, s)));
+        end
+      end
     end
+    check(held_ok == 2 * 3 * held && port_passes[0] >= 3, "holdoff_written_count_holds_gain");
     $display("NOTE %0d hold-off counts read, %0d sub-channels loaded by an overload", ok, loaded);
     check(loaded > 0 && errors == 0, "holdoff_counts_follow_overloads");
     check(mismatches == 0, "holdoff_output_equals_model");

@@ -22,6 +22,10 @@ import niwot_model as model  # noqa: E402
 
 PERIOD = 4
 
+# Sub-channels held at full scale, one per port on alternating parities.  A
+# window of them sums to exactly 2^29, the top bit of the 30-bit power sum.
+FULL_SCALE = ((0, 5), (1, 42), (2, 79), (3, 116))
+
 # A pass ends within 9,000 core cycles, so a gain switches before frame 63 of
 # the window; the testbench enforces the same bound
 SWITCH_LAST = 63
@@ -50,6 +54,10 @@ def mixed_stimulus(rng):
                 if i == 0 and q == 0:
                     i = 1
                 frames[port][frame][sub] = (i, q)
+
+    for port, sub in FULL_SCALE:
+        for frame in range(PERIOD):
+            frames[port][frame][sub] = (model.SAMPLE_MIN, model.SAMPLE_MIN)
     return frames
 
 
