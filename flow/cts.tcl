@@ -117,8 +117,16 @@ proc leaf_buffers {name iterms} {
 }
 
 # The inputs join the tree buffer whose arrival, with allowances for the
-# leaf buffer and the wire, is nearest the target
+# leaf buffer and the wire, is nearest the target; a large group joins four
+# inputs at a time, so no tree net passes the fanout limit
 proc join_tree {inputs clock target delay} {
+  if {[llength $inputs] > 4} {
+    set notes {}
+    for {set first 0} {$first < [llength $inputs]} {incr first 4} {
+      lappend notes [join_tree [lrange $inputs $first [expr {$first + 3}]] $clock $target $delay]
+    }
+    return [join $notes "; "]
+  }
   lassign [centroid $inputs] x y
   set best {}
   set own_insts {}
@@ -292,6 +300,50 @@ foreach group $groups {
   lassign $group label pins clock target
   puts [format "group %s: target %.3f, arrival %.3f" $label $target [group_arrival $pins $clock]]
 }
+
+# ----------------------------------------------------------------------------
+# Fanout of the tree nets
+# ----------------------------------------------------------------------------
+
+# The tree builder left 16 loads on the cfg_clk root buffer. The loads of any
+# tree net over the limit are shared out among buffers of their own, placed
+# by location, which adds one level to every branch of that net.
+foreach pin [get_pins -hierarchical */X] {
+  if {[llength [get_property $pin clocks]] == 0} {
+    continue
+  }
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] <= $cts_cluster_size} {
+    continue
+  }
+  set sorted [lsort -command {apply {{a b} {
+    expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}}}} $loads]
+  set count [expr {([llength $sorted] + $cts_cluster_size - 1) / $cts_cluster_size}]
+  set share [expr {([llength $sorted] + $count - 1) / $count}]
+  set net_name [$net getName]
+  for {set index 0} {$index < $count} {incr index} {
+    set members [lrange $sorted [expr {$index * $share}] [expr {($index + 1) * $share - 1}]]
+    set load_pins {}
+    foreach iterm $members {
+      lappend load_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    lassign [centroid $members] x y
+    insert_buffer -buffer_cell $cts_leaf_buffer -net [get_full_name [get_nets -of_objects $pin]] \
+      -load_pins $load_pins -location [list $x $y] \
+      -buffer_name ${net_name}_split_buffer_$index -net_name ${net_name}_split_$index
+  }
+  puts "[llength $loads] loads of $net_name shared among $count buffers"
+}
+estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Partition clock pins

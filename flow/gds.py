@@ -10,7 +10,7 @@ import pya
 # Variables from the command line (klayout -rd name=value)
 tech_file = globals()["tech"]
 def_file = globals()["def_file"]
-lef_files = globals()["lefs"].split()
+lef_files = [os.path.abspath(path) for path in globals()["lefs"].split()]
 gds_files = globals()["gds_files"].split()
 top_name = globals()["top"]
 out_file = globals()["out"]

@@ -25,7 +25,11 @@ proc add_edge_diode {iterm index} {
   set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $::antenna_cell] $name]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
+  # The lane and beam nets are held against repair, not against the diode
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
   [$inst findITerm A] connect $net
+  $net setDoNotTouch $held
 }
 
 if {[llength $blocks] > 0} {
@@ -78,7 +82,9 @@ estimate_parasitics -global_routing
 # Repair at route parasitics
 # ----------------------------------------------------------------------------
 
-repair_design -slew_margin 10 -cap_margin 10
+# Detailed routing stretched a 0.15 pF net from the datapath band to the
+# north band to 0.24 pF, so long wires are buffered whatever their slack
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $max_wire_length
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/congestion_design.rpt
@@ -89,16 +95,6 @@ repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/congestion_timing.rpt
-
-# Nets rerouted round the macro rows come back longer than planned, so the
-# electrical repair runs once more on the final guides. Detailed routing
-# stretched a 0.15 pF datapath net to 0.24 pF, so long wires are buffered
-# whatever their slack.
-estimate_parasitics -global_routing
-repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $max_wire_length
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/congestion_final.rpt
 
 # ----------------------------------------------------------------------------
 # Antennas
@@ -125,7 +121,7 @@ proc congestion_markers {path} {
   close $channel
   return $count
 }
-set overflow [congestion_markers $build_dir/congestion_final.rpt]
+set overflow [congestion_markers $build_dir/congestion_timing.rpt]
 
 set report [open_report route]
 report_line $report design $design
