@@ -175,7 +175,7 @@ table.
 3 Changes after the reviews
 ===========================
 
-Three later changes alter the architecture or the floorplan. Each was forced
+Six later changes alter the architecture or the floorplan. Each was forced
 by the failing case in the following table.
 
 .. list-table::
@@ -222,5 +222,43 @@ by the failing case in the following table.
      - The core side samples the write side's synchronized reset, which lasts
        until two ``rx_clk`` edges after release, so both sides are cleared
        and the read side leaves its clear last.
-     - Not yet covered. The lane reset run of the testbench uses a 30-cycle
-       pulse, and a pulse shorter than a core cycle is still to be tested.
+     - Testbench lane reset run with a 2.5 ns pulse on one lane: the port
+       leaves and rejoins, and the other ports stay bit-exact.
+   * - C4
+     - With the engine's grant made from registers, the top still missed
+       ``core_clk`` by 1.150 ns from ``u_port3/eb_wait`` through 1.4 ns of
+       wire, ``read_next`` and the free-cycle decision into the arbiter's
+       host response register.
+     - high
+     - Accumulator reads are launched in the cycle after the lockstep
+       launched a free slot, from the registered ``lock_read``. The
+       partition takes them to port A straight from its input register, so
+       they keep the free slot's E1, and holds their data one cycle longer
+       to keep the bus latency.
+     - Testbench runs reading every accumulator of several windows against
+       the model (DR5), and the assertion that a bus read never meets an
+       estimator read on port A.
+   * - C5
+     - The routed top missed ``core_clk`` by 1.111 ns from
+       ``u_port0/smp_data`` through 2.4 ns of wire to the beam switch at the
+       centre of the strip.
+     - high
+     - A repeater register for each port's samples ahead of the switch,
+       using one of the two spare latency cycles. The latency becomes 9
+       cycles, equal on all ports, and the map is read one cycle later so
+       page swaps keep their timing.
+     - Testbench latency figure of 9 cycles on all four beams, and the map
+       swap checks of the AXI4-Lite run.
+   * - C6
+     - The top's global route with the plan's 350 µm strip kept about 19,400
+       congested cells: the strip's horizontal buses spilled over the
+       partitions, whose abstracts leave no horizontal layer, and port
+       buffers placed north of the partitions made each lane and beam net
+       cross its partition twice.
+     - high
+     - Strip raised to 550 µm (die 6,650 x 1,281 µm). The top's lane and beam
+       ports keep no buffer of their own: each runs 20 µm straight to a
+       partition pin that the partition buffers.
+     - Global route of the top without overflow. Whether sign-off's
+       electrical check accepts the partition's buffer for these ports is
+       still to be seen in a whole top run.

@@ -13,11 +13,13 @@ SRAM macros of the kit.
 
 ## Status
 
-The RTL, the reference model, the testbench and the constraints are complete
-at full size, and both levels are placed at the mission clock. Clock trees,
-routing, GDS and the whole sign-off run are in progress. The design is not
-signed off: `signoff run` has not yet given SIGNOFF PASS at either level, and
-what fails stands in `signoff/pending` and `tb/pending` with its figure.
+The RTL, reference model, testbench and constraints are complete at full size,
+and the bench passes at both levels with coverage and mutants above the
+sign-off bars. The partition is routed to GDS with its hand-off views; the top
+has been routed once on an earlier RTL and is being routed again on the
+current one. The design is **not signed off**: no `signoff run` has yet given
+SIGNOFF PASS at either level. What fails stands in `signoff/pending` with its
+figure, and `runs/` records each decisive run.
 
 ## Targets and results
 
@@ -25,13 +27,20 @@ Each figure names the run that made it; runs are described in `runs/`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Beam throughput (`bench_beam_msps`) | at least 249.9 | 249.976 | bench workload, to be landed |
-| Latency, elastic-buffer read to pin (`bench_latency_cycles`) | at most 10, equal on all ports | 8, equal | bench workload, to be landed |
-| Partition placed timing, core_clk WNS at slow corner | within 5% of 7.142 ns (-0.36 ns) | +0.032 ns | R03, b72650d |
-| Top placed timing, core_clk WNS at slow corner | within 5% (-0.36 ns) | -0.028 ns | R04, b72650d |
+| Beam throughput (`bench_beam_msps`) | at least 249.9 | 249.98 | bench workload, e580550 |
+| Latency, elastic-buffer read to pin (`bench_latency_cycles`) | at most 10, equal on all ports | 9, equal | bench workload, e580550 |
+| RTL coverage, lines and branches | at least 90% each | 98.9% and 98.2% (top), 99.4% and 98.9% (partition) | signoff coverage, e580550 |
+| Mutants caught | 26 of 30, 14 of 20 control | 26 and 15 (top), 27 and 16 (partition) | signoff mutants, e580550 |
+| Partition placed timing, core_clk WNS, slow corner | within 5% of 7.142 ns (-0.36 ns) | +0.032 ns | R03, b72650d |
+| Top placed timing, core_clk WNS, slow corner | within 5% (-0.36 ns) | -0.028 ns | R04, b72650d |
+| Partition routed setup WNS, slow corner, flow extraction | at least 0 | +0.352 ns | flow run 17, 07e81fe |
+| Partition routed setup WNS, sign-off (max RC) | at least 0 | -0.349 ns (before the last fixes) | R07 |
+| Gray pointer buses (requirement 6) | skew at most 1.0 ns, latest bit at most 6.0 ns | 0.467 ns, 2.047 ns (slow, routed partition) | checks/gray_skew, 07e81fe |
 | Partition size | about 16,000 cells | 16,276 at synthesis with ties | R01, 02aafb6 |
 | Top size | about 12,000 cells (plan) | 16,899 at synthesis | R01, dcba690 |
 | Elastic-buffer depth | 16 to 24 words | 24 (23 loses a word) | R01 |
+| core_clk skew within a partition | at most 0.6 ns | 0.229 ns | flow run 17 |
+| rx_clk skew | at most 0.5 ns | 0.430 to 0.598 ns (three lanes over) | flow run 17 |
 
 ## Use
 
@@ -41,17 +50,22 @@ read_slang, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout and
 Python 3 with NumPy. The IHP SG13G2 kit is read from `$PDK_ROOT/ihp-sg13g2`
 and the flow platform from `$FLOW_HOME/platforms/ihp-sg13g2`.
 
-The test command, which CI runs, is:
+The test command, which CI runs through `.ci/run`, is:
 
     make test
 
-It runs the model's self-test, `signoff run --only lock,design,bench,mutants`
-at both levels, the partition flow through global placement with its checks,
-`signoff run --early` at both levels and the floorplan and scan target checks.
+It runs the model's self-test, `signoff run --only lock,design,bench,coverage,mutants`
+at both levels, the partition flow through global placement with its checks
+(unconstrained endpoints, unmatched SDC objects, illegal macros, unconnected
+supplies), the floorplan and scan targets, and `signoff run --early` at both
+levels. It takes about 13 minutes on 15 cores.
 
-Other targets: `make agc_port niwot_agc` (flow through placement),
-`make own-checks` (the project's checks beside sign-off), `make scan-sim`,
-`make signoff` (every level from a clean checkout to GDS, then sign-off).
+Other targets: `make agc_port niwot_agc` (flow through placement), the later
+stages by name (`make niwot_agc-route`, ...), `make own-checks` (the project's
+checks beside sign-off: Gray pointer skew, four-state simulation, flat timing,
+clock targets, floorplan targets), `make scan-sim` (a pattern through every
+scan chain), `make cases` (bench vectors from the model) and `make signoff`
+(every level from a clean checkout to GDS, then sign-off and the own checks).
 
 ## Layout
 
@@ -60,10 +74,10 @@ Other targets: `make agc_port niwot_agc` (flow through placement),
 | `rtl/` | SystemVerilog, one module per file: `port/` the partition, `top/` the top, `wrap/` SRAM, clock-gate, clock-mux and synchronizer wrappers |
 | `tb/` | self-checking top-level testbench |
 | `model/` | Python reference model and its self-test |
-| `tests/` | generated test vectors (`cases/`, with their generator) and the scan shift simulation (`scan/`) |
+| `tests/` | generated bench vectors (`cases/`, with their generator) and the scan shift simulation (`scan/`) |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
-| `flow/` | Yosys and OpenROAD scripts, one per stage, and the pin order tables |
-| `checks/` | the project's own checks beside sign-off |
-| `designs/`, `signoff/` | sign-off configuration; `*.limits.toml` are the specification's limits |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, the pin order tables and the layout picture script |
+| `checks/` | the project's own checks beside sign-off, and the CI steps |
+| `designs/`, `signoff/` | sign-off configuration; `*.limits.toml` are the specification's limits, `pending` lists what is open |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table and records |
