@@ -816,11 +816,12 @@ middle of the south edge. Every pin that meets the top is on the north edge.
 
 The flow builds the die from the partition outline. The four partitions stand
 in a row 20 µm above the south edge, with 30 µm channels between them and
-20 µm at each end, and the top logic fills a 350 µm strip to their north. With
+20 µm at each end, and the top logic fills a 550 µm strip to their north. With
 the partition outline of section 11.2 this gives a die of
-6,650.32 × 1,080.64 µm and a core margin of 10 µm. The top has so far been
-placed only on the earlier 1,510.08 × 767.34 µm partition outline (run R04),
-and its placement on the present outline is to be run.
+6,650.4 × 1,281 µm and a core margin of 10 µm. The plan's 350 µm strip left
+the top's horizontal buses too few tracks (design review, case C6). The
+top's lane and beam ports have no buffer of their own: each runs 20 µm
+straight to a partition pin, which the partition buffers.
 
 The AGC engine, the beam switch and the memory-access arbiter sit at the
 centre of the strip. The two histogram banks stand along its north edge on
