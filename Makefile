@@ -8,7 +8,7 @@ OPENROAD    ?= openroad
 BUILD       ?= build
 
 DESIGNS := agc_port niwot_agc
-STAGES  := synth floorplan macros pins pdn place tree cts route detail_route final gds
+STAGES  := synth floorplan macros pins pdn place tree cts hold route detail_route final gds
 CORNERS := slow typ fast
 
 export NUM_THREADS
@@ -23,6 +23,9 @@ RTL_niwot_agc := $(RTL_COMMON) $(sort $(wildcard rtl/top/*.sv))
 
 SDC_agc_port  ?= constraints/agc_port.func.sdc
 SDC_niwot_agc ?= constraints/niwot_agc.func.sdc
+
+SHIFT_SDC_agc_port  ?= constraints/agc_port.shift.sdc
+SHIFT_SDC_niwot_agc ?= constraints/niwot_agc.shift.sdc
 
 # The top reads the routed partition through its abstract and timing views
 VIEWS_agc_port  := $(BUILD)/agc_port/agc_port.lef \
@@ -85,7 +88,11 @@ $(BUILD)/%/tree.odb: $(BUILD)/%/place.odb flow/cts.tcl flow/clocks.tcl $(FLOW_CO
 $(BUILD)/%/cts.odb: $(BUILD)/%/tree.odb flow/cts_repair.tcl flow/clocks.tcl flow/timing_report.tcl $(FLOW_COMMON) flow/%.tcl $$(SDC_$$*)
 	$(call run_openroad,$*,flow/cts_repair.tcl,$(BUILD)/$*/cts_repair.log)
 
-$(BUILD)/%/route.odb: $(BUILD)/%/cts.odb flow/route.tcl flow/clocks.tcl flow/timing_report.tcl $(FLOW_COMMON) flow/%.tcl $$(SDC_$$*)
+# Hold in scan shift mode, where the asynchronous trees meet on scan_clk
+$(BUILD)/%/hold.odb: $(BUILD)/%/cts.odb flow/hold.tcl $(FLOW_COMMON) flow/%.tcl $$(SHIFT_SDC_$$*)
+	$(call run_openroad,$*,flow/hold.tcl,$(BUILD)/$*/hold.log,SHIFT_SDC_FILE=$(SHIFT_SDC_$*))
+
+$(BUILD)/%/route.odb: $(BUILD)/%/hold.odb flow/route.tcl flow/clocks.tcl flow/timing_report.tcl $(FLOW_COMMON) flow/%.tcl $$(SDC_$$*)
 	$(call run_openroad,$*,flow/route.tcl,$(BUILD)/$*/route.log)
 
 $(BUILD)/%/detail_route.odb: $(BUILD)/%/route.odb flow/detail_route.tcl $(FLOW_COMMON) flow/%.tcl
@@ -133,6 +140,7 @@ STAGE_FILE_pdn          := pdn.odb
 STAGE_FILE_place        := place.odb
 STAGE_FILE_tree         := tree.odb
 STAGE_FILE_cts          := cts.odb
+STAGE_FILE_hold         := hold.odb
 STAGE_FILE_route        := route.odb
 STAGE_FILE_detail_route := detail_route.odb
 STAGE_FILE_final        := final.odb

@@ -75,9 +75,12 @@ proc sdc_path {} {
 
 # Wire parasitics from the platform's correlated layer values, then the
 # project's SDC with on-chip variation of 5% on cells and nets
-proc read_constraints {} {
+proc read_constraints {{path ""}} {
+  if {$path eq ""} {
+    set path [sdc_path]
+  }
   source $::platform_dir/setRC.tcl
-  read_sdc [sdc_path]
+  read_sdc $path
   set_timing_derate -early 0.95 -cell_delay
   set_timing_derate -late  1.05 -cell_delay
   set_timing_derate -early 0.95 -net_delay

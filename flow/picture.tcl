@@ -48,6 +48,9 @@ foreach bterm [$block getBTerms] {
 }
 
 # Routed signal wires, when there are any
+set path_itr   [odb::new_dbWirePathItr]
+set path       [odb::new_dbWirePath]
+set path_shape [odb::new_dbWirePathShape]
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL" && [$net getSigType] ne "CLOCK"} {
     continue
@@ -56,12 +59,16 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} {
     continue
   }
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia]} {
-      set layer [[$shape getTechLayer] getName]
-      puts $out [format "wire_%s %.2f %.2f %.2f %.2f" $layer \
-        [expr {[$shape xMin] / double($dbu)}] [expr {[$shape yMin] / double($dbu)}] \
-        [expr {[$shape xMax] / double($dbu)}] [expr {[$shape yMax] / double($dbu)}]]
+  $path_itr begin $wire
+  while {[$path_itr getNextPath $path]} {
+    while {[$path_itr getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {![$shape isVia]} {
+        set layer [[$shape getTechLayer] getName]
+        puts $out [format "wire_%s %.2f %.2f %.2f %.2f" $layer \
+          [expr {[$shape xMin] / double($dbu)}] [expr {[$shape yMin] / double($dbu)}] \
+          [expr {[$shape xMax] / double($dbu)}] [expr {[$shape yMax] / double($dbu)}]]
+      }
     }
   }
 }

@@ -46,6 +46,30 @@ global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 # Scan chains by location, then the SDC again so that the scan-port
 # exceptions find the loads that stitching gave them
 source flow/scan_stitch.tcl
+
+# Chain outputs
+# buffer_ports ran on the RTL's constant scan outputs, and stitching hangs
+# each port on a lock-up latch, so every scan_out left without a buffer gets
+# one at its pin
+foreach port [get_ports {scan_out[*]}] {
+  set bterm [sta::sta_to_db_port $port]
+  set driver NULL
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "NULL"} {
+    error "[get_full_name $port] has no driver after stitching"
+  }
+  if {[string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  lassign [$bterm getFirstPinLocation] found x y
+  insert_buffer -buffer_cell sg13g2_buf_4 \
+    -net [get_nets -of_objects [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]] \
+    -location [list [micron $x] [micron $y]] -buffer_name scan_out_buffer
+}
 read_constraints
 
 if {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "global"} {

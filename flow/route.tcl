@@ -4,7 +4,7 @@
 
 source flow/common.tcl
 source flow/clocks.tcl
-open_checkpoint_corners cts
+open_checkpoint_corners hold
 set ::clock_tree_built 1
 read_constraints
 

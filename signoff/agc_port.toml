@@ -40,10 +40,11 @@ name     = ["lock_*", "beam_in_*", "mem_req", "mem_we", "mem_acc", "mem_addr", "
 modes    = ["func"]
 input_ns = [0.0, 4.9]
 
+# The core reset leaves room for the lane reset crossing under its 6.0 ns bound
 [[timing.port]]
 name     = ["core_rst_n"]
 modes    = ["func"]
-input_ns = [0.0, 4.0]
+input_ns = [0.0, 3.5]
 
 [[timing.port]]
 name      = ["eb_*", "smp_*", "mem_rvalid", "mem_rdata"]
