@@ -117,6 +117,26 @@ without macros.
      - 0 (router)
      - n/a
      - n/a
+   * - R08
+     - d6df4b9 (RTL), 07e81fe (flow)
+     - agc_port, routed, sign-off (max RC)
+     - -0.353 (recovery)
+     - n/a
+     - -0.456 (shift), -0.004 (func)
+     - 0
+     - 0
+     - 20,156
+     - 363,787
+   * - R09
+     - e72d165 (RTL)
+     - niwot_agc, routed, sign-off (max RC)
+     - -0.645
+     - n/a
+     - -0.230 (shift)
+     - 0
+     - 0 (router); lvs VSS open
+     - n/a
+     - n/a
 
 2 Records
 =========
@@ -131,3 +151,5 @@ they were made.
 - `R05 Top timing: three cross-die paths moved in RTL <r05_top_timing_rtl.rst>`_
 - `R06 Partition global route: the corridor widened <r06_partition_corridor.rst>`_
 - `R07 First whole sign-off of the partition <r07_partition_signoff.rst>`_
+- `R08 Partition sign-off after the row fix <r08_partition_signoff_clean_rows.rst>`_
+- `R09 Top routed on the current RTL <r09_top_routed_signoff.rst>`_

@@ -9,17 +9,28 @@ downlink beams. It is built in IHP SG13G2 at 140 MHz as four hardened port
 partitions (`agc_port`, placed four times) and a top (`niwot_agc`), with 19
 SRAM macros of the kit.
 
-![Top level after placement: four partitions along the south edge, the shared engines and their macros in the strip to the north](runs/niwot_agc_place.png)
+![Top level after routing: four partitions along the south edge, the shared engines and their memories in the strip to the north](runs/niwot_agc_routed.png)
 
 ## Status
 
 The RTL, reference model, testbench and constraints are complete at full size,
 and the bench passes at both levels with coverage and mutants above the
-sign-off bars. The partition is routed to GDS with its hand-off views; the top
-has been routed once on an earlier RTL and is being routed again on the
-current one. The design is **not signed off**: no `signoff run` has yet given
-SIGNOFF PASS at either level. What fails stands in `signoff/pending` with its
-figure, and `runs/` records each decisive run.
+sign-off bars. Both levels are routed to GDS at 140 MHz. The design is **not
+signed off**: no `signoff run` has yet given SIGNOFF PASS at either level.
+
+- The partition's whole sign-off run (R08) passes 26 checks, drc and lvs among
+  them, and fails slack (a -0.353 ns reset recovery into the lane reset
+  synchronizers, shift-mode hold and removal, one fast-corner hold of
+  -0.004 ns) and electrical (one scan_out without a port buffer). The flow
+  and constraints now mend these; the rebuilt partition is still to be signed
+  off.
+- The top's whole sign-off run (R09) fails setup by 0.645 ns on the readiness
+  loop between the partitions and the lockstep control, has the partitions'
+  ground in a separate piece, and leaves its lane and beam ports without
+  buffers of their own.
+
+Every miss stands in `signoff/pending` with its figure, and `runs/` records
+each decisive run. The RTL is not yet frozen.
 
 ## Targets and results
 
@@ -33,14 +44,16 @@ Each figure names the run that made it; runs are described in `runs/`.
 | Mutants caught | 26 of 30, 14 of 20 control | 26 and 15 (top), 27 and 16 (partition) | signoff mutants, e580550 |
 | Partition placed timing, core_clk WNS, slow corner | within 5% of 7.142 ns (-0.36 ns) | +0.032 ns | R03, b72650d |
 | Top placed timing, core_clk WNS, slow corner | within 5% (-0.36 ns) | -0.028 ns | R04, b72650d |
-| Partition routed setup WNS, slow corner, flow extraction | at least 0 | +0.352 ns | flow run 17, 07e81fe |
-| Partition routed setup WNS, sign-off (max RC) | at least 0 | -0.349 ns (before the last fixes) | R07 |
-| Gray pointer buses (requirement 6) | skew at most 1.0 ns, latest bit at most 6.0 ns | 0.467 ns, 2.047 ns (slow, routed partition) | checks/gray_skew, 07e81fe |
+| Partition routed, sign-off setup at max RC | at least 0 | passes; recovery -0.353 ns | R08, d6df4b9 |
+| Top routed, sign-off setup at max RC | at least 0 | -0.645 ns | R09, e72d165 |
+| Static IR drop, partition | at most 1.5% | 0.32% | R08 |
+| Partition power, workload at the typical corner | no limit | 51.5 mW | R08 |
+| Gray pointer buses (requirement 6) | skew at most 1.0 ns, latest bit at most 6.0 ns | 0.467 ns, 2.047 ns (slow, routed partition) | checks/gray_skew on R08 |
 | Partition size | about 16,000 cells | 16,276 at synthesis with ties | R01, 02aafb6 |
 | Top size | about 12,000 cells (plan) | 16,899 at synthesis | R01, dcba690 |
 | Elastic-buffer depth | 16 to 24 words | 24 (23 loses a word) | R01 |
-| core_clk skew within a partition | at most 0.6 ns | 0.229 ns | flow run 17 |
-| rx_clk skew | at most 0.5 ns | 0.430 to 0.598 ns (three lanes over) | flow run 17 |
+| core_clk skew within a partition | at most 0.6 ns | 0.229 ns | R08 (flow figure) |
+| rx_clk skew | at most 0.5 ns | 0.430 to 0.598 ns (three lanes over) | R08 (flow figure) |
 
 ## Use
 
