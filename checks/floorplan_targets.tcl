@@ -262,7 +262,8 @@ item [expr {$north > 0 && [llength $wrong_north] == 0}] \
 # Scan chains
 # ----------------------------------------------------------------------------
 
-# Follows scan_in[i] through scan inputs (SCD) and lock-up latches to scan_out[i]
+# Follows scan_in[i] through scan inputs (SCD), lock-up latches and buffers
+# to scan_out[i]
 proc trace_chain {chain} {
   set block [ord::get_db_block]
   set start [$block findBTerm "scan_in\[$chain\]"]
@@ -283,7 +284,9 @@ proc trace_chain {chain} {
       set inst [$iterm getInst]
       set pin  [[$iterm getMTerm] getName]
       set master [[$inst getMaster] getName]
-      if {($pin eq "SCD" || ($pin eq "D" && [string match sg13g2_dllrq* $master])) && ![dict exists $seen [$inst getName]]} {
+      set link [expr {$pin eq "SCD" || ($pin eq "D" && [string match sg13g2_dllrq* $master]) ||
+                      ($pin eq "A" && [string match sg13g2_buf_* $master])}]
+      if {$link && ![dict exists $seen [$inst getName]]} {
         set next $inst
         break
       }
@@ -296,6 +299,9 @@ proc trace_chain {chain} {
       incr flops
     }
     set output [$next findITerm Q]
+    if {$output eq "NULL"} {
+      set output [$next findITerm X]
+    }
     if {$output eq "NULL" || [$output getNet] eq "NULL"} {
       return [list 0 $flops]
     }
