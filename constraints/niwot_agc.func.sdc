@@ -84,18 +84,12 @@ set_max_delay 6.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clo
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 
 # ----------------------------------------------------------------------------
-# Lane resets and the partitions' core reset
-# ----------------------------------------------------------------------------
-
-# The synchronized core reset enters each partition's lane reset synchronizers
-# on rx_clk_N, an asynchronous clock, so only its delay is bounded.
-set_max_delay 6.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_clk_*] -through [get_pins u_port*/core_rst_n]
-# A reset synchronizer needs no hold relation; the bound above stays.
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk_*] -through [get_pins u_port*/core_rst_n]
-
-# ----------------------------------------------------------------------------
 # Asynchronous inputs
 # ----------------------------------------------------------------------------
+
+# The synchronized core reset into the partitions' lane reset synchronizers
+# needs no exception here: each partition's timing view ends the path at its
+# core_rst_n pin, and the partition's own SDC holds its share of the crossing.
 
 set async_resets [get_ports {core_rst_n cfg_rst_n rx_rst_n_*}]
 
