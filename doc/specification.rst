@@ -990,7 +990,7 @@ core cycle, as the following table shows for the slow corner.
 
 The macro clock lead of section 11.5 raises this slack to about 1.38 ns. The
 macro inputs need up to 1.05 ns of hold at the slow corner, about 0.77 ns more
-than the paths provide at equal clocks. The lead covers about half of it, and
+than the paths provide at equal clocks. The clock lead covers about half of it, and
 hold repair adds delay cells for the rest.
 
 12.4 Lane capture window

@@ -21,7 +21,7 @@ if {[$scan_block findInst scan_lockup_0_0] ne "NULL"} {
 }
 
 # ----------------------------------------------------------------------------
-# Netlist helpers
+# Netlist procedures
 # ----------------------------------------------------------------------------
 
 proc scan_driver {net} {

@@ -71,7 +71,7 @@ It runs the model's self-test, `signoff run --only lock,design,bench,coverage,mu
 at both levels, the partition flow through global placement with its checks
 (unconstrained endpoints, unmatched SDC objects, illegal macros, unconnected
 supplies), the floorplan and scan targets, and `signoff run --early` at both
-levels. It takes about 13 minutes on 15 cores.
+levels. It takes about 10 to 13 minutes on 15 cores.
 
 Other targets: `make agc_port niwot_agc` (flow through placement), the later
 stages by name (`make niwot_agc-route`, ...), `make own-checks` (the project's
