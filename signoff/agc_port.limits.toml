@@ -36,3 +36,9 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.4]
+
+# Outline at 52% starting utilization of the frozen netlist (cells and
+# macros over the core), with the core margins
+[[goal]]
+figure = "die_area_um2"
+max = 1170000
