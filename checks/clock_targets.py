@@ -205,14 +205,15 @@ def find_database(build, design, override):
     return None
 
 
-# A SPEF of the corner first, else the single extraction beside the database
+# The routed stage's own extraction at the corner; a final database without
+# one can't be judged
 def find_spef(database, corner):
-    if database.stem not in ("final", "route", "detail_route"):
+    if database.stem not in ("final", "detail_route"):
         return None
-    found = sorted(database.parent.glob(f"*{corner}*.spef"))
-    if not found:
-        found = [path for path in (database.with_suffix(".spef"), database.parent / "final.spef") if path.is_file()]
-    return found[0] if found else None
+    spef = database.parent / f"{database.stem}_{corner}.spef"
+    if not spef.is_file():
+        raise SystemExit(f"FAIL {database}: no extraction {spef.name} beside it\n0 passed, 1 failed")
+    return spef
 
 
 def measure(build, design, database, corner, work):

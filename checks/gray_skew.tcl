@@ -42,20 +42,16 @@ proc find_database {} {
   return ""
 }
 
-# A SPEF of the corner first, else the single extraction beside the database
+# The routed stage's own extraction at the corner; none before routing
 proc find_spef {database} {
   if {[info exists ::env(GRAY_SPEF)]} {
     return $::env(GRAY_SPEF)
   }
   set stage [file rootname [file tail $database]]
-  if {$stage ni {final route detail_route}} {
+  if {$stage ni {final detail_route}} {
     return ""
   }
-  set found [lsort [glob -nocomplain $::build_dir/*$::corner*.spef]]
-  if {[llength $found] == 0} {
-    set found [glob -nocomplain $::build_dir/$stage.spef $::build_dir/final.spef]
-  }
-  return [lindex $found 0]
+  return $::build_dir/${stage}_$::corner.spef
 }
 
 if {$corner ni {slow fast}} {

@@ -87,8 +87,11 @@ set cts_wire_delay       0.03
 set cts_group_tolerance  0.04
 set memory_lead          0.4
 set capture_latency_min  0.6
-set capture_latency_max  0.85
-set capture_skew         0.45
+# The capture registers came out 0.05 ns earlier after routing than the
+# tree's estimate, which took lane 0 to 0.501 ns of skew against 0.5 (R10),
+# so they now aim 0.4 ns under the latest lane register
+set capture_latency_max  0.95
+set capture_skew         0.40
 set beam_lag_min         0.02
 set beam_lag             0.1
 set hold_margin          0.05
@@ -137,12 +140,13 @@ set max_wire_length  400
 set route_slew_margin  35
 set route_setup_margin 0.15
 set route_hold_margin  0.1
-# Setup margin of the repair on the routed database, against the flow's own
-# extraction (sign-off's maximum RC read up to 0.3 ns slower)
-set eco_setup_margin   0.3
-# Slew at a memory input above which the ECO sizes its driver up: the
-# memories' 0.595 ns limit over sign-off's 12% more wire capacitance
-set eco_memory_slew_ns 0.53
+# Setup margin of the repair on the routed database. Its extraction is read
+# at each corner's wire capacitance as sign-off reads it, and the two came
+# within 13 ps of each other on the routed databases of R10 and R12.
+set eco_setup_margin   0.03
+# Slew at a memory input above which the ECO sizes its driver up, 15 ps
+# under the memories' 0.595 ns limit at the slow corner
+set eco_memory_slew_ns 0.58
 set eco_repeater_cell  sg13g2_buf_8
 set antenna_cell     sg13g2_antennanp
 set fill_cells       {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

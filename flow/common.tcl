@@ -99,6 +99,29 @@ proc read_constraints {{path ""}} {
 }
 
 # ----------------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------------
+
+# One extraction, written once for each corner at its own wire capacitance.
+# adjust_rc scales from the extracted values, not from the last scaling.
+proc write_corner_spefs {stem corners} {
+  define_process_corner -ext_model_index 0 rules
+  extract_parasitics -ext_model_file $::rcx_rules
+  foreach corner $corners {
+    set scale $::rc_scale($corner)
+    adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale
+    write_spef ${stem}_$corner.spef.tmp
+    file rename -force ${stem}_$corner.spef.tmp ${stem}_$corner.spef
+  }
+}
+
+proc read_corner_spefs {stem {corners {slow fast}}} {
+  foreach corner $corners {
+    read_spef -corner $corner ${stem}_$corner.spef
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Checkpoints and reports
 # ----------------------------------------------------------------------------
 

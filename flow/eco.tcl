@@ -4,8 +4,7 @@
 
 # The routed database is timed with the extraction of its own wires, the
 # last setup misses are mended by sizing cells up, and only the nets whose
-# pins changed or moved are routed again. Sign-off reads the slow corner at its maximum RC, about 12% more
-# wire capacitance than this extraction, hence the setup margin.
+# pins changed or moved are routed again.
 
 source flow/common.tcl
 source flow/clocks.tcl
@@ -26,10 +25,8 @@ set_propagated_clock [all_clocks]
 # stage's parasitics come from a session of their own, and this session
 # extracts only once its database is saved
 proc extract_and_read {name} {
-  define_process_corner -ext_model_index 0 rules
-  extract_parasitics -ext_model_file $::rcx_rules
-  write_spef $::build_dir/$name.spef
-  read_spef $::build_dir/$name.spef
+  write_corner_spefs $::build_dir/$name {slow fast}
+  read_corner_spefs $::build_dir/$name
 }
 
 # Worst slack of every group, setup at the slow corner, hold at both
@@ -39,7 +36,7 @@ proc worst_slacks {} {
   return [list $setup $hold]
 }
 
-read_spef $build_dir/detail_route.spef
+read_corner_spefs $build_dir/detail_route
 lassign [worst_slacks] setup_before hold_before
 puts [format "ECO before: setup %.3f ns, hold %.3f ns" $setup_before $hold_before]
 
@@ -69,7 +66,7 @@ size_up_for_setup
 # The sizing above leaves the nets it touched with estimated parasitics
 # (EST-0026, missing routes), which read far too fast; the extraction is
 # read again before the repeaters are judged.
-read_spef $build_dir/detail_route.spef
+read_corner_spefs $build_dir/detail_route
 
 # Repeaters on the paths still within the margin: the route-stage repair
 # chose buf_1 to buf_4 for wires whose extracted delay came out longer than
@@ -104,7 +101,7 @@ for {set pass 0} {$pass < 6} {incr pass} {
     break
   }
 }
-read_spef $build_dir/detail_route.spef
+read_corner_spefs $build_dir/detail_route
 size_up_for_setup
 
 # Memory input slew: the memories' limit (0.595 ns at the slow corner) is

@@ -8,7 +8,4 @@
 source flow/common.tcl
 set stage $::env(EXTRACT_STAGE)
 read_db $build_dir/$stage.odb
-define_process_corner -ext_model_index 0 rules
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build_dir/$stage.spef.tmp
-file rename -force $build_dir/$stage.spef.tmp $build_dir/$stage.spef
+write_corner_spefs $build_dir/$stage {slow fast}

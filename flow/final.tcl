@@ -21,10 +21,8 @@ write_verilog -remove_cells $fill_cells $build_dir/final.v
 set ::clock_tree_built 1
 read_constraints
 
-define_process_corner -ext_model_index 0 rules
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
+write_corner_spefs $build_dir/final {slow typ fast}
+read_corner_spefs $build_dir/final
 
 source flow/timing_report.tcl
 

@@ -36,3 +36,8 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # Extraction rules of the flow platform
 set rcx_rules $platform_dir/rcx_patterns.rules
+
+# The rules are nominal. The slow corner is read at 12% more wire
+# capacitance and the fast one at 12% less, the spread of the kit's other
+# rule sets, as sign-off reads them.
+array set rc_scale {slow 1.12 typ 1.0 fast 0.88}

@@ -8,10 +8,7 @@ source flow/common.tcl
 set corner $::env(CORNER)
 open_checkpoint final $corner
 
-define_process_corner -ext_model_index 0 $corner
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build_dir/${design}_$corner.spef.tmp
-file rename -force $build_dir/${design}_$corner.spef.tmp $build_dir/${design}_$corner.spef
+write_corner_spefs $build_dir/$design [list $corner]
 read_spef $build_dir/${design}_$corner.spef
 
 # The model leaves out the board's driver, which write_timing_model would
