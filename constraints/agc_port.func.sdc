@@ -86,21 +86,53 @@ set_output_delay {*}$core_outside -min -0.3 $beam_outputs
 # Lane and core crossings
 # ----------------------------------------------------------------------------
 
-foreach lane $lanes {
-  # Write pointer, drop flag and buffer words into core_clk. The pointer and
-  # flag end in two-stage synchronizers, and a word is read no earlier than two
-  # core cycles after its pointer moves, so a bound of 6.0 ns replaces the
-  # meaningless setup check between the two asynchronous clocks.
-  set_max_delay 6.0 -ignore_clock_latency -from [get_clocks rx_clk_$lane] -to [get_clocks core_clk]
-  # Hold has no meaning between asynchronous clocks; the bound above stays.
-  set_false_path -hold -from [get_clocks rx_clk_$lane] -to [get_clocks core_clk]
+# Every exception names the registers on both sides of its crossing, so any
+# other path between a lane clock and core_clk keeps its setup and hold
+# checks. A '?' stands for the hierarchy separator, '.' or '/' by netlist.
+set write_signals [get_cells {
+  g_lane[*]?u_eb?wr_gray* g_lane[*]?u_eb?wr_drop* g_lane[*]?u_rx_rst_sync?stage2*
+}]
+set write_syncs [get_cells {
+  g_lane[*]?u_eb?g_wr_gray_sync[*]?u_wr_gray_sync?stage1*
+  g_lane[*]?u_eb?u_drop_sync?stage1* g_lane[*]?u_lane_rst_sync?stage1*
+}]
 
-  # Read pointer into the write-side synchronizers, and core_rst_n into the
-  # lane reset synchronizer, bounded like the write side.
-  set_max_delay 6.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_clk_$lane]
-  # Hold has no meaning between asynchronous clocks; the bound above stays.
-  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk_$lane]
-}
+# Write pointer, drop flag and stretched lane reset into the first stages of
+# their two-stage synchronizers in core_clk. A bound of 6.0 ns replaces the
+# meaningless setup check between the two asynchronous clocks.
+set_max_delay 6.0 -ignore_clock_latency -from $write_signals -to $write_syncs
+# Hold has no meaning between asynchronous clocks; the bound above stays.
+set_false_path -hold -from $write_signals -to $write_syncs
+
+set entry_words [get_cells {g_lane[*]?u_eb?g_entry[*]?entry_word*}]
+set word_reads  [get_cells {
+  u_deskew?e0_word* u_deskew?e0_run* u_deskew?state*
+  u_deskew?eb_join* u_deskew?eb_wait* u_deskew?eb_run* u_deskew?eb_misalign*
+  g_lane[*]?u_eb?rd_count* g_lane[*]?u_eb?rd_gray*
+}]
+
+# Buffer words into core_clk. A word is read no earlier than two core cycles
+# after its pointer moves, so it is bounded like the pointer. Its marker bit
+# also steers the lane state, the pops and the status flags.
+set_max_delay 6.0 -ignore_clock_latency -from $entry_words -to $word_reads
+# Held words have no hold relation with core_clk; the bound above stays.
+set_false_path -hold -from $entry_words -to $word_reads
+
+set read_pointers [get_cells {g_lane[*]?u_eb?rd_gray*}]
+set read_syncs    [get_cells {g_lane[*]?u_eb?g_rd_gray_sync[*]?u_rd_gray_sync?stage1*}]
+
+# Read pointer into the write-side synchronizers, bounded like the write side
+set_max_delay 6.0 -ignore_clock_latency -from $read_pointers -to $read_syncs
+# Hold has no meaning between asynchronous clocks; the bound above stays.
+set_false_path -hold -from $read_pointers -to $read_syncs
+
+set lane_reset_syncs [get_cells {g_lane[*]?u_rx_rst_sync?stage*}]
+
+# core_rst_n into the lane reset synchronizers, which it clears at once and
+# which release on rx_clk_N, bounded like the write side
+set_max_delay 6.0 -ignore_clock_latency -from [get_ports core_rst_n] -to $lane_reset_syncs
+# The release is synchronized in rx_clk_N, so no hold check; the bound above stays.
+set_false_path -hold -from [get_ports core_rst_n] -to $lane_reset_syncs
 
 # ----------------------------------------------------------------------------
 # Asynchronous inputs
@@ -131,4 +163,11 @@ if {[llength $chain_loads]} {
   set_max_delay 6.0 -ignore_clock_latency -to [get_ports {scan_out[*]}]
   # Static scan output, so it has no hold relation
   set_false_path -hold -to [get_ports {scan_out[*]}]
+
+  # A lock-up latch hands a chain from one clock to the next flop's scan
+  # input on another. The chain is static here too, so the link gets the
+  # same bound.
+  set_max_delay 6.0 -ignore_clock_latency -from [get_cells scan_lockup_*] -to [get_pins */SCD]
+  # Static chain link, so it has no hold relation
+  set_false_path -hold -from [get_cells scan_lockup_*] -to [get_pins */SCD]
 }

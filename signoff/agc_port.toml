@@ -99,4 +99,4 @@ reason = "buffer words are held from their write until the read side sees them t
 # Registers clocked apart from their trees for pin timing
 [[timing.offset]]
 name   = ["g_lane[*].u_lane_capture.word*"]
-reason = "lane capture registers are clocked early, below about 0.9 ns of insertion, because lane data may change 1.0 ns after the rx_clk edge at the pin"
+reason = "lane capture registers are clocked early, below about 1.0 ns of insertion, because lane data may change 1.0 ns after the rx_clk edge at the pin"
