@@ -182,4 +182,15 @@ module axi_slave (
     end
   end
 
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+  // The request fields cross into core_clk without synchronizers, so they
+  // must hold while the request is up
+  a_request_held : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    (xfer_req && $past(xfer_req)) |-> $stable({xfer_we, xfer_addr, xfer_wdata})
+  );
+
 endmodule

@@ -508,4 +508,15 @@ module csr_block (
     end
   end
 
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+  // The response crosses into cfg_clk without synchronizers, so it must hold
+  // while the acknowledge is up
+  a_response_held : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    (xfer_ack && $past(xfer_ack)) |-> $stable({xfer_rdata, xfer_error})
+  );
+
 endmodule
