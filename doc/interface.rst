@@ -468,12 +468,16 @@ the following table.
 
 A request is launched by a top register and registered at the partition input.
 The read data of a request launched at edge t is driven from edge t + 5 and
-taken by the top at edge t + 6. Gain memory words are 16 bits, zero-extended
-to 32. Both parities of one address are read together. The top launches
-requests by the rules of the specification, section 7.6. The partition
-performs an accumulator read on accumulator port A where the sample of the
-cycle it was launched from would have used it. Accumulator writes are never
-issued on the bus.
+taken by the top at edge t + 6, both by the engine and by the arbiter's input
+register. For a host read the arbiter selects the word of its partition into
+its read register at edge t + 7, so the route across the strip and the read
+multiplexer fall in separate cycles. The register block holds the response
+from edge t + 8. Gain memory words are 16 bits, zero-extended to 32.
+Both parities of one address are read together. The top launches requests by
+the rules of the specification, section 7.6. The partition performs an
+accumulator read on accumulator port A where the sample of the cycle it was
+launched from would have used it. Accumulator writes are never issued on the
+bus.
 
 3 Registers
 ===========

@@ -617,12 +617,15 @@ section 3.1.
 ===========
 
 The histogram has two banks of 256 bins. The engine's log-power results are
-counted into the active bank by a read, increment and write. A pending count is
-forwarded to a following update of the same bin, so results can arrive on
-consecutive cycles without loss. Each bin of each bank has a first-touch flag.
-The first count of a bin after its bank became active writes 1 without the
-read, and a host read of a bin that was not touched since then returns 0. A
-reset clears every flag.
+counted into the active bank by a read, increment and write. The increment
+takes two cycles, the low half of the count in the first and the high half,
+chosen by the low half's carry, in the second, so a count is written at the
+fourth edge after its result is registered. Up to three counts of earlier
+results can still be in flight when a bin is read, and the newest one for that
+bin is forwarded to its update, so results can arrive on consecutive cycles
+without loss. Each bin of each bank has a first-touch flag. The first count of
+a bin after its bank became active writes 1 without the read, and a host read
+of a bin that was not touched since then returns 0. A reset clears every flag.
 
 A bank swap is requested by ``COMMAND[1]``. It is performed in the first
 cycle in which ``eng_busy`` is low, no result is in the update pipeline and no

@@ -30,7 +30,8 @@ module histogram
 
   // s1: input register, read of the active bank issued
   // s2: macro read edge, first-touch flag sampled
-  // s3: count taken at the macro pins, increment written on port B
+  // s3: count taken at the macro pins, both halves incremented
+  // s4: carry of the low half selects the high half, count written on port B
   logic              s1_valid;
   logic [7:0]        s1_bin;
   logic              s2_valid;
@@ -41,8 +42,16 @@ module histogram
   logic              s3_touched;
   logic              s3_forward_1;
   logic              s3_forward_2;
+  logic              s3_forward_3;
+  logic              s4_valid;
+  logic [7:0]        s4_bin;
+  logic [15:0]       s4_low;
+  logic              s4_carry;
+  logic [15:0]       s4_high;
+  logic [15:0]       s4_high_next;
+  logic [31:0]       s4_count;
 
-  // Writes of the last two edges are not yet visible to a read at s2
+  // Counts written at the last two edges
   logic              w1_valid;
   logic [7:0]        w1_bin;
   logic [31:0]       w1_count;
@@ -52,13 +61,14 @@ module histogram
   logic [BINS-1:0]      touched_1;
   logic [31:0]          bank_q [2];
   logic [31:0]          count_old;
-  logic [31:0]          count_new;
+  logic [16:0]          low_new;
+  logic [15:0]          high_new;
   logic                 s1_read;
   logic                 s1_touched;
 
-  // Skip the read when s3 writes the same bin at this edge, so the ports never
-  // meet on one address; the count then comes from w2 one edge later.
-  assign s1_read    = s1_valid & ~(s3_valid & (s3_bin == s1_bin));
+  // Skip the read when s4 writes the same bin at this edge, so the ports never
+  // meet on one address; the count then comes from w2 two edges later.
+  assign s1_read    = s1_valid & ~(s4_valid & (s4_bin == s1_bin));
   assign s1_touched = bank ? touched_1[s1_bin] : touched_0[s1_bin];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -73,6 +83,7 @@ module histogram
       s3_touched   <= 1'b0;
       s3_forward_1 <= 1'b0;
       s3_forward_2 <= 1'b0;
+      s3_forward_3 <= 1'b0;
     end else begin
       s1_valid     <= hist_valid;
       s1_bin       <= hist_bin;
@@ -83,7 +94,8 @@ module histogram
       s3_bin       <= s2_bin;
       s3_touched   <= s2_touched;
       s3_forward_1 <= s3_valid & (s3_bin == s2_bin);
-      s3_forward_2 <= w1_valid & (w1_bin == s2_bin);
+      s3_forward_2 <= s4_valid & (s4_bin == s2_bin);
+      s3_forward_3 <= w1_valid & (w1_bin == s2_bin);
     end
   end
 
@@ -91,8 +103,10 @@ module histogram
   // stage early, so only the multiplexer stands in front of the increment.
   always_comb begin
     if (s3_forward_1) begin
-      count_old = w1_count;
+      count_old = s4_count;
     end else if (s3_forward_2) begin
+      count_old = w1_count;
+    end else if (s3_forward_3) begin
       count_old = w2_count;
     end else if (s3_touched) begin
       count_old = bank_q[bank];
@@ -101,7 +115,31 @@ module histogram
     end
   end
 
-  assign count_new = count_old + 32'd1;
+  // The increment is split between s3 and s4 to keep a 32-bit carry chain out
+  // of one cycle. Both halves are incremented at s3, and the low half's carry
+  // selects the high half at s4, which makes a count forwarded from s4 whole.
+  assign low_new  = {1'b0, count_old[15:0]} + 17'd1;
+  assign high_new = count_old[31:16] + 16'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s4_valid     <= 1'b0;
+      s4_bin       <= '0;
+      s4_low       <= '0;
+      s4_carry     <= 1'b0;
+      s4_high      <= '0;
+      s4_high_next <= '0;
+    end else begin
+      s4_valid     <= s3_valid;
+      s4_bin       <= s3_bin;
+      s4_low       <= low_new[15:0];
+      s4_carry     <= low_new[16];
+      s4_high      <= count_old[31:16];
+      s4_high_next <= high_new;
+    end
+  end
+
+  assign s4_count = {s4_carry ? s4_high_next : s4_high, s4_low};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -110,9 +148,9 @@ module histogram
       w1_count <= '0;
       w2_count <= '0;
     end else begin
-      w1_valid <= s3_valid;
-      w1_bin   <= s3_bin;
-      w1_count <= count_new;
+      w1_valid <= s4_valid;
+      w1_bin   <= s4_bin;
+      w1_count <= s4_count;
       w2_count <= w1_count;
     end
   end
@@ -169,7 +207,7 @@ module histogram
   // --------------------------------------------------------------------------
 
   // swap_req is a level, so the cycle of swap_done is skipped
-  assign swap_now = swap_req & ~swap_done & ~eng_busy & ~hist_valid & ~s1_valid & ~s2_valid & ~s3_valid & ~rd_busy;
+  assign swap_now = swap_req & ~swap_done & ~eng_busy & ~hist_valid & ~s1_valid & ~s2_valid & ~s3_valid & ~s4_valid & ~rd_busy;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -216,10 +254,10 @@ module histogram
       .a_addr  (a_addr),
       .a_wdata (32'd0),
       .a_rdata (a_rdata),
-      .b_en    (active & s3_valid),
+      .b_en    (active & s4_valid),
       .b_we    (1'b1),
-      .b_addr  (s3_bin),
-      .b_wdata (count_new),
+      .b_addr  (s4_bin),
+      .b_wdata (s4_count),
       .b_rdata (b_rdata_unused)
     );
 

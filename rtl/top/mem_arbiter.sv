@@ -54,8 +54,10 @@ module mem_arbiter
   logic [7:0]                  init_addr;
   logic                        csr_busy;
   logic                        csr_open;
-  logic [MEM_RD_LATENCY:0]     csr_read_line;
+  logic [MEM_RD_LATENCY+1:0]   csr_read_line;
   logic                        csr_return;
+  logic [3:0]                  port_rvalid;
+  logic [3:0][63:0]            port_rdata;
   logic [3:0]                  bus_free;
   logic [3:0]                  held_valid;
   logic [3:0]                  held_we;
@@ -215,8 +217,21 @@ module mem_arbiter
   // Responses
   // --------------------------------------------------------------------------
 
+  // Read words are registered at the arbiter input, so the route across the
+  // strip and the CSR read multiplexer fall in separate cycles. The engine
+  // still takes its words straight from the bus.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_rvalid <= '0;
+      port_rdata  <= '0;
+    end else begin
+      port_rvalid <= mem_rvalid;
+      port_rdata  <= mem_rdata;
+    end
+  end
+
   // csr_port is held until csr_done, so one delay line marks the CSR read
-  assign csr_return = csr_read_line[MEM_RD_LATENCY] && mem_rvalid[csr_port];
+  assign csr_return = csr_read_line[MEM_RD_LATENCY+1] && port_rvalid[csr_port];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -225,7 +240,7 @@ module mem_arbiter
       csr_done      <= 1'b0;
       csr_rdata     <= '0;
     end else begin
-      csr_read_line <= {csr_read_line[MEM_RD_LATENCY-1:0], (|csr_launch) && !csr_we};
+      csr_read_line <= {csr_read_line[MEM_RD_LATENCY:0], (|csr_launch) && !csr_we};
       csr_done      <= ((|csr_launch) && csr_we) || csr_return;
       if ((|csr_launch) && !csr_we) begin
         csr_busy <= 1'b1;
@@ -233,7 +248,7 @@ module mem_arbiter
         csr_busy <= 1'b0;
       end
       if (csr_return) begin
-        csr_rdata <= mem_rdata[csr_port];
+        csr_rdata <= port_rdata[csr_port];
       end
     end
   end
