@@ -170,7 +170,8 @@ SIGNOFF     ?= signoff
 SIGNOFF_OUT ?= $(BUILD)/signoff
 
 # Every level from a clean checkout to GDS, the partition's run first since
-# the top's levels check reads it; then the project's own checks. Each run
+# the top's levels check reads it; then the project's own checks, the pin
+# order and the hand-off views. Each run
 # is kept whatever its verdict, and the target fails if any of them fails.
 .PHONY: signoff signoff-agc_port signoff-niwot_agc
 signoff:
@@ -178,6 +179,8 @@ signoff:
 	$(MAKE) --no-print-directory signoff-agc_port || status=1; \
 	$(MAKE) --no-print-directory signoff-niwot_agc || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory pin-order || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
 signoff-agc_port: agc_port
@@ -231,6 +234,9 @@ scan-check: $(BUILD)/agc_port/$(SCAN_STAGE).odb $(BUILD)/niwot_agc/$(SCAN_STAGE)
 
 # Project checks beside sign-off
 include checks/checks.mk
+
+# Hand-off views and pin order of both levels
+include flow/views.mk
 
 # The test command that CI runs
 include test.mk

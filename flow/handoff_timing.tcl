@@ -1,0 +1,61 @@
+# ============================================================================
+# handoff_timing.tcl : hand-off Liberty and SPEF, one corner
+# ============================================================================
+
+# One corner a session: with several loaded, the fast view takes the slow
+# clock-to-output and hides hold misses at the chip
+source flow/common.tcl
+set handoff_dir $::env(HANDOFF_DIR)
+set corner      $::env(CORNER)
+open_checkpoint final $corner
+
+# A level with partitions inside is extracted over their abstracts and
+# timed through their own timing views
+if {[llength $blocks] > 0} {
+  set estimate "Estimate: extracted and timed over the abstract and timing views of [join $blocks {, }]"
+} else {
+  set estimate ""
+}
+
+proc mark_estimate {path line} {
+  if {$line eq ""} {
+    return
+  }
+  set in [open $path]
+  set out [open $path.tmp w]
+  puts $out $line
+  fcopy $in $out
+  close $in
+  close $out
+  file rename -force $path.tmp $path
+}
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# Wire capacitance scaled to the corner from the platform's nominal rules
+write_corner_spefs $handoff_dir/$design [list $corner]
+set spef $handoff_dir/${design}_$corner.spef
+mark_estimate $spef [expr {$estimate ne "" ? "// $estimate" : ""}]
+read_spef $spef
+
+# ----------------------------------------------------------------------------
+# Timing model
+# ----------------------------------------------------------------------------
+
+# The model leaves out the board's driver, which write_timing_model would
+# otherwise count into every arc, and the derates, which the chip applies
+set ::clock_tree_built 1
+rename set_driving_cell board_driving_cell
+proc set_driving_cell {args} {}
+read_sdc [sdc_path]
+rename set_driving_cell {}
+rename board_driving_cell set_driving_cell
+unset_timing_derate
+set_propagated_clock [all_clocks]
+
+set library ${design}_$corner
+write_timing_model -library_name $library -cell_name $design $handoff_dir/$library.lib.tmp
+mark_estimate $handoff_dir/$library.lib.tmp [expr {$estimate ne "" ? "/* $estimate */" : ""}]
+file rename -force $handoff_dir/$library.lib.tmp $handoff_dir/$library.lib
