@@ -10,6 +10,8 @@ import subprocess
 import sys
 from pathlib import Path
 
+from spef_stitch import StitchError, stitch
+
 REPO = Path(__file__).resolve().parent.parent
 INSTANCES = ["u_port0", "u_port1", "u_port2", "u_port3"]
 CLOCKS = {
@@ -51,15 +53,12 @@ def routed_netlist(build, design):
     return None
 
 
-# A SPEF of the corner first, else the single extraction beside the netlist
+# The corner's final extraction and no other. The same folder also holds
+# the nominal final.spef, the stage SPEFs and the partition's view SPEFs.
 def spef_for(netlist, corner):
     override = os.environ.get(f"FLAT_SPEF_{netlist.parent.name}_{corner}")
-    if override:
-        return Path(override)
-    found = sorted(netlist.parent.glob(f"*{corner}*.spef"))
-    if not found:
-        found = [path for path in (netlist.with_suffix(".spef"), netlist.parent / "final.spef") if path.is_file()]
-    return found[0] if found else None
+    path = Path(override) if override else netlist.parent / f"final_{corner}.spef"
+    return path if path.is_file() else None
 
 
 # Until routed netlists exist, the placed databases are written out as
@@ -78,6 +77,68 @@ def export_netlist(build, design, work):
     return netlist, None
 
 
+# Drivers without parasitics are allowed only where nothing is connected
+# (unused macro outputs and top inputs)
+ANNOTATION = r"""
+proc connected {name} {
+  set pin [lindex [get_pins -quiet $name] 0]
+  if {$pin eq ""} {
+    set pin [[sta::top_instance] find_pin $name]
+  }
+  if {$pin eq "" || $pin eq "NULL"} {
+    return 1
+  }
+  set loads 0
+  set iterator [$pin connected_pin_iterator]
+  while {[$iterator has_next]} {
+    set other [$iterator next]
+    if {$other ne $pin && ([$other is_leaf] || [$other is_top_level_port]) && [$other is_load]} {
+      incr loads
+    }
+  }
+  $iterator finish
+  return [expr {$loads > 0}]
+}
+
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set report [sta::redirect_string_end]
+set section ""
+set open    {}
+set partial {}
+set idle    0
+set found   {}
+foreach line [split $report "\n"] {
+  if {[regexp {^Found (\d+) unannotated drivers} $line -> count]} {
+    set section open
+    lappend found $count
+  } elseif {[regexp {^Found (\d+) partially unannotated drivers} $line -> count]} {
+    set section partial
+    lappend found $count
+  } elseif {[regexp {^ (\S+)$} $line -> name]} {
+    if {$section eq "partial"} {
+      lappend partial $name
+    } elseif {$section eq "open" && [connected $name]} {
+      lappend open $name
+    } elseif {$section eq "open"} {
+      incr idle
+    }
+  }
+}
+if {$found ne [list [expr {[llength $open] + $idle}] [llength $partial]]} {
+  puts "ANNOTATION unparsed report_parasitic_annotation"
+} else {
+  puts "ANNOTATION [llength $open] [llength $partial] $idle"
+}
+foreach name [lrange $open 0 4] {
+  puts "UNANNOTATED $name"
+}
+foreach name [lrange $partial 0 4] {
+  puts "PARTIAL $name"
+}
+"""
+
+
 SESSION = r"""
 source flow/kit.tcl
 set corner {corner}
@@ -89,6 +150,7 @@ read_verilog {port_netlist}
 read_verilog {top_netlist}
 link_design niwot_agc
 {parasitics}
+{annotation}
 {tree_built}
 read_sdc constraints/niwot_agc.{mode}.sdc
 {crossings}
@@ -139,6 +201,23 @@ puts "SESSION END"
 """
 
 
+def annotation(label, lines, spef):
+    warnings = [line for line in lines if line.startswith("Warning") and str(spef) in line]
+    counts = [line.split()[1:] for line in lines if line.startswith("ANNOTATION ")]
+    if len(counts) != 1 or len(counts[0]) != 3 or not all(field.isdigit() for field in counts[0]):
+        item(False, f"{label} parasitics: no annotation counts in the session")
+        return
+    unannotated, partial, idle = (int(field) for field in counts[0])
+    named = [line.split(None, 1)[1] for line in lines if line.startswith(("UNANNOTATED ", "PARTIAL "))]
+    text = (f"{label} parasitics: {unannotated} connected drivers unannotated, {partial} partially, "
+            f"{len(warnings)} SPEF warnings ({idle} drivers without loads)")
+    if named:
+        text += f", e.g. {' '.join(named[:3])}"
+    if warnings:
+        text += f", first: {warnings[0]}"
+    item(not (unannotated or partial or warnings), text)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default=str(REPO / "build"))
@@ -166,25 +245,39 @@ def main():
                 close()
             netlists[design] = netlist
 
+    # A read_spef -path for each partition leaves every net through a
+    # partition pin with one side's parasitics at most, so both extractions
+    # are stitched into one flat SPEF for each corner
+    stitched = {}
+    for corner in ("slow", "fast") if routed else ():
+        sources = {design: spef_for(netlists[design], corner) for design in netlists}
+        missing = [design for design, path in sources.items() if path is None]
+        if missing:
+            item(False, f"{corner}: no final_{corner}.spef for {' '.join(missing)} beside the routed netlists")
+            continue
+        flat_spef = work / f"flat_{corner}.spef"
+        try:
+            summary = stitch(sources["niwot_agc"], sources["agc_port"], INSTANCES, flat_spef)
+        except (OSError, StitchError) as error:
+            item(False, f"{corner}: SPEF not stitched: {error}")
+            continue
+        stitched[corner] = flat_spef
+        print(f"NOTE {corner}: {flat_spef} from {sources['niwot_agc']} and {sources['agc_port']} "
+              f"({summary['merged nets']} top nets joined to {summary['joined pins']} partition pins, "
+              f"{summary['open ports']} partition ports open)")
+
     for mode in ("func", "shift"):
         for corner in ("slow", "fast"):
             label = f"{mode} {corner}"
-            parasitics = []
-            if routed:
-                port_spef = spef_for(netlists["agc_port"], corner)
-                top_spef = spef_for(netlists["niwot_agc"], corner)
-                if port_spef is None or top_spef is None:
-                    item(False, f"{label}: SPEF at {corner} missing beside the routed netlists")
-                    continue
-                for instance in INSTANCES:
-                    parasitics.append(f"read_spef -path {instance} {port_spef}")
-                parasitics.append(f"read_spef {top_spef}")
-                print(f"NOTE {label}: parasitics from {port_spef} (four instances) and {top_spef}")
+            if routed and corner not in stitched:
+                item(False, f"{label}: not timed, no parasitics at {corner}")
+                continue
             script = work / f"flat_{mode}_{corner}.tcl"
             script.write_text(SESSION.format(
                 corner=corner, mode=mode,
                 port_netlist=netlists["agc_port"], top_netlist=netlists["niwot_agc"],
-                parasitics="\n".join(parasitics),
+                parasitics=f"read_spef {stitched[corner]}" if routed else "",
+                annotation=ANNOTATION if routed else "",
                 propagate="set_propagated_clock [all_clocks]" if routed else "",
                 # The SDC's port budgets count from the mean register arrival only
                 # once the tree is taken as built (sdc.tcl of the sign-off command)
@@ -205,6 +298,8 @@ def main():
                 errors = [line for line in lines if line.startswith("Error")]
                 item(False, f"{label}: sta session failed (rc {result.returncode}, log {log}) {' '.join(errors[:3])}")
                 continue
+            if routed:
+                annotation(label, lines, stitched[corner])
             no_common = sum(1 for line in lines if "No common period" in line)
             if no_common:
                 print(f"NOTE {label}: {no_common} warnings of no common period between clocks")

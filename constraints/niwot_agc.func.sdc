@@ -69,19 +69,34 @@ set_output_delay -clock cfg_clk -min 0.0 $axi_outputs
 # Configuration crossing, cfg_clk and core_clk
 # ----------------------------------------------------------------------------
 
+# Only the handshake's own registers are excepted, so any other path between
+# the two clocks is timed as the synchronous path it is. A '?' stands for the
+# hierarchy separator, '.' or '/' by netlist.
+set request_fields [get_cells {
+  u_axi_slave?xfer_req* u_axi_slave?xfer_we* u_axi_slave?xfer_addr* u_axi_slave?xfer_wdata*
+}]
+set request_takers [get_cells {
+  u_csr?u_req_sync?stage1* u_csr?command_we* u_csr?command_addr* u_csr?command_wdata*
+}]
+
 # Request and its held address and data into core_clk. The request enters
 # sync_cell and the data is captured two core cycles later at the earliest, so
 # a bound replaces the cycle check, which would charge the difference between
 # the short cfg tree and the matched core tree as skew.
-set_max_delay 6.0 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+set_max_delay 6.0 -ignore_clock_latency -from $request_fields -to $request_takers
 # Held data and synchronized request need no hold check; the bound above stays.
-set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+set_false_path -hold -from $request_fields -to $request_takers
+
+set response_fields [get_cells {u_csr?xfer_ack* u_csr?xfer_rdata* u_csr?xfer_error*}]
+set response_takers [get_cells {
+  u_axi_slave?u_ack_sync?stage1* u_axi_slave?s_axi_rdata* u_axi_slave?s_axi_bresp* u_axi_slave?s_axi_rresp*
+}]
 
 # Acknowledge and its held read data and error into cfg_clk, bounded like the
 # request because the response is held until the request falls.
-set_max_delay 6.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_max_delay 6.0 -ignore_clock_latency -from $response_fields -to $response_takers
 # Held data and synchronized acknowledge need no hold check; the bound above stays.
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_false_path -hold -from $response_fields -to $response_takers
 
 # ----------------------------------------------------------------------------
 # Asynchronous inputs
@@ -91,11 +106,12 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 # synchronizers, on rx_clk_N. The partition's timing view ends that path at
 # its core_rst_n pin with a check against the lane clock, whose partition
 # share (pin to synchronizer) its own SDC bounds; the top bounds the whole
-# crossing the same way. It is the only path from core_clk to a lane clock.
-set_max_delay 6.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_clk_*]
-# The reset is released through the lane's reset synchronizer, so it has no
-# hold relation with the lane clock; the bound above stays.
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk_*]
+# crossing the same way. The same pin also has core_clk checks, which stay
+# timed, so the exception names the lane clocks as well as the pin. The view
+# has no hold arc from that pin to a lane clock, since the partition drops
+# the hold check of the release, which its lane clock synchronizes.
+set core_reset [get_cells u_core_rst_sync?stage2*]
+set_max_delay 6.0 -ignore_clock_latency -from $core_reset -through [get_pins u_port*/core_rst_n] -to [get_clocks rx_clk_*]
 
 set async_resets [get_ports {core_rst_n cfg_rst_n rx_rst_n_*}]
 
@@ -133,3 +149,14 @@ set_false_path -hold -to [get_pins {u_port*/scan_in[*]}]
 set_max_delay 10.0 -ignore_clock_latency -through [get_pins {u_port*/scan_out[*]}]
 # Static partition scan output, so it has no hold relation
 set_false_path -hold -through [get_pins {u_port*/scan_out[*]}]
+
+# Lock-up latches, once the chains are stitched
+set lockups [get_cells -quiet scan_lockup_*]
+if {[llength $lockups]} {
+  # A lock-up latch hands a chain from one clock to the next flop's scan
+  # input on another. The chain holds still in this mode, so the link gets
+  # the bound of a functional crossing.
+  set_max_delay 6.0 -ignore_clock_latency -from $lockups -to [get_pins */SCD]
+  # Static chain link, so it has no hold relation
+  set_false_path -hold -from $lockups -to [get_pins */SCD]
+}
