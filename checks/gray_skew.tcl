@@ -76,7 +76,13 @@ if {[catch {
     read_liberty [sram_lib $macro $corner]
   }
   source $platform_dir/setRC.tcl
+  # The SDC drops the hold check of each crossing, and with it the early
+  # paths whose arrivals are measured here, so its false paths are left out
+  rename set_false_path sdc_false_path
+  proc set_false_path {args} {}
   read_sdc constraints/agc_port.func.sdc
+  rename set_false_path {}
+  rename sdc_false_path set_false_path
 } message]} {
   item 0 "reading $database at $corner: $message"
   finish
