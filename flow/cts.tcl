@@ -47,6 +47,131 @@ detailed_placement
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Scan clock trunk
+# ----------------------------------------------------------------------------
+
+# In shift every register is on scan_clk: the top's through its clock muxes
+# and the register trees above, each partition's through its own muxes and
+# trees. Placement held the scan clock net against repair. It gets a trunk
+# along the partitions' north edge here, with a driver beside every partition
+# pin and mux test input, before any balancing below: the slew at a mux's
+# test input reaches the arrivals of its functional tree too.
+
+# Repeater beside the given point that takes over the loads; returns its net
+proc scan_repeater {net loads x y} {
+  insert_buffer -buffer_cell $::scan_clock_buffer -net $net -load_pins $loads \
+    -location [list $x $y] -buffer_name scan_clock_repeater -net_name scan_clock_trunk
+  return [get_full_name [get_nets -of_objects [get_pins [lindex $loads 0]]]]
+}
+
+# Nets of the tree below the given one, marked as clock nets as they are
+# found: the parasitics estimate gives the clock wire values only to those
+proc scan_tree_nets {root_net} {
+  set nets [list $root_net]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    set net [lindex $nets $index]
+    $net setSigType CLOCK
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  return $nets
+}
+
+if {[llength $blocks] > 0 && [info exists scan_clock_port]} {
+  set port_net [[$block findBTerm $scan_clock_port] getNet]
+  if {[llength [$port_net getITerms]] != 1} {
+    error "$scan_clock_port has no input buffer of its own"
+  }
+  set input_buffer [[lindex [$port_net getITerms] 0] getInst]
+  set scan_root_net [[$input_buffer findITerm X] getNet]
+  $scan_root_net setDoNotTouch 0
+
+  # The hold kept the port buffer at its first size, too weak for the trunk.
+  # The estimate right after the swap keeps insert_buffer below from failing
+  # on the swapped cell's parasitics (EST-0104).
+  replace_cell [$input_buffer getName] $scan_clock_buffer
+  estimate_parasitics -placement
+
+  # Sinks, and the registers behind each mux by the clock at its output
+  set arrival [register_arrivals slow]
+  set partition_pins {}
+  set mux_groups [dict create]
+  foreach iterm [$scan_root_net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+    if {[[$inst getMaster] getName] in $blocks} {
+      lappend partition_pins $pin
+      continue
+    }
+    set clocks [get_property [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==output"] clocks]
+    if {[llength $clocks] != 1} {
+      error "$pin on the scan clock net is neither a partition pin nor a clock mux input"
+    }
+    dict set mux_groups $pin [dict keys [dict get $arrival [get_name [lindex $clocks 0]]]]
+  }
+
+  # Drivers
+  set loads {}
+  foreach pin [concat $partition_pins [dict keys $mux_groups]] {
+    lassign [[sta::sta_to_db_pin [get_pins $pin]] getAvgXY] found x y
+    set name [string map {. _} [lindex [split $pin /] 0]]_scan
+    insert_buffer -buffer_cell $cts_pin_buffer -net [get_full_name [get_nets -of_objects [get_pins $pin]]] \
+      -load_pins [list $pin] -location [list [micron $x] [expr {[micron $y] + 4.0}]] \
+      -buffer_name ${name}_driver -net_name ${name}_pin
+    set driver_pin [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction==output"]
+    lappend loads [get_full_name [get_cells -of_objects $driver_pin]]/A
+  }
+
+  # A repeater on the partitions' edge below the input buffer, then
+  # repeaters each way, no more than the spacing apart, until every driver
+  # lies within half a spacing of one
+  set pin_heights {}
+  foreach pin $partition_pins {
+    lappend pin_heights [micron [lindex [[sta::sta_to_db_pin [get_pins $pin]] getAvgXY] 2]]
+  }
+  set trunk_y [expr {[mean $pin_heights] + 10.0}]
+  lassign [[$input_buffer findITerm X] getAvgXY] found x y
+  set x [micron $x]
+  set y [micron $y]
+  set net [get_full_name [get_nets -of_objects [get_pins [lindex $loads 0]]]]
+  set hops [expr {max(1, int(ceil(abs($trunk_y - $y) / $scan_clock_spacing)))}]
+  for {set index 1} {$index <= $hops} {incr index} {
+    set net [scan_repeater $net $loads $x [expr {$y + ($trunk_y - $y) * $index / $hops}]]
+  }
+  set hub_net $net
+  foreach side {-1 1} {
+    set net $hub_net
+    set at $x
+    while 1 {
+      set far {}
+      set reach 0.0
+      foreach pin $loads {
+        lassign [[sta::sta_to_db_pin [get_pins $pin]] getAvgXY] found load_x load_y
+        set distance [expr {$side * ([micron $load_x] - $at)}]
+        if {$distance > $scan_clock_spacing / 2} {
+          lappend far $pin
+          set reach [expr {max($reach, $distance)}]
+        }
+      }
+      if {[llength $far] == 0} {
+        break
+      }
+      set at [expr {$at + $side * min($scan_clock_spacing, $reach)}]
+      set net [scan_repeater $net $far $at $trunk_y]
+    }
+  }
+  scan_tree_nets $scan_root_net
+  estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
 # Groups clocked apart from the tree
 # ----------------------------------------------------------------------------
 
@@ -465,6 +590,117 @@ if {[llength $blocks] > 0} {
     }
     estimate_parasitics -placement
   }
+}
+
+# ----------------------------------------------------------------------------
+# Scan clock balance
+# ----------------------------------------------------------------------------
+
+# Buffers in series ahead of a sink's driver, stacked above the sink
+proc scan_delay {pin count} {
+  global scan_chain_length
+  lassign [[sta::sta_to_db_pin [get_pins $pin]] getAvgXY] found x y
+  set name [string map {. _} [lindex [split $pin /] 0]]_scan_delay
+  set driver_pin [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction==output"]
+  set load [get_full_name [get_cells -of_objects $driver_pin]]/A
+  for {set index 0} {$index < $count} {incr index} {
+    set number [incr scan_chain_length($pin)]
+    insert_buffer -buffer_cell $::cts_chain_buffer -net [get_full_name [get_nets -of_objects [get_pins $load]]] \
+      -load_pins [list $load] -location [list [micron $x] [expr {[micron $y] + 4.0 + 4.0 * $number}]] \
+      -buffer_name ${name}_$number -net_name ${name}_net_$number
+  }
+}
+
+# Shift-mode arrival of each group of registers at the slow corner. The
+# partitions' timing views are written in the functional mode, so a
+# partition's registers are taken at its pin arrival plus its core_clk
+# insertion; the top's are the mean of the registers behind each mux.
+proc scan_group_times {partition_pins mux_groups} {
+  set arrival [dict get [register_arrivals slow] $::scan_clock_port]
+  set times [dict create]
+  foreach pin $partition_pins {
+    set master [get_property [get_cells -of_objects [get_pins $pin]] ref_name]
+    dict set times $pin [expr {[pin_arrival [get_pins $pin] $::scan_clock_port slow] \
+      + [block_insertion $master $::partition_clock_pin]}]
+  }
+  dict for {pin registers} $mux_groups {
+    set found {}
+    foreach register $registers {
+      if {[dict exists $arrival $register]} {
+        lappend found [dict get $arrival $register]
+      }
+    }
+    dict set times $pin [mean $found]
+  }
+  return $times
+}
+
+if {[llength $blocks] > 0 && [info exists scan_clock_port]} {
+  # Shift mode for the rest of the session
+  create_clock -name $scan_clock_port -period 40.0 [get_ports $scan_clock_port]
+  set_propagated_clock [get_clocks $scan_clock_port]
+  set_case_analysis 1 [get_ports {test_mode scan_en}]
+
+  # Every group meets the latest one, to within a quarter of a step over or
+  # three quarters under. The first round adds the estimated count; the step
+  # then follows what the last buffers gave.
+  set step [dict create]
+  set last [dict create]
+  foreach round {1 2 3 4 5 6 7 8} {
+    set times [scan_group_times $partition_pins $mux_groups]
+    set latest [tcl::mathfunc::max {*}[dict values $times]]
+    set added 0
+    dict for {pin time} $times {
+      if {![dict exists $step $pin]} {
+        dict set step $pin $cts_chain_step
+      } else {
+        lassign [dict get $last $pin] last_time last_count
+        if {$last_count > 0 && $time - $last_time > 0.01 * $last_count} {
+          dict set step $pin [expr {($time - $last_time) / $last_count}]
+        }
+      }
+      set error [expr {$latest - $time}]
+      set count [expr {int($error / [dict get $step $pin] + 0.25)}]
+      puts [format "scan round %d %s: registers at %.3f, %.3f short, %d buffers added" \
+        $round $pin $time $error $count]
+      scan_delay $pin $count
+      incr added $count
+      dict set last $pin [list $time $count]
+    }
+    if {$added == 0} {
+      break
+    }
+    scan_tree_nets $scan_root_net
+    estimate_parasitics -placement
+  }
+
+  set times [scan_group_times $partition_pins $mux_groups]
+  set top_times [dict values [dict get [register_arrivals slow] $scan_clock_port]]
+  puts [format "scan clock top registers: %.3f .. %.3f, mean %.3f" \
+    [tcl::mathfunc::min {*}$top_times] [tcl::mathfunc::max {*}$top_times] [mean $top_times]]
+  dict for {pin time} $times {
+    puts [format "scan clock group %s: %.3f" $pin $time]
+  }
+  set spread [concat $top_times [lmap pin $partition_pins {dict get $times $pin}]]
+  puts [format "scan clock skew across the block: %.3f" \
+    [expr {[tcl::mathfunc::max {*}$spread] - [tcl::mathfunc::min {*}$spread]}]]
+
+  # The tree is held from here on. The functional mode has no scan clock,
+  # and the later repairs would buffer its nets as signals, out of balance.
+  set nets [scan_tree_nets $scan_root_net]
+  foreach net $nets {
+    $net setDoNotTouch 1
+    set fanout 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr fanout
+      }
+    }
+    if {$fanout > $cts_cluster_size} {
+      error "scan clock net [$net getName] has $fanout loads"
+    }
+  }
+  puts "scan clock tree: [llength $nets] nets held"
 }
 
 # The repair runs in a session of its own: the resizer keeps the buffers

@@ -120,6 +120,11 @@ set beam_lag_min         0.02
 set beam_lag             0.1
 set hold_margin          0.05
 
+# Scan clock trunk
+set scan_clock_port      scan_clk
+set scan_clock_buffer    sg13g2_buf_8
+set scan_clock_spacing   600.0
+
 # Registers at the ports, for the clock report
 set port_register_groups {
   frame_sync core_clk frame_sync
@@ -151,12 +156,13 @@ set route_setup_margin 0.15
 # 2.5 mm along the strip: its nets may take Metal5 at global route
 set route_critical_nets 10
 set route_hold_margin  0.1
-# Setup margin of the repair on the routed database, against the flow's own
-# extraction (sign-off's maximum RC read up to 0.3 ns slower)
-set eco_setup_margin   0.3
-# Slew at a memory input above which the ECO sizes its driver up: the
-# memories' 0.595 ns limit over sign-off's 12% more wire capacitance
-set eco_memory_slew_ns 0.53
+# Setup margin of the repair on the routed database. Its extraction is read
+# at each corner's wire capacitance as sign-off reads it, and the two came
+# within 13 ps of each other on the routed databases of R10 and R12.
+set eco_setup_margin   0.03
+# Slew at a memory input above which the ECO sizes its driver up, 15 ps
+# under the memories' 0.595 ns limit at the slow corner
+set eco_memory_slew_ns 0.58
 set eco_repeater_cell  sg13g2_buf_8
 set antenna_cell     sg13g2_antennanp
 set fill_cells       {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

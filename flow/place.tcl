@@ -26,6 +26,18 @@ if {[info exists aligned_pattern]} {
     }
   }
 }
+
+# The scan clock is no clock in the functional mode, and the repairs here
+# and in timing-driven placement would buffer it as a signal along the
+# strip. Its net after the port buffer is held; the clock tree stage builds
+# its tree.
+if {[info exists scan_clock_port]} {
+  set port_net [[[ord::get_db_block] findBTerm $scan_clock_port] getNet]
+  foreach iterm [$port_net getITerms] {
+    [[[$iterm getInst] findITerm X] getNet] setDoNotTouch 1
+  }
+}
+
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 
 # Scan chains by location, then the SDC again so that the scan-port
