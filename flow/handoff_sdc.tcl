@@ -68,19 +68,32 @@ set lines [expand_sdc $flow_sdc]
 # ----------------------------------------------------------------------------
 
 # A budget against the mean arrival becomes one against the clock at the
-# pin: an input delay adds the arrival, an output delay subtracts it
+# pin: an input delay adds the arrival, an output delay subtracts it. The
+# flow's reference register is read late for -max and early for -min, so
+# the mean arrival takes the SDC's own late and early derates here.
+set derate [dict create]
+foreach line [read_lines constraints/common.tcl] {
+  if {[regexp {^\s*set_timing_derate\s+-(early|late)\s+([0-9.]+)\s*$} $line -> side factor]} {
+    dict set derate $side $factor
+  }
+}
+if {![dict exists $derate early] || ![dict exists $derate late]} {
+  error "constraints/common.tcl sets no early and late derate"
+}
 set arrival_vars [dict create]
 set output {}
 set corner_choice_written 0
 foreach line $lines {
   if {[regexp {^(\s*)set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$} $line -> indent var clock]} {
-    set values {}
+    set late_values  {}
+    set early_values {}
     foreach corner $corners {
       set arrival [mean_clock_arrival $clock $corner]
       if {$arrival <= 0.0} {
         error "no propagated arrival of $clock at the $corner corner"
       }
-      lappend values $corner [format %.3f $arrival]
+      lappend late_values  $corner [format %.3f [expr {$arrival * [dict get $derate late]}]]
+      lappend early_values $corner [format %.3f [expr {$arrival * [dict get $derate early]}]]
       puts [format "arrival %-10s %-5s %.3f ns" $clock $corner $arrival]
     }
     if {!$corner_choice_written} {
@@ -94,8 +107,10 @@ foreach line $lines {
       set corner_choice_written 1
     }
     lappend output \
-      "${indent}# Mean $clock arrival at the registers of the routed level (ns)" \
-      "${indent}set ${clock}_arrival \[dict get {$values} \$::handoff_corner\]"
+      "${indent}# Mean $clock arrival at the registers of the routed level, late and" \
+      "${indent}# early (ns)" \
+      "${indent}set ${clock}_arrival_late  \[dict get {$late_values} \$::handoff_corner\]" \
+      "${indent}set ${clock}_arrival_early \[dict get {$early_values} \$::handoff_corner\]"
     dict set arrival_vars $var $clock
     continue
   }
@@ -106,7 +121,8 @@ foreach line $lines {
     }
     set clock [dict get $arrival_vars $var]
     set sign [expr {$command eq "set_input_delay" ? "+" : "-"}]
-    lappend output "${indent}$command -clock $clock $side \[expr {$budget $sign \$${clock}_arrival}\] $objects"
+    set reading [expr {$side eq "-max" ? "late" : "early"}]
+    lappend output "${indent}$command -clock $clock $side \[expr {$budget $sign \$${clock}_arrival_$reading}\] $objects"
     continue
   }
   dict for {var clock} $arrival_vars {
