@@ -144,8 +144,11 @@ table.
      - Four-phase handshake with two-stage synchronizers on request and
        acknowledge, and no phase capture. The crossing is timed as
        asynchronous with a maximum delay.
-     - AXI4-Lite runs at every response latency. Sign-off timing of the
-       crossing as asynchronous with a maximum delay.
+     - AXI4-Lite runs at every response latency, with assertions in the RTL
+       that the request fields hold while the request is up and the
+       response while the acknowledge is up (both seen to fail on a copy
+       that changes them). Sign-off timing of the crossing as asynchronous
+       with a maximum delay on its own registers (C14).
    * - S2
      - After a lane reset, the port with the latest data waits for its
        markers while the running ports keep reading. They drain their skew
@@ -175,8 +178,9 @@ table.
 3 Changes after the reviews
 ===========================
 
-Six later changes alter the architecture or the floorplan. Each was forced
-by the failing case in the following table.
+Fifteen later changes alter the architecture, the floorplan, the flow or
+the project's checks. Each was forced by the failing case in the following
+table.
 
 .. list-table::
    :header-rows: 1
@@ -307,3 +311,67 @@ by the failing case in the following table.
        passed.
      - Global route of the partition at +0.044 ns (it was -0.275 ns), and
        the partition's next whole sign-off run.
+   * - C10
+     - The top missed setup at sign-off by 0.056 ns on a partition's read
+       word, which crossed about 2.4 mm of the strip and the arbiter's read
+       multiplexer in one cycle, and by 0.030 ns on the histogram's 32-bit
+       increment (record R12 and its trial).
+     - high
+     - Each partition's read word is registered at the arbiter input, so a
+       host read of a partition memory takes one more ``core_clk`` cycle.
+       The histogram's increment takes two cycles, the high half chosen by
+       the low half's carry, with a third forwarding stage.
+     - Bench, coverage and mutants at the top, and the top's next whole
+       sign-off run.
+   * - C11
+     - The flow extracted at the kit's nominal wire capacitance, while
+       sign-off reads the slow corner at 1.12 times and the fast corner at
+       0.88 times that. On the routed top, sign-off read setup 0.22 ns worse
+       than the flow's final report, and a fixed ECO margin of 0.3 ns stood
+       in for the difference.
+     - medium
+     - The ECO stage, the final report and the partition's timing views
+       read each corner's extraction at its own wire capacitance. The ECO's
+       setup margin is 0.03 ns.
+     - The flow's slack against sign-off's on the routed databases of R10
+       and R12 (+0.203 ns against +0.216 ns; -0.056 ns against -0.056 ns).
+   * - C12
+     - In shift mode the partitions saw ``scan_clk`` about 2.7 ns after the
+       top's registers, since the top fed their pins through repeaters, and
+       flat timing missed removal at the lane reset synchronizers by
+       1.0 ns.
+     - high
+     - The top builds ``scan_clk`` as a balanced tree to its clock
+       multiplexers and the partitions' pins, each pin set early by the
+       partition's own insertion.
+     - Flat timing in shift mode on the next routed top.
+   * - C13
+     - The project's flat timing read each level's parasitics separately,
+       and nets that cross a partition's edge were then timed with pin
+       loads only. Its fast-corner hold of -0.072 ns at
+       ``u_beam_switch.sample[72]`` came from this, and not from the
+       partition's timing view.
+     - medium
+     - Flat timing stitches the two levels' parasitics into one SPEF a
+       corner and fails on any driver left unannotated.
+     - Flat timing on R10 and R12 (+0.110 ns on that path, against +0.128 ns
+       with the partition's timing view), and its run on a SPEF with a
+       partition port net removed, which fails.
+   * - C14
+     - The crossing exceptions were set from clock to clock, at both levels,
+       so any new path between ``rx_clk_N`` and ``core_clk`` or between
+       ``cfg_clk`` and ``core_clk`` would have lost its hold check unseen.
+     - medium
+     - Each exception names the crossing's launch and capture registers:
+       the synchronizers' first stages, the elastic buffer's word reads and
+       the host handshake's held fields.
+     - The same bounded paths before and after on R10 and R12, and
+       sign-off's constrained and exceptions checks at both levels.
+   * - C15
+     - The lane 0 tree of the partition had 0.501 ns of skew against
+       0.5 ns (R10): its capture registers came out about 0.05 ns earlier
+       after routing than the tree's estimate.
+     - low
+     - Capture registers aim 0.4 ns under the latest register of their
+       lane, at most 0.95 ns.
+     - Clock targets on the partition of record R13 (at most 0.430 ns).

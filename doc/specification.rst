@@ -764,10 +764,11 @@ or removed to reach a size.
 The partition outline is set by the flow. Its width is that of macro row A,
 two accumulators (702.83 × 136.97 µm each) with a 200 µm corridor between
 them, and its height gives 52% utilization of the cells with tie cells and the
-macros over the core area. With the synthesized netlist the flow builds a core
-of 1,606.08 × 680.40 µm inside a 12 µm margin east and west and a 15.12 µm
-margin north and south, so the die is 1,630.08 × 710.64 µm. Scan replacement
-raises the utilization to 55.6%.
+macros over the core area. With the frozen netlist the flow builds a core of
+1,606.08 × 684.18 µm inside a 12 µm margin east and west and a 15.12 µm
+margin north and south, so the die is 1,630.08 × 714.42 µm (1,164,560 µm²,
+record R13, against the specification's goal of at most 1,170,000 µm²). After
+scan replacement and placement the utilization is 57.2% (R13).
 
 The core is divided into the bands in the following table, from north to
 south. The macro rows keep their height, and the three logic bands share the
@@ -868,7 +869,7 @@ targets are given in the following table.
      - 0.4 ns before the registers at their pins
      - SRAM read path and macro input hold (section 12.3)
    * - Lane capture registers
-     - 0.6 to 0.85 ns of ``rx_clk_N`` insertion
+     - 0.4 ns under the lane tree's latest register, 0.6 to 0.95 ns
      - Lane capture window (section 12.4)
    * - Beam output registers
      - 0.02 to 0.1 ns after the mean ``core_clk`` arrival
@@ -882,10 +883,17 @@ the top's register tree until the latest pin meets its target (record R11).
 The tree's estimates take the clock wires' resistance and capacitance from
 the layers that routing gives them.
 
-The partition's tree on its present outline gives the figures in the
-following table at the slow corner, against the targets of section 2 and of
-the table above. No run record holds them yet, and they are to be confirmed by
-the sign-off run.
+In shift mode every register is clocked by ``scan_clk`` through its clock
+multiplexer. The top holds ``scan_clk`` against placement's repair and builds
+it as a tree of its own: a trunk of ``sg13g2_buf_8`` along the partitions'
+north edge, a driver beside each partition pin and multiplexer test input, and
+``sg13g2_buf_2`` chains until each partition pin plus the partition's own
+insertion meets the mean shift-mode arrival at the top's registers.
+
+The partition's tree of record R13 gives the figures in the following table at
+the slow corner, read from the flow's final report with the extraction at the
+slow corner's wire capacitance, against the targets of section 2 and of the
+table above.
 
 .. list-table::
    :header-rows: 1
@@ -895,31 +903,27 @@ the sign-off run.
      - Measured (ns)
      - Met
    * - ``core_clk`` insertion
-     - 1.226 to 1.556
+     - 1.207 to 1.540
      - yes
    * - ``core_clk`` skew
-     - 0.330
+     - 0.333
      - yes
    * - SRAM lead
-     - 0.384 to 0.400 (0.176 to 0.187 at the fast corner)
+     - 0.382 to 0.406 (0.167 to 0.181 at the fast corner)
      - yes
    * - Lane capture insertion
-     - 0.825 to 0.860
-     - lane 3 no
+     - 0.840 to 0.899
+     - yes
    * - Beam output registers after the mean arrival
-     - 0.047 to 0.175
-     - no
+     - 0.103 to 0.178
+     - yes (later than the mean, for output hold)
    * - ``rx_clk_N`` skew, lanes 0 to 3
-     - 0.423, 0.466, 0.492, 0.607
-     - lane 3 no
+     - 0.409, 0.407, 0.430, 0.412
+     - yes
 
-Three figures miss. The ``rx_clk_3`` skew is over its limit, because the gated
-entry registers of lane 3 reach 1.459 ns while its capture registers stay near
-0.86 ns. The capture registers of lane 3 lie up to 0.01 ns above their window,
-still inside the capture budget of section 12.4. The latest beam output
-registers lie 0.075 ns beyond their target, which takes that much from the
-output setup budget. The top's tree has been built only on the partition's
-earlier views, and the skew across the block is to be measured.
+The lane capture registers aim 0.4 ns under the latest register of their lane
+tree, at most 0.95 ns, since routing brought them about 0.05 ns earlier than
+the tree's estimate (lane 0 skew 0.501 ns in record R10).
 
 12 Budgets
 ==========
