@@ -99,6 +99,16 @@ set hold_margin          0.05
 # lanes 0.81 to 1.43 ns at the slow corner), taken as ideal latency before it
 set ideal_clock_latency  {core_clk 1.4 rx_clk_* 1.3}
 
+# Scan clock trunk, with a driver at each mux test input and chains ahead
+# of the drivers. The spacing is wider than the partition, so the trunk is
+# a single repeater at the height of the muxes away from the input buffer.
+set scan_clock_port      scan_clk
+set scan_clock_buffer    sg13g2_buf_16
+set scan_clock_spacing   1400.0
+set cts_pin_buffer       sg13g2_buf_16
+set cts_chain_buffer     sg13g2_buf_2
+set cts_chain_step       0.17
+
 # Gray pointer buses, launch registers and first synchronizer stages, each
 # levelled to its slowest bit after the shift-mode hold repair
 set gray_buses {}

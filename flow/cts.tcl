@@ -50,12 +50,18 @@ estimate_parasitics -placement
 # Scan clock trunk
 # ----------------------------------------------------------------------------
 
-# In shift every register is on scan_clk: the top's through its clock muxes
-# and the register trees above, each partition's through its own muxes and
-# trees. Placement held the scan clock net against repair. It gets a trunk
-# along the partitions' north edge here, with a driver beside every partition
-# pin and mux test input, before any balancing below: the slew at a mux's
-# test input reaches the arrivals of its functional tree too.
+# In shift every register is on scan_clk, through the clock muxes and the
+# register trees behind them, and at the top through each partition's pin.
+# Placement held the scan clock net against repair. It gets a trunk here,
+# along the partitions' north edge at the top and at the height of the far
+# muxes in a partition, with a driver beside every partition pin and mux test
+# input, before any balancing below: the slew at a mux's test input reaches
+# the arrivals of its functional tree too.
+
+# Instance name stem for the cells added at a sink
+proc scan_name {pin} {
+  return [string map {. _ \\[ _ \\] {}} [lindex [split $pin /] 0]]
+}
 
 # Repeater beside the given point that takes over the loads; returns its net
 proc scan_repeater {net loads x y} {
@@ -81,7 +87,7 @@ proc scan_tree_nets {root_net} {
   return $nets
 }
 
-if {[llength $blocks] > 0 && [info exists scan_clock_port]} {
+if {[info exists scan_clock_port]} {
   set port_net [[$block findBTerm $scan_clock_port] getNet]
   if {[llength [$port_net getITerms]] != 1} {
     error "$scan_clock_port has no input buffer of its own"
@@ -121,7 +127,7 @@ if {[llength $blocks] > 0 && [info exists scan_clock_port]} {
   set loads {}
   foreach pin [concat $partition_pins [dict keys $mux_groups]] {
     lassign [[sta::sta_to_db_pin [get_pins $pin]] getAvgXY] found x y
-    set name [string map {. _} [lindex [split $pin /] 0]]_scan
+    set name [scan_name $pin]_scan
     insert_buffer -buffer_cell $cts_pin_buffer -net [get_full_name [get_nets -of_objects [get_pins $pin]]] \
       -load_pins [list $pin] -location [list [micron $x] [expr {[micron $y] + 4.0}]] \
       -buffer_name ${name}_driver -net_name ${name}_pin
@@ -129,42 +135,61 @@ if {[llength $blocks] > 0 && [info exists scan_clock_port]} {
     lappend loads [get_full_name [get_cells -of_objects $driver_pin]]/A
   }
 
-  # A repeater on the partitions' edge below the input buffer, then
-  # repeaters each way, no more than the spacing apart, until every driver
-  # lies within half a spacing of one
-  set pin_heights {}
-  foreach pin $partition_pins {
-    lappend pin_heights [micron [lindex [[sta::sta_to_db_pin [get_pins $pin]] getAvgXY] 2]]
-  }
-  set trunk_y [expr {[mean $pin_heights] + 10.0}]
+  # Repeaters from the input buffer down to the trunk, then each way along
+  # it, no more than the spacing apart, until every driver lies within half
+  # a spacing of one
   lassign [[$input_buffer findITerm X] getAvgXY] found x y
   set x [micron $x]
   set y [micron $y]
-  set net [get_full_name [get_nets -of_objects [get_pins [lindex $loads 0]]]]
-  set hops [expr {max(1, int(ceil(abs($trunk_y - $y) / $scan_clock_spacing)))}]
-  for {set index 1} {$index <= $hops} {incr index} {
-    set net [scan_repeater $net $loads $x [expr {$y + ($trunk_y - $y) * $index / $hops}]]
+  if {[llength $partition_pins] > 0} {
+    set pin_heights {}
+    foreach pin $partition_pins {
+      lappend pin_heights [micron [lindex [[sta::sta_to_db_pin [get_pins $pin]] getAvgXY] 2]]
+    }
+    set trunk_y [expr {[mean $pin_heights] + 10.0}]
+  } else {
+    # In a partition the drivers within half a spacing of the input buffer
+    # stay on its net, so that none is taken down the trunk and back up, and
+    # the trunk runs at the mean height of the others
+    set far_loads {}
+    set heights {}
+    foreach pin $loads {
+      lassign [[sta::sta_to_db_pin [get_pins $pin]] getAvgXY] found load_x load_y
+      if {abs([micron $load_x] - $x) + abs([micron $load_y] - $y) > $scan_clock_spacing / 2} {
+        lappend far_loads $pin
+        lappend heights [micron $load_y]
+      }
+    }
+    set loads $far_loads
+    set trunk_y [mean $heights]
   }
-  set hub_net $net
-  foreach side {-1 1} {
-    set net $hub_net
-    set at $x
-    while 1 {
-      set far {}
-      set reach 0.0
-      foreach pin $loads {
-        lassign [[sta::sta_to_db_pin [get_pins $pin]] getAvgXY] found load_x load_y
-        set distance [expr {$side * ([micron $load_x] - $at)}]
-        if {$distance > $scan_clock_spacing / 2} {
-          lappend far $pin
-          set reach [expr {max($reach, $distance)}]
+  if {[llength $loads] > 0} {
+    set net [get_full_name [get_nets -of_objects [get_pins [lindex $loads 0]]]]
+    set hops [expr {max(1, int(ceil(abs($trunk_y - $y) / $scan_clock_spacing)))}]
+    for {set index 1} {$index <= $hops} {incr index} {
+      set net [scan_repeater $net $loads $x [expr {$y + ($trunk_y - $y) * $index / $hops}]]
+    }
+    set hub_net $net
+    foreach side {-1 1} {
+      set net $hub_net
+      set at $x
+      while 1 {
+        set far {}
+        set reach 0.0
+        foreach pin $loads {
+          lassign [[sta::sta_to_db_pin [get_pins $pin]] getAvgXY] found load_x load_y
+          set distance [expr {$side * ([micron $load_x] - $at)}]
+          if {$distance > $scan_clock_spacing / 2} {
+            lappend far $pin
+            set reach [expr {max($reach, $distance)}]
+          }
         }
+        if {[llength $far] == 0} {
+          break
+        }
+        set at [expr {$at + $side * min($scan_clock_spacing, $reach)}]
+        set net [scan_repeater $net $far $at $trunk_y]
       }
-      if {[llength $far] == 0} {
-        break
-      }
-      set at [expr {$at + $side * min($scan_clock_spacing, $reach)}]
-      set net [scan_repeater $net $far $at $trunk_y]
     }
   }
   scan_tree_nets $scan_root_net
@@ -600,7 +625,7 @@ if {[llength $blocks] > 0} {
 proc scan_delay {pin count} {
   global scan_chain_length
   lassign [[sta::sta_to_db_pin [get_pins $pin]] getAvgXY] found x y
-  set name [string map {. _} [lindex [split $pin /] 0]]_scan_delay
+  set name [scan_name $pin]_scan_delay
   set driver_pin [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction==output"]
   set load [get_full_name [get_cells -of_objects $driver_pin]]/A
   for {set index 0} {$index < $count} {incr index} {
@@ -614,7 +639,7 @@ proc scan_delay {pin count} {
 # Shift-mode arrival of each group of registers at the slow corner. The
 # partitions' timing views are written in the functional mode, so a
 # partition's registers are taken at its pin arrival plus its core_clk
-# insertion; the top's are the mean of the registers behind each mux.
+# insertion; a mux's are the mean of the registers behind it.
 proc scan_group_times {partition_pins mux_groups} {
   set arrival [dict get [register_arrivals slow] $::scan_clock_port]
   set times [dict create]
@@ -635,7 +660,7 @@ proc scan_group_times {partition_pins mux_groups} {
   return $times
 }
 
-if {[llength $blocks] > 0 && [info exists scan_clock_port]} {
+if {[info exists scan_clock_port]} {
   # Shift mode for the rest of the session
   create_clock -name $scan_clock_port -period 40.0 [get_ports $scan_clock_port]
   set_propagated_clock [get_clocks $scan_clock_port]
@@ -675,13 +700,13 @@ if {[llength $blocks] > 0 && [info exists scan_clock_port]} {
   }
 
   set times [scan_group_times $partition_pins $mux_groups]
-  set top_times [dict values [dict get [register_arrivals slow] $scan_clock_port]]
-  puts [format "scan clock top registers: %.3f .. %.3f, mean %.3f" \
-    [tcl::mathfunc::min {*}$top_times] [tcl::mathfunc::max {*}$top_times] [mean $top_times]]
+  set register_times [dict values [dict get [register_arrivals slow] $scan_clock_port]]
+  puts [format "scan clock registers: %.3f .. %.3f, mean %.3f" \
+    [tcl::mathfunc::min {*}$register_times] [tcl::mathfunc::max {*}$register_times] [mean $register_times]]
   dict for {pin time} $times {
     puts [format "scan clock group %s: %.3f" $pin $time]
   }
-  set spread [concat $top_times [lmap pin $partition_pins {dict get $times $pin}]]
+  set spread [concat $register_times [lmap pin $partition_pins {dict get $times $pin}]]
   puts [format "scan clock skew across the block: %.3f" \
     [expr {[tcl::mathfunc::max {*}$spread] - [tcl::mathfunc::min {*}$spread]}]]
 

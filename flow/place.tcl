@@ -28,9 +28,8 @@ if {[info exists aligned_pattern]} {
 }
 
 # The scan clock is no clock in the functional mode, and the repairs here
-# and in timing-driven placement would buffer it as a signal along the
-# strip. Its net after the port buffer is held; the clock tree stage builds
-# its tree.
+# and in timing-driven placement would buffer it as a signal. Its net after
+# the port buffer is held; the clock tree stage builds its tree.
 if {[info exists scan_clock_port]} {
   set port_net [[[ord::get_db_block] findBTerm $scan_clock_port] getNet]
   foreach iterm [$port_net getITerms] {
