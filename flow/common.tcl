@@ -122,6 +122,27 @@ proc read_corner_spefs {stem {corners {slow fast}}} {
 }
 
 # ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+# Held nets (the top's lane and beam ports, the scan clock trees) are held
+# against repair, not against antenna diodes, which the router refuses to
+# connect to them otherwise (ODB-0373)
+proc repair_antennas_on_held_nets {args} {
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch]} {
+      lappend held $net
+      $net setDoNotTouch 0
+    }
+  }
+  repair_antennas {*}$args
+  foreach net $held {
+    $net setDoNotTouch 1
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Checkpoints and reports
 # ----------------------------------------------------------------------------
 

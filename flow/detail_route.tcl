@@ -36,7 +36,7 @@ set round 0
 while {[check_antennas -report_file $build_dir/antenna_detail.rpt] > 0 && $round < $antenna_rounds} {
   incr round
   remove_fillers
-  repair_antennas $antenna_cell -iterations 1
+  repair_antennas_on_held_nets $antenna_cell -iterations 1
   detailed_placement
   filler_placement $fill_cells
   global_connect

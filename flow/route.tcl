@@ -108,7 +108,7 @@ global_route -end_incremental -congestion_report_file $build_dir/congestion_timi
 # Antennas
 # ----------------------------------------------------------------------------
 
-repair_antennas $antenna_cell -iterations 5 -ratio_margin 10
+repair_antennas_on_held_nets $antenna_cell -iterations 5 -ratio_margin 10
 check_placement
 set antenna_nets [check_antennas -report_file $build_dir/antenna_global.rpt]
 
