@@ -514,8 +514,9 @@ writes.
      - ``STATUS``
      - RO
      - lane dependent
-     - [3:0] ``eb_run``, [7:4] ``eb_wait``, [8] active map page, [9] active
-       histogram bank, [10] ``init_done``
+     - [3:0] ``eb_run``, [7:4] ``eb_wait`` (both as of the previous
+       ``core_clk`` cycle), [8] active map page, [9] active histogram bank,
+       [10] ``init_done``
    * - 0x0010
      - ``EVENTS``
      - RW1C

@@ -129,6 +129,7 @@ module csr_block (
   logic [15:0] event_set;
   logic [15:0] event_clear;
   logic [3:0]  run_previous;
+  logic [3:0]  wait_previous;
   logic        map_req_held;
   logic        hist_rd_req_held;
 
@@ -204,13 +205,15 @@ module csr_block (
   // Register read
   // --------------------------------------------------------------------------
 
+  // STATUS reads the partitions' flags as registered in the event logic, a
+  // cycle late, since the flags cross up to 2.5 mm of the strip
   always_comb begin
     register_rdata = '0;
     case (register_index)
       REG_ID:           register_rdata = ID_VALUE;
       REG_CONTROL:      register_rdata = {24'd0, port_enable, 3'd0, agc_enable};
       REG_COMMAND:      register_rdata = {30'd0, hist_swap_req, map_swap_req};
-      REG_STATUS:       register_rdata = {21'd0, init_done, hist_bank, map_page, eb_wait, eb_run};
+      REG_STATUS:       register_rdata = {21'd0, init_done, hist_bank, map_page, wait_previous, run_previous};
       REG_EVENTS:       register_rdata = {16'd0, events};
       REG_AGC_TARGET:   register_rdata = {24'd0, agc_target};
       REG_AGC_STEP:     register_rdata = {18'd0, agc_step};
@@ -474,11 +477,13 @@ module csr_block (
   // A new event wins over a clear in the same cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      events       <= '0;
-      run_previous <= '0;
+      events        <= '0;
+      run_previous  <= '0;
+      wait_previous <= '0;
     end else begin
-      events       <= (events & ~event_clear) | event_set;
-      run_previous <= eb_run;
+      events        <= (events & ~event_clear) | event_set;
+      run_previous  <= eb_run;
+      wait_previous <= eb_wait;
     end
   end
 
