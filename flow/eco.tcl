@@ -22,12 +22,10 @@ read_constraints
 set_propagated_clock [all_clocks]
 
 # Extraction reorders the database's wires (see extract.tcl), so the routed
-# stage's parasitics come from a session of their own, and this session
-# extracts only once its database is saved
-proc extract_and_read {name} {
-  write_corner_spefs $::build_dir/$name {slow fast}
-  read_corner_spefs $::build_dir/$name
-}
+# stage's parasitics come from a session of their own. The result of the ECO
+# is timed by the final stage, in a session of its own too: an extraction
+# after the router in this session once wrote a net of the top's scan clock
+# tree without its pins, which the timer then refused (STA-1670).
 
 # Worst slack of every group, setup at the slow corner, hold at both
 proc worst_slacks {} {
@@ -217,9 +215,6 @@ save_checkpoint eco
 # Reports
 # ----------------------------------------------------------------------------
 
-extract_and_read eco_after
-lassign [worst_slacks] setup_after hold_after
-
 set antenna_nets [check_antennas -report_file $build_dir/antenna_eco.rpt]
 set violations 0
 if {[file exists $build_dir/eco_drc.rpt]} {
@@ -246,8 +241,6 @@ set report [open_report eco]
 report_line $report design              $design
 report_line $report setup_before_ns     [format %.3f $setup_before]
 report_line $report hold_before_ns      [format %.3f $hold_before]
-report_line $report setup_after_ns      [format %.3f $setup_after]
-report_line $report hold_after_ns       [format %.3f $hold_after]
 report_line $report resized_cells       $resized
 report_line $report slew_sized_cells    $slew_sized
 report_line $report repeaters_sized     $repeaters_sized
