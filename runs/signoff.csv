@@ -4,19 +4,19 @@ agc_port,bench_cycles,30019
 agc_port,bench_latency_cycles,9
 agc_port,bench_s3_host_write_cycles_max,36
 agc_port,bench_s3_host_write_cycles_min,23
-agc_port,cell_area_um2,369009
+agc_port,cell_area_um2,368091
 agc_port,core_area_um2,1.09885e+06
 agc_port,die_area_um2,1.16456e+06
-agc_port,excepted_endpoints,410
+agc_port,excepted_endpoints,404
 agc_port,exceptions,20
-agc_port,hold_slack_ns,0.022628
+agc_port,hold_slack_ns,0.038146
 agc_port,max_delays_ns,6
 agc_port,period_ns,7.142
-agc_port,power_mw,51.903
-agc_port,setup_slack_ns,0.17035
+agc_port,power_mw,51.8457
+agc_port,setup_slack_ns,0.102907
 agc_port,synth_cells,15074
-agc_port,timed_endpoints,14966
-agc_port,wire_length_um,1.07279e+06
+agc_port,timed_endpoints,14963
+agc_port,wire_length_um,1.06919e+06
 niwot_agc,bench_beam_msps,249.984
 niwot_agc,bench_cycles,30019
 niwot_agc,bench_latency_cycles,9
