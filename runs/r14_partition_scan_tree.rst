@@ -11,7 +11,7 @@ estimate). The flow now holds the net against placement's repair and builds
 it at the tree stage: a driver beside each multiplexer test input, one
 repeater, and ``sg13g2_buf_2`` chains until the five groups of registers meet
 a common shift-mode target. The top builds its own ``scan_clk`` the same way
-(record R15). The partition was rebuilt from synthesis on the flow of commit
+(record R16). The partition was rebuilt from synthesis on the flow of commit
 810adb1, whose antenna repair may place diodes on held nets: the router had
 refused one on the new tree (ODB-0373).
 
