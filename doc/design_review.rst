@@ -320,7 +320,10 @@ table.
      - Each partition's read word is registered at the arbiter input, so a
        host read of a partition memory takes one more ``core_clk`` cycle.
        The histogram's increment takes two cycles, the high half chosen by
-       the low half's carry, with a third forwarding stage.
+       the low half's carry, with a third forwarding stage. The trial top on
+       these changes (R15) then missed by 1.06 ns before its ECO on the
+       combinational read of the partitions' ``eb_wait`` flags into
+       ``STATUS``, which now reads them from registers a cycle late.
      - Bench, coverage and mutants at the top, and the top's next whole
        sign-off run.
    * - C11
