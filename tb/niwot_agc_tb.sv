@@ -1911,6 +1911,14 @@ module niwot_agc_tb;
     check(mismatches == 0, "overflow_every_port_bit_exact");
     check(misaligned == 0, "overflow_beams_aligned");
     check_backlog("overflow_no_lost_sample");
+
+    // Ports 1 and 3 rejoined inside window 0, so the pass of window 1 ran
+    // without their pages. It must still end within 9,000 cycles of its
+    // window start, which the histogram swap waits for.
+    reg_write(16'h0008, 32'h2);
+    reg_read(16'h0008, data);
+    while (data[1] && cyc < out_window_cycle[out_windows] + 9000) reg_read(16'h0008, data);
+    check(out_windows >= 1 && !data[1], "overflow_pass_ends_with_ports_out");
   endtask
 
   // --------------------------------------------------------------------------
@@ -2210,7 +2218,34 @@ module niwot_agc_tb;
   // agc_host: engine passes at +200 ppm, host writes during a pass, one bin
   // --------------------------------------------------------------------------
 
+  // Engine pace of one port in cycles per pair, fitted to the first switch at
+  // the pins of each of its first pairs
+  function automatic real port_pace(int port, longint origin, int pairs);
+    real seen;
+    real sum_a;
+    real sum_t;
+    real sum_at;
+    real sum_aa;
+    sum_a = 0.0;
+    sum_t = 0.0;
+    sum_at = 0.0;
+    sum_aa = 0.0;
+    for (int a = 0; a < pairs; a++) begin
+      seen = real'(gain_switch_cycle[port][2 * a]);
+      if (gain_switch_cycle[port][2 * a + 1] < gain_switch_cycle[port][2 * a]) begin
+        seen = real'(gain_switch_cycle[port][2 * a + 1]);
+      end
+      seen = seen - real'(origin);
+      sum_a += real'(a);
+      sum_t += seen;
+      sum_at += real'(a) * seen;
+      sum_aa += real'(a) * real'(a);
+    end
+    return (real'(pairs) * sum_at - sum_a * sum_t) / (real'(pairs) * sum_aa - sum_a * sum_a);
+  endfunction
+
   task automatic run_agc_host();
+    localparam int READ_SPAN = 2048;
     logic [31:0] data;
     int          ok;
     int          sub;
@@ -2229,6 +2264,12 @@ module niwot_agc_tb;
     real         start;
     int          host_writes;
     int          host_subs [96];
+    int          host_reads;
+    int          bad_reads;
+    int          unseen;
+    real         loaded_pace;
+    real         free_pace;
+    real         read_allowance;
 
     case_name = "uniform";
     for (int p = 0; p < 4; p++) begin
@@ -2246,7 +2287,34 @@ module niwot_agc_tb;
     // Pass 1: every sub-channel must switch gain in window 1
     wait_window(1);
     window_cycle = out_window_cycle[1];
-    wait_cycles(300);
+
+    // Host gain reads of port 0 during the first READ_SPAN cycles of pass 1.
+    // A read that has gone out no longer claims the bus, so it holds back the
+    // engine of port 0 by two cycles at most, its claim and its bus cycle.
+    host_reads = 0;
+    bad_reads = 0;
+    while (cyc < window_cycle + READ_SPAN) begin
+      sub = host_reads % 256;
+      reg_read(16'h4000 + 16'(4 * sub), data);
+      if (data !== 32'(table_gain(0, 0, sub)) && data !== 32'(table_gain(1, 0, sub))) bad_reads++;
+      host_reads++;
+    end
+    check(bad_reads == 0, "s3_host_read_during_pass");
+
+    // Pairs 0 to 63 of every port are at the pins by now
+    unseen = 0;
+    for (int p = 0; p < 4; p++) begin
+      for (int s = 0; s < 128; s++) begin
+        if (gain_switch_cycle[p][s] == NO_DEADLINE) unseen++;
+      end
+    end
+    loaded_pace = port_pace(0, window_cycle, 64);
+    free_pace = (port_pace(1, window_cycle, 64) + port_pace(2, window_cycle, 64) +
+                 port_pace(3, window_cycle, 64)) / 3.0;
+    read_allowance = 2.0 * real'(host_reads) * free_pace / real'(READ_SPAN);
+    $display("NOTE %0d host reads of port 0: engine pace %0.2f cycles per pair on port 0, %0.2f on the others",
+             host_reads, loaded_pace, free_pace);
+    check(unseen == 0 && loaded_pace - free_pace <= read_allowance, "s3_host_read_keeps_engine_pace");
     histogram_check("dr9_one_bin_pass1");
     switched = 0;
     for (int p = 0; p < 4; p++) begin
