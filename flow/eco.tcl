@@ -159,7 +159,8 @@ detailed_placement
 check_placement
 
 # Nets at a new, resized or moved instance lose their wires and are routed
-# again; every other wire stays
+# again; every other wire stays. Clock nets count too: legalization moves the
+# scan clock's chain buffers, and their old wires were left open (R16).
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -169,7 +170,7 @@ foreach inst [$block getInsts] {
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
       dict set touched [$net getName] $net
     }
   }
