@@ -167,6 +167,46 @@ without macros.
      - 0 (drc passes)
      - n/a
      - 478,490
+   * - R13
+     - 3f57656
+     - agc_port, routed, ECO, sign-off
+     - +0.170
+     - 0
+     - +0.023
+     - 0
+     - 0
+     - 20,480
+     - 369,010
+   * - R14
+     - 810adb1
+     - agc_port, routed, ECO, sign-off
+     - +0.103
+     - 0
+     - +0.038
+     - 0
+     - 0
+     - 20,392
+     - 368,091
+   * - R15
+     - 894ee78
+     - niwot_agc, ECO stopped (trial)
+     - -1.061 before the ECO
+     - n/a
+     - +0.066
+     - 0
+     - 0 (router)
+     - 31,423
+     - 505,085
+   * - R16
+     - @@TOP_COMMIT@@
+     - niwot_agc, routed, ECO, sign-off
+     - @@TOP_WNS@@
+     - 0
+     - @@TOP_HOLD@@
+     - 0
+     - @@TOP_DRC@@
+     - @@TOP_PLACED@@
+     - @@TOP_AREA@@
 
 2 Records
 =========
@@ -186,6 +226,10 @@ they were made.
 - `R10 Partition rebuilt to a clean whole sign-off run <r10_partition_signoff_clean.rst>`_
 - `R11 Top rebuilt: joined ground, port buffers, clocks and ECO <r11_top_grid_buffers_eco.rst>`_
 - `R12 Top from its floorplan on the final partition views <r12_top_final_views.rst>`_
+- `R13 Partition with corner extraction and scoped crossing exceptions <r13_partition_corner_rc.rst>`_
+- `R14 Partition with its scan clock tree <r14_partition_scan_tree.rst>`_
+- `R15 Trial top on R13's views: the status read <r15_top_trial.rst>`_
+- `R16 Top of record on R14's views <r16_top_record.rst>`_
 
 3 RTL freeze
 ============
@@ -197,3 +241,10 @@ miss they found was mended in the flow, the constraints or the floorplan.
 From here an RTL change needs a reason from a report, a review or a failing
 test, and coverage stays in CI (``make test`` runs sign-off's coverage and
 mutants at both levels).
+
+After the freeze, records R12 and R15 gave the reasons for three RTL
+changes at the top: the partitions' read words registered at the arbiter
+input and the histogram's increment split over two cycles (c96c33c, R12),
+and the ``STATUS`` flags read from registers (f5c99fa, R15). The host
+handshake gained two assertions of its held-data rule (c291a42, design
+review S1). The partition's RTL did not change.
