@@ -639,14 +639,15 @@ proc scan_delay {pin count} {
 # Shift-mode arrival of each group of registers at the slow corner. The
 # partitions' timing views are written in the functional mode, so a
 # partition's registers are taken at its pin arrival plus its core_clk
-# insertion; a mux's are the mean of the registers behind it.
+# insertion and the lag of its own scan clock tree behind that insertion; a
+# mux's are the mean of the registers behind it.
 proc scan_group_times {partition_pins mux_groups} {
   set arrival [dict get [register_arrivals slow] $::scan_clock_port]
   set times [dict create]
   foreach pin $partition_pins {
     set master [get_property [get_cells -of_objects [get_pins $pin]] ref_name]
     dict set times $pin [expr {[pin_arrival [get_pins $pin] $::scan_clock_port slow] \
-      + [block_insertion $master $::partition_clock_pin]}]
+      + [block_insertion $master $::partition_clock_pin] + $::partition_scan_lag}]
   }
   dict for {pin registers} $mux_groups {
     set found {}

@@ -120,7 +120,10 @@ set beam_lag_min         0.02
 set beam_lag             0.1
 set hold_margin          0.05
 
-# Scan clock trunk
+# Scan clock trunk. The partition's registers see scan_clk this much later
+# than its core_clk insertion (R14 at the tree stage: mean 1.819 ns against
+# 1.383 ns), which its functional timing view does not show
+set partition_scan_lag   0.44
 set scan_clock_port      scan_clk
 set scan_clock_buffer    sg13g2_buf_8
 set scan_clock_spacing   600.0
@@ -151,6 +154,10 @@ set max_wire_length  400
 # (global route itself read 0.1 ns worse than sign-off), and 0.05 ns of hold
 # margin at a memory data pin did not survive detailed routing.
 set route_slew_margin  35
+# Read data nets of the memories that reach further than this (um) get a
+# buffer beside the pin at the route stage
+set memory_output_reach  150.0
+set memory_output_buffer sg13g2_buf_4
 set route_setup_margin 0.15
 # The readiness loop (partition eb_* to the lockstep control and back) runs
 # 2.5 mm along the strip: its nets may take Metal5 at global route

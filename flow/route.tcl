@@ -90,6 +90,42 @@ estimate_parasitics -global_routing
 # Repair at route parasitics
 # ----------------------------------------------------------------------------
 
+# The memories' read data pins allow 64 fF, the tightest load limit of the
+# design, and the estimate here read one such net of the top 27% under its
+# extraction (R16: 64.2 fF over 300 um to one register). A read data net
+# that reaches further than the setting gets a buffer beside its pin.
+if {[info exists memory_output_reach]} {
+  set buffered 0
+  foreach inst [memory_instances] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL"} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      set reach 0.0
+      set loads {}
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        lassign [$load getAvgXY] found load_x load_y
+        set reach [expr {max($reach, [micron [expr {abs($load_x - $x) + abs($load_y - $y)}]])}]
+        lappend loads "[[$load getInst] getName]/[[$load getMTerm] getName]"
+      }
+      if {$reach <= $memory_output_reach || [llength $loads] == 0} {
+        continue
+      }
+      set side [expr {[$inst getOrient] in {MX R180} ? 1 : -1}]
+      insert_buffer -buffer_cell $memory_output_buffer -net [get_full_name [get_nets -of_objects [get_pins [lindex $loads 0]]]] \
+        -load_pins $loads -location [list [micron $x] [expr {[micron $y] + $side * 6.0}]] \
+        -buffer_name memory_output_buffer -net_name memory_output_net
+      incr buffered
+    }
+  }
+  puts "memory read data nets buffered at the pin: $buffered"
+}
+
 # Detailed routing stretched a 0.15 pF net from the datapath band to the
 # north band to 0.24 pF, so long wires are buffered whatever their slack
 repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin -max_wire_length $max_wire_length
