@@ -729,9 +729,10 @@ timing against the common read.
 11.1 Size
 ---------
 
-The two designs synthesize to the sizes in the following table, from the run
-record R01. Cell counts are standard cells without the mapping buffers, which
-the floorplan removes.
+The two designs synthesize to the sizes in the following table, counted by
+sign-off on the netlists of records R14 and R16. Counts are standard cells
+without the mapping buffers, which the floorplan removes. The first estimates
+are those of the plan.
 
 .. list-table::
    :header-rows: 1
@@ -740,23 +741,23 @@ the floorplan removes.
    * - Design
      - First estimate (cells)
      - Synthesized (cells)
-     - Planned size
+     - Placed and routed (cells, R14 and R16)
    * - ``agc_port``
      - about 16,000
-     - 14,222 (16,276 with tie cells at the floorplan)
-     - about 16,000, unchanged
+     - 15,074
+     - 20,392
    * - ``niwot_agc``
      - about 12,000
-     - 16,899
-     - about 17,000
+     - 19,546
+     - 31,332
 
 The top exceeds its first estimate because of storage the estimate left out:
-the AGC engine's per-port read and result buffers (about 5,400 cells for the
-engine), the histogram's 512 first-touch flags and its forwarding path (about
-3,800 cells for the histogram), and the beam switch (about 1,300 cells). The
-figure was taken before the arbiter's holding registers (section 7.6) were
-added, and the size of the top with them is to be measured. Nothing was added
-or removed to reach a size.
+the AGC engine's per-port read and result buffers, the histogram's 512
+first-touch flags and its forwarding path, the beam switch, the arbiter's
+holding registers (section 7.6) and the read registers at its input. The
+block of four partitions and the top comes to 79,842 cells at
+synthesis against the plan's about 76,000. Nothing was added or removed to
+reach a size.
 
 11.2 Partition
 --------------
@@ -884,11 +885,15 @@ The tree's estimates take the clock wires' resistance and capacitance from
 the layers that routing gives them.
 
 In shift mode every register is clocked by ``scan_clk`` through its clock
-multiplexer. The top holds ``scan_clk`` against placement's repair and builds
-it as a tree of its own: a trunk of ``sg13g2_buf_8`` along the partitions'
-north edge, a driver beside each partition pin and multiplexer test input, and
-``sg13g2_buf_2`` chains until each partition pin plus the partition's own
-insertion meets the mean shift-mode arrival at the top's registers.
+multiplexer. Both levels hold ``scan_clk`` against placement's repair and
+build it as a tree of its own at the clock tree stage. The partition gives each
+of its five multiplexers' test inputs a driver and ``sg13g2_buf_2`` chains until
+the registers behind them meet a common shift-mode target (0.556 ns of spread,
+record R14). The top runs a trunk of ``sg13g2_buf_8`` along the partitions'
+north edge, with a driver beside each partition pin and multiplexer test
+input, and chains until each partition pin plus the partition's own insertion
+meets the mean shift-mode arrival at the top's registers (0.197 ns of spread,
+record R16).
 
 The partition's tree of record R13 gives the figures in the following table at
 the slow corner, read from the flow's final report with the extraction at the

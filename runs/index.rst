@@ -198,15 +198,15 @@ without macros.
      - 31,423
      - 505,085
    * - R16
-     - @@TOP_COMMIT@@
+     - 925a873
      - niwot_agc, routed, ECO, sign-off
-     - @@TOP_WNS@@
+     - +0.115
      - 0
-     - @@TOP_HOLD@@
+     - +0.014
      - 0
-     - @@TOP_DRC@@
-     - @@TOP_PLACED@@
-     - @@TOP_AREA@@
+     - 0 (drc passes)
+     - 31,332
+     - 503,901
 
 2 Records
 =========

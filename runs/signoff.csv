@@ -21,17 +21,17 @@ niwot_agc,bench_beam_msps,249.984
 niwot_agc,bench_cycles,30019
 niwot_agc,bench_latency_cycles,9
 niwot_agc,bench_s3_host_write_cycles_max,36
-niwot_agc,bench_s3_host_write_cycles_min,23
-niwot_agc,cell_area_um2,478490
+niwot_agc,bench_s3_host_write_cycles_min,21
+niwot_agc,cell_area_um2,503901
 niwot_agc,core_area_um2,8.57131e+06
 niwot_agc,die_area_um2,8.74131e+06
-niwot_agc,excepted_endpoints,588
-niwot_agc,exceptions,21
-niwot_agc,hold_slack_ns,0.091472
+niwot_agc,excepted_endpoints,558
+niwot_agc,exceptions,22
+niwot_agc,hold_slack_ns,0.013695
 niwot_agc,max_delays_ns,16
 niwot_agc,period_ns,7.142
-niwot_agc,power_mw,258.664
-niwot_agc,setup_slack_ns,-0.056311
-niwot_agc,synth_cells,19168
-niwot_agc,timed_endpoints,19779
-niwot_agc,wire_length_um,3.18205e+06
+niwot_agc,power_mw,264.05
+niwot_agc,setup_slack_ns,0.114651
+niwot_agc,synth_cells,19546
+niwot_agc,timed_endpoints,21459
+niwot_agc,wire_length_um,3.23235e+06

@@ -15,54 +15,59 @@ SRAM macros of the kit.
 
 The RTL, reference model, testbench and constraints are complete at full size,
 and the bench passes at both levels with coverage and mutants above the
-sign-off bars. The RTL is frozen at commit b9d64b0 (functionally that of
-e72d165; records R10 and R11 called for no RTL change): a later RTL change
-needs a reason from a report, a review or a failing test.
+sign-off bars. The RTL was frozen at commit b9d64b0. Three changes followed,
+each with its reason from a run record: the partitions' read words
+registered at the arbiter input and the histogram's increment split over two
+cycles (setup misses of R12), and the `STATUS` flags read from registers
+(R15). Two assertions of the host handshake's held-data rule were added to
+the RTL (design review S1).
 
 - **Partition (`agc_port`): signed off.** Its whole `signoff run` gives
-  SIGNOFF PASS, 28 checks, on the routed database of record R10 (setup
-  +0.216 ns and hold +0.035 ns over both modes and three corners at sign-off's
-  maximum RC).
-- **Top (`niwot_agc`): not signed off.** Its whole run on the database of
-  record R12 (rebuilt from the floorplan on the final partition views)
-  passes the readiness loop, the joined ground, the port buffers, the
-  shift-mode resets and the scan-pin equivalence that R09 failed, and misses
-  setup at the slow corner by 0.056 ns on two endpoints (a partition read
-  word crossing the strip into the arbiter). Three builds have missed by
-  0.030 to 0.064 ns on such paths, where sizing on the routed database has
-  run out and sign-off's maximum RC reads about 0.2 ns slower than the flow's
-  extraction (R11, R12). That run passed 27 checks, drc, lvs, ir and levels
-  among them; its electrical and macros checks passed on the design but
-  failed on two rows that signoff/pending still held for R11 (memory output
-  capacitance, partition abstract), which found nothing failing and were
-  then removed.
+  SIGNOFF PASS, 29 checks, on the routed database of record R14 (setup
+  +0.103 ns and hold +0.038 ns over both modes and three corners).
+- **Top (`niwot_agc`): not signed off.** Its whole `signoff run` on the routed
+  database of record R16 gives SIGNOFF OPEN: 29 checks pass, drc (135
+  minutes), lvs, levels, slack and routing among them, with setup +0.115 ns
+  and hold +0.014 ns over both modes and three corners. The one open item is
+  electrical: a histogram memory's read data pin carries 64.17 fF against
+  its 64 fF limit. The route stage now buffers such nets beside the pin
+  (trial from R16's hold stage, R16 record), for the next build.
 
-Every miss stands in `signoff/pending` with its figure, and `runs/` records
-each decisive run.
+The project's own checks on R14 and R16 pass but for two items: the
+capture insertion of lanes 0 and 1 of the partition (0.938 and 0.918 ns
+against 0.9 ns) and a shift-mode removal of -0.022 ns at the fast corner in
+flat timing. Every miss stands in `signoff/pending` with its figure and
+cause, and `runs/` records each decisive run.
 
 ## Targets and results
 
-Each figure names the run that made it; runs are described in `runs/`.
+Each figure names the run that made it; runs are described in `runs/`. The
+partition of record R14 was built on the flow of commit 810adb1 and the top
+of record R16 on that of commit 925a873 (its ECO stage re-run on the
+commit that routes moved clock nets again).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Beam throughput (`bench_beam_msps`) | at least 249.9 | 249.98 | sign-off bench, R10 (e453132) |
-| Latency, elastic-buffer read to pin (`bench_latency_cycles`) | at most 10, equal on all ports | 9, equal | sign-off bench, R10 |
-| RTL coverage, lines and branches | at least 90% each | 99.4% and 98.9% (partition, R10); 98.9% and 98.2% (top, e580550) | signoff coverage |
-| Mutants caught | 26 of 30, 14 of 20 control | 27 and 16 (partition, R10); 26 and 15 (top, e580550) | signoff mutants |
-| Partition, sign-off setup and hold, both modes, max RC | at least 0 | +0.216 ns, +0.035 ns: SIGNOFF PASS | R10, e453132 |
-| Top, sign-off setup, func, slow, max RC | at least 0 | -0.056 ns (2 endpoints); best of three builds -0.030 ns | R12, e453132; trial in R12 |
-| Top, flow setup after the ECO (own extraction) | at least 0 | +0.163 ns | R12 |
-| Static IR drop | at most 1.5% | 0.35% (partition, R10); 0.24% VDD and 0.22% VSS (top, R12) | sign-off ir |
-| Power, workload at the typical corner | no limit | 51.9 mW (partition, R10); 258.7 mW (block, R12) | sign-off power |
-| Gray pointer buses (requirement 6) | skew at most 1.0 ns, latest bit at most 6.0 ns | 0.758 ns, 3.956 ns (slow); 0.285 ns, 1.673 ns (fast) | checks/gray_skew on R10 |
-| core_clk insertion, register clock pins | at most 5.1 ns | 3.740 ns (top registers), 3.552 to 3.830 ns (through each partition) | checks/clock_targets on R12 |
-| core_clk skew | at most 0.6 ns in a partition, 0.8 ns across the block | 0.353 ns, 0.617 ns | checks/clock_targets on R10, R12 |
-| rx_clk insertion and skew | at most 1.5 ns and 0.5 ns | 1.298 to 1.367 ns; skew 0.412 to 0.501 ns (rx_clk_0 over by 1 ps) | checks/clock_targets on R10 |
-| Flat timing, both modes, slow and fast | no miss | 73 of 76 pass; func slow setup +0.163 ns; fast hold -0.072 ns partition to top; shift removal at the lane reset synchronizers (see pending) | checks/flat_timing on R12 |
-| Scan shift through every chain | every chain | 16 of 16 (routed netlists) | make scan-sim, R12 |
-| Partition size | about 16,000 cells | 15,074 at synthesis, 20,462 placed | R10 |
-| Top size | about 12,000 cells (plan) | 16,899 at synthesis | R01, dcba690 |
+| Beam throughput (`bench_beam_msps`) | at least 249.9 | 249.98 | sign-off bench, R14 |
+| Latency, elastic-buffer read to pin (`bench_latency_cycles`) | at most 10, equal on all ports | 9, equal | sign-off bench, R14 |
+| RTL coverage, lines and branches | at least 90% each | 99.4% and 98.9% (partition, R14); 98.9% and 98.3% (top, R16) | signoff coverage |
+| Mutants caught | 26 of 30, 14 of 20 control | 27 and 16 (partition, R14); 26 and 17 (top, R16) | signoff mutants |
+| Partition, sign-off setup and hold, both modes, three corners | at least 0 | +0.103 ns, +0.038 ns: SIGNOFF PASS | R14, 810adb1 |
+| Top, sign-off setup and hold, both modes, three corners | at least 0 | +0.115 ns, +0.014 ns: SIGNOFF OPEN on electrical only | R16, 925a873 |
+| Top, memory read data load (electrical) | at most 64 fF | 64.17 fF at one histogram memory pin (pending) | R16 |
+| Static IR drop | at most 1.5% | 0.32% (partition, R14); 0.24% VDD and 0.23% VSS (top, R16) | sign-off ir |
+| Power, workload at the typical corner | no limit | 51.8 mW (partition, R14); 264.0 mW (block, R16) | sign-off power |
+| Partition die area (goal) | at most 1,170,000 um2 | 1,164,562 um2 | R14 |
+| Gray pointer buses (requirement 6) | skew at most 1.0 ns, latest bit at most 6.0 ns | 0.481 ns, 2.674 ns (slow); 0.172 ns, 1.100 ns (fast) | checks/gray_skew on R14 |
+| core_clk insertion, register clock pins | at most 5.1 ns | 4.139 ns (top registers), 4.019 to 4.216 ns (through each partition) | checks/clock_targets on R16 |
+| core_clk skew | at most 0.6 ns in a partition, 0.8 ns across the block | 0.228 ns, 0.415 ns | checks/clock_targets on R14, R16 |
+| rx_clk insertion and skew | at most 1.5 ns and 0.5 ns | 1.373 to 1.410 ns; skew 0.397 to 0.440 ns | checks/clock_targets on R14, R16 |
+| Lane capture insertion (plan) | below about 0.9 ns | 0.869 to 0.938 ns (lanes 0 and 1 over, pending) | checks/clock_targets on R14 |
+| scan_clk spread in shift mode | within the 0.8 ns block skew | 0.197 ns at the top's groups, 0.556 ns inside the partition (tree stage estimates) | R14, R16 |
+| Flat timing, both modes, slow and fast | no miss | 79 of 80 pass; func slow setup +0.084 ns, func fast hold +0.038 ns; shift fast removal -0.022 ns (pending) | checks/flat_timing on R14 and R16 |
+| Scan shift through every chain | every chain | 16 of 16 chains (routed netlists) | make scan-sim, R14 and R16 |
+| Partition size | about 16,000 cells | 15,074 at synthesis, 20,392 placed | R14 |
+| Top size | about 17,000 cells (section 11.1 of the specification) | 19,546 at synthesis | R16 |
 | Elastic-buffer depth | 16 to 24 words | 24 (23 loses a word) | R01 |
 
 ## Use
@@ -81,7 +86,9 @@ It runs the model's self-test, `signoff run --only lock,design,bench,coverage,mu
 at both levels, the partition flow through global placement with its checks
 (unconstrained endpoints, unmatched SDC objects, illegal macros, unconnected
 supplies), the floorplan and scan targets, and `signoff run --early` at both
-levels. It takes about 10 to 13 minutes on 15 cores.
+levels. It took about 9 minutes on 15 cores (CI of this session's
+commits). CI installs `make`, `time`, Python 3 and NumPy where they are
+missing.
 
 Other targets: `make agc_port niwot_agc` (each level to GDS, the partition
 with its abstract and timing views), each stage by name (`make niwot_agc-route`,
@@ -89,8 +96,12 @@ with its abstract and timing views), each stage by name (`make niwot_agc-route`,
 misses on the routed database by sizing), `make own-checks` (the project's
 checks beside sign-off: Gray pointer skew, four-state simulation, flat timing,
 clock targets, floorplan targets), `make scan-sim` (a pattern through every
-scan chain), `make cases` (bench vectors from the model) and `make signoff`
-(every level from a clean checkout to GDS, then sign-off and the own checks).
+scan chain), `make cases` (bench vectors from the model), `make handoff`
+(GDS, LEF, Liberty and SPEF at three corners, netlists and stand-alone SDC of
+both levels, under `build/handoff/`), `make pin-order` (each routed edge
+against the pin tables) and `make signoff` (every level from a clean checkout
+to GDS, then sign-off, the own checks, the pin order and the hand-off views).
+The integration notes (`doc/integration.rst`) describe the hand-off views.
 
 ## Layout
 
@@ -110,8 +121,14 @@ scan chain), `make cases` (bench vectors from the model) and `make signoff`
 ## What was not run
 
 - `make signoff` has not been run end to end from a clean checkout in one
-  session. The runs of record were built by the same Makefile rules stage by
-  stage, in build folders of their own, with each earlier stage's database
-  given to make with `-o` once its inputs were final (R10, R12).
-- The top's drc did not finish in R11 (that run was stopped for R12); in
-  R12 it took 107 minutes and passed.
+  session, so there is no release run yet. The runs of record were built by
+  the same Makefile rules stage by stage, with each earlier stage's database
+  given to make with `-o` once its inputs were final (R14, R16). The
+  partition of record was built before the ECO stage's last two changes
+  (no extraction in its own session, clock nets of moved cells routed
+  again); its ECO resized two cells, and sign-off found no open in it.
+- `make handoff` and `make pin-order` were run on R14 and R16's databases
+  (pin order 6 of 6); the views were read back only by the tools that wrote
+  them, and no chip-level run has used them.
+- No shift-mode timing view of the partition is written; the top times the
+  partitions in shift mode only through flat timing.
