@@ -67,7 +67,7 @@ commit that routes moved clock nets again).
 | Flat timing, both modes, slow and fast | no miss | 79 of 80 pass; func slow setup +0.084 ns, func fast hold +0.038 ns; shift fast removal -0.022 ns (pending) | checks/flat_timing on R14 and R16 |
 | Scan shift through every chain | every chain | 16 of 16 chains (routed netlists) | make scan-sim, R14 and R16 |
 | Partition size | about 16,000 cells | 15,074 at synthesis, 20,392 placed | R14 |
-| Top size | about 17,000 cells (section 11.1 of the specification) | 19,546 at synthesis | R16 |
+| Top size | about 12,000 cells (plan) | 19,546 at synthesis, 31,332 placed; the block 79,842 at synthesis against about 76,000 | R16, R14 |
 | Elastic-buffer depth | 16 to 24 words | 24 (23 loses a word) | R01 |
 
 ## Use
