@@ -169,16 +169,24 @@ views: $(VIEWS_agc_port)
 SIGNOFF     ?= signoff
 SIGNOFF_OUT ?= $(BUILD)/signoff
 
-# Every level from a clean checkout to GDS, the partition's run first since
-# the top's levels check reads it; then the project's own checks, the pin
-# order and the hand-off views. Each run
-# is kept whatever its verdict, and the target fails if any of them fails.
-.PHONY: signoff signoff-agc_port signoff-niwot_agc
+# Every level from a clean checkout to GDS; then sign-off, the project's own
+# checks, the scan chains on the routed netlists, the pin order and the
+# hand-off views. The partition's sign-off runs beside the top's flow, and the
+# top's sign-off (its drc takes about two hours) beside the own checks; the
+# top's run reads the partition's, so it starts after it. Each run is kept
+# whatever its verdict, and the target fails if any of them fails.
+.PHONY: signoff signoff-agc_port signoff-niwot_agc release-checks
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-agc_port || status=1; \
-	$(MAKE) --no-print-directory signoff-niwot_agc || status=1; \
+	$(MAKE) --no-print-directory agc_port || status=1; \
+	$(MAKE) --no-print-directory -j2 signoff-agc_port niwot_agc || status=1; \
+	$(MAKE) --no-print-directory -j2 signoff-niwot_agc release-checks || status=1; \
+	exit $$status
+
+release-checks:
+	@status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory scan-check scan-sim SCAN_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory pin-order || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
