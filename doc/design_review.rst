@@ -378,3 +378,25 @@ table.
      - Capture registers aim 0.4 ns under the latest register of their
        lane, at most 0.95 ns.
      - Clock targets on the partition of record R13 (at most 0.430 ns).
+   * - C16
+     - Between the lane capture insertion of 0.9 ns and the lane skew of
+       0.5 ns the capture registers had about 0.06 ns (R14: lanes 0 and 1
+       at 0.938 and 0.918 ns; a trial 0.04 ns earlier missed skew on three
+       lanes at 0.502 to 0.515 ns). The lane trees put their gated
+       registers 1.2 to 1.35 ns behind the pin, with single-load buffers
+       ahead of the entry gates, and the taps lie 0.11 ns apart.
+     - medium
+     - The clock tree stage takes out the lane trees' idle inner levels and
+       the delay chain's surplus links, and sizes each capture group's leaf
+       buffers for the nearest arrival (specification, section 11.5).
+     - Clock targets on the partition of the release run.
+   * - C17
+     - A memory read data pin allows 64 fF, the tightest load limit of the
+       design, and a far register can pass it at sign-off's maximum RC while
+       the route stage's estimate reads the net well under it (R16:
+       64.17 fF at the top over 300 um; a trial partition: 69.45 fF over
+       240 um).
+     - low
+     - At both levels the route stage buffers every read data net that
+       reaches more than 150 um, beside the memory pin.
+     - Sign-off's electrical check at both levels in the release run.

@@ -870,7 +870,8 @@ targets are given in the following table.
      - 0.4 ns before the registers at their pins
      - SRAM read path and macro input hold (section 12.3)
    * - Lane capture registers
-     - 0.4 ns under the lane tree's latest register, 0.6 to 0.95 ns
+     - 0.4 ns under the lane tree's latest register, 0.6 to 0.82 ns, leaf
+       buffer size chosen for the nearest arrival
      - Lane capture window (section 12.4)
    * - Beam output registers
      - 0.02 to 0.1 ns after the mean ``core_clk`` arrival
@@ -926,9 +927,21 @@ table above.
      - 0.409, 0.407, 0.430, 0.412
      - yes
 
-The lane capture registers aim 0.4 ns under the latest register of their lane
-tree, at most 0.95 ns, since routing brought them about 0.05 ns earlier than
-the tree's estimate (lane 0 skew 0.501 ns in record R10).
+The lane capture registers must lie between two limits: their insertion
+below about 0.9 ns (section 12.4) and the lane skew of 0.5 ns below the
+lane tree's latest register. As the tree builder made it, each lane tree put
+its gated elastic-buffer registers 1.2 to 1.35 ns behind the pin, with
+single-load buffers ahead of the entry gates, which left about 0.06 ns
+between the two limits; three settings of the capture target (R10, R14 and a
+trial) each missed one side. The clock tree stage therefore takes out every
+inner lane tree buffer whose loads its driver can take within the fanout
+limit and 200 um (a clock gate keeps its root buffer), and cuts the delay
+chain ahead of the lane's other registers while they stay 0.06 ns later than
+the gated ones. The latest lane register then lies near 1.2 ns and the
+window is about 0.15 ns wide. Since the taps of a lane tree lie about
+0.11 ns apart, each capture group's leaf buffers take the size, from
+``sg13g2_buf_2`` to ``sg13g2_buf_16``, that brings the group nearest its
+target.
 
 12 Budgets
 ==========

@@ -87,17 +87,27 @@ set cts_wire_delay       0.03
 set cts_group_tolerance  0.04
 set memory_lead          0.4
 set capture_latency_min  0.6
-# The capture registers came out 0.05 ns earlier after routing than the
-# tree's estimate, which took lane 0 to 0.501 ns of skew against 0.5 (R10),
-# so they now aim 0.4 ns under the latest lane register
-set capture_latency_max  0.95
+# Window of the capture registers, between the 0.9 ns capture insertion and
+# the 0.5 ns lane skew: after routing their late arrival came out about
+# 0.04 ns over the tree's estimate and the latest lane register's midpoint
+# 0.03 ns under it (R14), and a group lands within the group tolerance of its
+# target. With the lane trees' idle levels taken out (cts.tcl) the latest
+# lane register lies near 1.2 ns, so the registers aim 0.40 ns under it and
+# no later than 0.82 ns, and their leaf buffers take the size nearest that
+set capture_latency_max  0.82
 set capture_skew         0.40
+set capture_leaf_buffers {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 set beam_lag_min         0.02
 set beam_lag             0.1
 set hold_margin          0.05
 # Insertion of each tree as built (route of record R10: core 1.27 to 1.53 ns,
 # lanes 0.81 to 1.43 ns at the slow corner), taken as ideal latency before it
 set ideal_clock_latency  {core_clk 1.4 rx_clk_* 1.3}
+
+# Registers behind the lane's entry gates; the lane tree's delay chain ahead
+# of its other registers is cut while they stay this much later (cts.tcl)
+set lane_gated_registers {*.u_eb.g_entry\[*}
+set lane_chain_step      0.06
 
 # Scan clock trunk, with a driver at each mux test input and chains ahead
 # of the drivers. The spacing is wider than the partition, so the trunk is
@@ -133,6 +143,13 @@ set port_register_groups {
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
+
+# Read data nets of the memories that reach further than this (um) get a
+# buffer beside the pin at the route stage: a partition built on the lane
+# trees of cts.tcl had 69.45 fF against 64 fF at one read data pin at
+# sign-off, over 240 um of wire to its only register
+set memory_output_reach  150.0
+set memory_output_buffer sg13g2_buf_4
 
 set route_adjustments {
   Metal2    0.65

@@ -47,6 +47,164 @@ detailed_placement
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Lane trees without idle levels
+# ----------------------------------------------------------------------------
+
+# The tree builder gives each lane's entry gates a tree with single-load
+# buffers in it and each gate's registers a root buffer of their own, and
+# then delays the lane's other registers to match. The lane registers so sat
+# 1.2 to 1.35 ns behind the pin (R14, p15), which left the capture registers
+# about 0.06 ns between the 0.9 ns capture insertion and the 0.5 ns lane skew.
+# An inner tree buffer under another buffer hands its loads to its input net
+# where they stay within the fanout limit and the net's reach. The delay
+# chain ahead of the lane's other registers then loses its last links while
+# those registers stay later than the gated ones.
+proc tree_clock {cell} {
+  set clocks [get_property [get_pins [get_full_name $cell]/X] clocks]
+  if {[llength $clocks] == 0} {
+    return ""
+  }
+  return [get_name [lindex $clocks 0]]
+}
+
+proc net_loads {net except} {
+  set loads {}
+  foreach pin [get_pins -quiet -of_objects [get_nets $net]] {
+    if {[get_property $pin direction] eq "input" && [get_full_name $pin] ne $except} {
+      lappend loads [get_full_name $pin]
+    }
+  }
+  return $loads
+}
+
+proc net_driver {net} {
+  foreach pin [get_pins -quiet -of_objects [get_nets $net]] {
+    if {[get_property $pin direction] eq "output"} {
+      return $pin
+    }
+  }
+  return ""
+}
+
+# Half perimeter in um of the pins that would share the input net
+proc merged_reach {driver loads} {
+  set xs {}
+  set ys {}
+  foreach pin [concat [list [get_full_name $driver]] $loads] {
+    lassign [[sta::sta_to_db_pin [get_pins $pin]] getAvgXY] found x y
+    lappend xs [micron $x]
+    lappend ys [micron $y]
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc bypass_buffer {name} {
+  set in_net  [get_full_name [get_nets -of_objects [get_pins $name/A]]]
+  set out_net [get_full_name [get_nets -of_objects [get_pins $name/X]]]
+  set loads [net_loads $out_net ""]
+  foreach load $loads {
+    disconnect_pin $out_net $load
+    connect_pin $in_net $load
+  }
+  disconnect_pin $in_net $name/A
+  disconnect_pin $out_net $name/X
+  delete_net $out_net
+  delete_instance [get_cells $name]
+  return $loads
+}
+
+# One pass over the lane trees; returns the number of buffers taken out
+proc bypass_single_links {} {
+  set count 0
+  foreach cell [get_cells -quiet clkbuf_*] {
+    set name [get_full_name $cell]
+    if {[llength [get_cells -quiet $name]] == 0 || ![string match rx_clk_* [tree_clock $cell]]} {
+      continue
+    }
+    set in_net  [get_full_name [get_nets -of_objects [get_pins $name/A]]]
+    set out_net [get_full_name [get_nets -of_objects [get_pins $name/X]]]
+    set loads   [net_loads $out_net ""]
+    set driver  [net_driver $in_net]
+    if {$driver eq "" || [llength $loads] == 0} {
+      continue
+    }
+    # Inner buffers only, under a buffer: a clock gate keeps its root buffer
+    # (driving the leaf buffers itself, its slew took back all that the level
+    # saved), the lane's clock mux its two loads, and the registers their leaf
+    if {![string match sg13g2_buf_* [get_property [get_cells -of_objects $driver] ref_name]]} {
+      continue
+    }
+    set inner 1
+    foreach load $loads {
+      set ref [get_property [get_cells -of_objects [get_pins $load]] ref_name]
+      if {![string match sg13g2_buf_* $ref] && ![string match *lgcp* $ref]} {
+        set inner 0
+      }
+    }
+    set shared [expr {[llength [net_loads $in_net $name/A]] + [llength $loads]}]
+    if {!$inner || $shared > $::cts_cluster_size || [merged_reach $driver $loads] > $::cts_buffer_distance} {
+      continue
+    }
+    bypass_buffer $name
+    incr count
+  }
+  return $count
+}
+
+if {[info exists lane_gated_registers]} {
+  while {[set removed [bypass_single_links]] > 0} {
+    puts "lane trees: $removed single-load buffers taken out"
+  }
+  estimate_parasitics -placement
+  foreach {label clock ports} $port_register_groups {
+    if {![string match rx_clk_* $clock]} {
+      continue
+    }
+    set capture [port_registers $ports]
+    while 1 {
+      set arrival [register_arrivals slow]
+      set gated {}
+      set other {}
+      dict for {pin time} [dict get $arrival $clock] {
+        if {$pin in $capture} {
+          continue
+        } elseif {[string match $lane_gated_registers $pin]} {
+          lappend gated $time
+        } else {
+          lappend other $time
+        }
+      }
+      set gated_max [tcl::mathfunc::max {*}$gated]
+      set other_max [tcl::mathfunc::max {*}$other]
+      puts [format "lane tree %s: gated registers up to %.3f ns, others up to %.3f ns" $clock $gated_max $other_max]
+      if {$other_max - $gated_max < $lane_chain_step} {
+        break
+      }
+      # The last link of the delay chain: a delay buffer that drives no other
+      set tail ""
+      foreach cell [get_cells -quiet delaybuf_*_$clock] {
+        set out_net [get_full_name [get_nets -of_objects [get_pins [get_full_name $cell]/X]]]
+        set next 0
+        foreach load [net_loads $out_net ""] {
+          if {[string match delaybuf_* [get_full_name [get_cells -of_objects [get_pins $load]]]]} {
+            set next 1
+          }
+        }
+        if {!$next} {
+          set tail [get_full_name $cell]
+        }
+      }
+      if {$tail eq ""} {
+        break
+      }
+      puts "lane tree $clock: $tail taken out of the delay chain"
+      bypass_buffer $tail
+      estimate_parasitics -placement
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Scan clock trunk
 # ----------------------------------------------------------------------------
 
@@ -449,6 +607,50 @@ foreach round {1 2 3 4} {
 foreach group $groups {
   lassign $group label pins clock target
   puts [format "group %s: target %.3f, arrival %.3f" $label $target [group_arrival $pins $clock]]
+}
+
+# The taps of a lane tree lie about 0.11 ns apart, which is most of the
+# capture registers' window: each lane capture group's leaf buffers take the
+# size that brings the group's arrival nearest its target
+if {[info exists capture_leaf_buffers]} {
+  set lane_groups {}
+  foreach group $groups {
+    lassign $group label pins clock target delay inputs
+    if {[string match rx_clk_* $clock]} {
+      set names {}
+      foreach iterm $inputs {
+        lappend names [[$iterm getInst] getName]
+      }
+      lappend lane_groups [list $label $pins $clock $target $names]
+    }
+  }
+  set trims [dict create]
+  foreach master $capture_leaf_buffers {
+    foreach lane_group $lane_groups {
+      foreach name [lindex $lane_group 4] {
+        replace_cell $name $master
+      }
+    }
+    estimate_parasitics -placement
+    foreach lane_group $lane_groups {
+      lassign $lane_group label pins clock target
+      dict set trims $label $master [group_arrival $pins $clock]
+    }
+  }
+  foreach lane_group $lane_groups {
+    lassign $lane_group label pins clock target names
+    set best ""
+    dict for {master time} [dict get $trims $label] {
+      if {$best eq "" || abs($time - $target) < abs([lindex $best 1] - $target)} {
+        set best [list $master $time]
+      }
+    }
+    foreach name $names {
+      replace_cell $name [lindex $best 0]
+    }
+    puts [format "group %s: leaf buffers %s, target %.3f, arrival %.3f" $label [lindex $best 0] $target [lindex $best 1]]
+  }
+  estimate_parasitics -placement
 }
 
 # ----------------------------------------------------------------------------

@@ -95,7 +95,7 @@ estimate_parasitics -global_routing
 # extraction (R16: 64.2 fF over 300 um to one register). A read data net
 # that reaches further than the setting gets a buffer beside its pin.
 if {[info exists memory_output_reach]} {
-  set buffered 0
+  set far_nets {}
   foreach inst [memory_instances] {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -117,13 +117,22 @@ if {[info exists memory_output_reach]} {
         continue
       }
       set side [expr {[$inst getOrient] in {MX R180} ? 1 : -1}]
-      insert_buffer -buffer_cell $memory_output_buffer -net [get_full_name [get_nets -of_objects [get_pins [lindex $loads 0]]]] \
-        -load_pins $loads -location [list [micron $x] [expr {[micron $y] + $side * 6.0}]] \
-        -buffer_name memory_output_buffer -net_name memory_output_net
-      incr buffered
+      lappend far_nets [list $loads [micron $x] [expr {[micron $y] + $side * 6.0}]]
     }
   }
-  puts "memory read data nets buffered at the pin: $buffered"
+  # insert_buffer legalizes the new cell with the detailed placer, which
+  # must have been set up in this session (it stopped on SIGFPE in a
+  # partition, where no partition edge diodes had called it above)
+  if {[llength $far_nets] > 0 && [llength $blocks] == 0} {
+    detailed_placement
+  }
+  foreach far $far_nets {
+    lassign $far loads x y
+    insert_buffer -buffer_cell $memory_output_buffer -net [get_full_name [get_nets -of_objects [get_pins [lindex $loads 0]]]] \
+      -load_pins $loads -location [list $x $y] \
+      -buffer_name memory_output_buffer -net_name memory_output_net
+  }
+  puts "memory read data nets buffered at the pin: [llength $far_nets]"
 }
 
 # Detailed routing stretched a 0.15 pF net from the datapath band to the
