@@ -168,6 +168,9 @@ views: $(VIEWS_agc_port)
 
 SIGNOFF     ?= signoff
 SIGNOFF_OUT ?= $(BUILD)/signoff
+# A whole run renews each level's row of runs/signoff.csv, which is then
+# committed with the run's record; SIGNOFF_RECORD= compares with it instead
+SIGNOFF_RECORD ?= --record
 
 # Every level from a clean checkout to GDS; then sign-off, the project's own
 # checks, the scan chains on the routed netlists, the pin order and the
@@ -192,11 +195,11 @@ release-checks:
 	exit $$status
 
 signoff-agc_port: agc_port
-	$(SIGNOFF) run signoff/agc_port.toml -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/agc_port-full > $(BUILD)/signoff-agc_port.log 2>&1; \
+	$(SIGNOFF) run signoff/agc_port.toml $(SIGNOFF_RECORD) -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/agc_port-full > $(BUILD)/signoff-agc_port.log 2>&1; \
 	  status=$$?; tail -1 $(BUILD)/signoff-agc_port.log; exit $$status
 
 signoff-niwot_agc: niwot_agc
-	$(SIGNOFF) run signoff/niwot_agc.toml -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/niwot_agc-full > $(BUILD)/signoff-niwot_agc.log 2>&1; \
+	$(SIGNOFF) run signoff/niwot_agc.toml $(SIGNOFF_RECORD) -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/niwot_agc-full > $(BUILD)/signoff-niwot_agc.log 2>&1; \
 	  status=$$?; tail -1 $(BUILD)/signoff-niwot_agc.log; exit $$status
 
 $(foreach design,$(DESIGNS),$(eval clean-$(design): ; rm -rf $(BUILD)/$(design)))

@@ -271,7 +271,7 @@ def spread(group):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default=str(REPO / "build"))
-    parser.add_argument("--work", default="/var/cache/niwot-build/checks/clock_targets")
+    parser.add_argument("--work", default=str(REPO / "build" / "checks" / "clock_targets"))
     parser.add_argument("--corner", default="slow")
     parser.add_argument("--partition-db", help="partition database with clock trees (default: latest stage from cts on)")
     parser.add_argument("--top-db", help="top database with clock trees (default: latest stage from cts on)")

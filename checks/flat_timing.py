@@ -221,7 +221,7 @@ def annotation(label, lines, spef):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default=str(REPO / "build"))
-    parser.add_argument("--work", default="/var/cache/niwot-build/checks/flat_timing")
+    parser.add_argument("--work", default=str(REPO / "build" / "checks" / "flat_timing"))
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=3600)
     args = parser.parse_args()

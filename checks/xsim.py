@@ -67,7 +67,7 @@ def strip_assertions(text):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--root", default=str(REPO), help="source tree holding designs/ and rtl/")
-    parser.add_argument("--work", default="/var/cache/niwot-build/checks/xsim")
+    parser.add_argument("--work", default=str(REPO / "build" / "checks" / "xsim"))
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
 
