@@ -176,17 +176,20 @@ SIGNOFF_RECORD ?= --record
 # checks, the scan chains on the routed netlists, the pin order and the
 # hand-off views. The partition's sign-off runs beside the top's flow, and the
 # top's sign-off (its drc takes about two hours) beside the own checks; the
-# top's run reads the partition's, so it starts after it. Each run is kept
+# top's run reads the partition's, so it starts after it. Each pair keeps
+# going when one of them fails, so that a failed sign-off does not stop the
+# other level's flow half way. Each run is kept
 # whatever its verdict, and the target fails if any of them fails.
 .PHONY: signoff signoff-agc_port signoff-niwot_agc release-checks
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory agc_port || status=1; \
-	$(MAKE) --no-print-directory -j2 signoff-agc_port niwot_agc || status=1; \
-	$(MAKE) --no-print-directory -j2 signoff-niwot_agc release-checks || status=1; \
+	$(MAKE) --no-print-directory -k -j2 signoff-agc_port niwot_agc || status=1; \
+	$(MAKE) --no-print-directory -k -j2 signoff-niwot_agc release-checks || status=1; \
 	exit $$status
 
-release-checks:
+# The checks read both routed levels, so they wait for them
+release-checks: agc_port niwot_agc
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory scan-check scan-sim SCAN_STAGE=final || status=1; \
