@@ -22,6 +22,17 @@ read_constraints $::env(SHIFT_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# The ports count from the register nearest the mean shift-mode arrival.
+# Routing moved that register's tree against the configuration tree, and a
+# port-fed synchronizer stage at the top lost 0.19 ns of hold between this
+# stage's estimate and the final extraction (trial top of the release run,
+# on R14's views: +0.166 ns here, -0.022 ns final, -0.036 ns at sign-off).
+# Where the setting exists, the ports' minimum input delay is lowered by it
+# for this repair only.
+if {[info exists shift_port_hold_margin]} {
+  set_input_delay {*}$::scan_outside -min [expr {-$shift_port_hold_margin}] $::timed_inputs
+}
+
 set hold_before [get_property [lindex [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack] 0] slack]
 # The margin of the route-stage repair: this repair is not repeated after
 # routing, and 0.05 ns left a shift-mode output 0.019 ns short at sign-off

@@ -163,6 +163,9 @@ set route_setup_margin 0.15
 # 2.5 mm along the strip: its nets may take Metal5 at global route
 set route_critical_nets 10
 set route_hold_margin  0.1
+# Extra hold margin of the shift-mode repair for paths from the ports
+# (hold.tcl)
+set shift_port_hold_margin 0.2
 # Setup margin of the repair on the routed database. Its extraction is read
 # at each corner's wire capacitance as sign-off reads it, and the two came
 # within 13 ps of each other on the routed databases of R10 and R12.
