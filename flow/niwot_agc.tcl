@@ -158,6 +158,10 @@ set route_slew_margin  35
 # buffer beside the pin at the route stage
 set memory_output_reach  150.0
 set memory_output_buffer sg13g2_buf_4
+# The core reset's driver ahead of the partition pins gets a strong buffer
+# beside it at the route stage
+set reset_partition_pins {u_port*/core_rst_n}
+set reset_driver_buffer  sg13g2_buf_16
 set route_setup_margin 0.15
 # The readiness loop (partition eb_* to the lockstep control and back) runs
 # 2.5 mm along the strip: its nets may take Metal5 at global route

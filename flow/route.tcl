@@ -135,6 +135,37 @@ if {[info exists memory_output_reach]} {
   puts "memory read data nets buffered at the pin: [llength $far_nets]"
 }
 
+# The core reset reaches every partition register from the top's reset
+# synchronizer through its test-mode bypass multiplexer, a cell too weak for
+# the strip's reset net: on the release run the multiplexer drove 153 fF at
+# a 0.49 ns slew (0.57 ns), and the path to u_port3/core_rst_n missed setup
+# by 0.151 ns at sign-off. The driver of each such net gets a strong buffer
+# beside it that takes all its loads.
+if {[info exists reset_partition_pins]} {
+  set drivers {}
+  foreach pin [get_pins -quiet $reset_partition_pins] {
+    set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0]
+    while {$driver ne "" && [string match sg13g2_buf_* [get_property [get_cells -of_objects $driver] ref_name]]} {
+      set input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction==input"]
+      set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction==output"] 0]
+    }
+    if {$driver ne "" && [get_full_name $driver] ni $drivers} {
+      lappend drivers [get_full_name $driver]
+    }
+  }
+  foreach driver $drivers {
+    set net   [get_nets -of_objects [get_pins $driver]]
+    set loads {}
+    foreach load [get_pins -of_objects $net -filter "direction==input"] {
+      lappend loads [get_full_name $load]
+    }
+    lassign [[sta::sta_to_db_pin [get_pins $driver]] getAvgXY] found x y
+    insert_buffer -buffer_cell $reset_driver_buffer -net [get_full_name $net] -load_pins $loads \
+      -location [list [micron $x] [micron $y]] -buffer_name reset_driver_buffer -net_name reset_driver_net
+    puts "reset driver [get_full_name [get_cells -of_objects [get_pins $driver]]] ([get_property [get_cells -of_objects [get_pins $driver]] ref_name]): [llength $loads] loads behind $reset_driver_buffer"
+  }
+}
+
 # Detailed routing stretched a 0.15 pF net from the datapath band to the
 # north band to 0.24 pF, so long wires are buffered whatever their slack
 repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin -max_wire_length $max_wire_length

@@ -12,16 +12,21 @@ write_corner_spefs $build_dir/$design [list $corner]
 read_spef $build_dir/${design}_$corner.spef
 
 # The model leaves out the board's driver, which write_timing_model would
-# otherwise count into every arc, and the derates, which the top applies
+# otherwise count into every arc, and the derates of its delay arcs, which
+# the top applies; its checks take the derates' cost (model_derates.tcl)
 set ::clock_tree_built 1
 rename set_driving_cell board_driving_cell
 proc set_driving_cell {args} {}
 read_sdc [sdc_path]
 rename set_driving_cell {}
 rename board_driving_cell set_driving_cell
-unset_timing_derate
 set_propagated_clock [all_clocks]
+source flow/model_derates.tcl
+set derated [input_clock_slacks]
+unset_timing_derate
+set costs [derate_costs $derated [input_clock_slacks]]
 
 set library ${design}_$corner
 write_timing_model -library_name $library -cell_name $design $build_dir/$library.lib.tmp
+puts "checks with the derates' cost added: [add_derate_costs $build_dir/$library.lib.tmp $costs]"
 file rename -force $build_dir/$library.lib.tmp $build_dir/$library.lib
