@@ -400,3 +400,43 @@ table.
      - At both levels the route stage buffers every read data net that
        reaches more than 150 um, beside the memory pin.
      - Sign-off's electrical check at both levels in the release run.
+   * - C18
+     - Shift-mode hold is repaired once, at the tree stage's estimates. In
+       shift the ports count from the register nearest the mean
+       ``scan_clk`` arrival, and routing moved that register's tree against
+       the configuration tree: on a trial top (the release run's first
+       attempt, on the partition of R14) the port-fed synchronizer stage
+       ``u_core_rst_cfg_sync.stage1`` went from +0.166 ns at the hold stage
+       to -0.022 ns at the final extraction, and sign-off read -0.036 ns at
+       the fast corner.
+     - medium
+     - The top's shift-mode repair counts the ports against a minimum input
+       delay lowered by 0.2 ns (flow only; 11 more cells at the hold stage).
+     - Sign-off's hold in shift mode at the top in the release run.
+   * - C19
+     - A partition timing view's setup and hold values leave out the
+       partition's derates. ``write_timing_model`` writes the same Liberty
+       with the derates set or unset, and the top's derates reach only the
+       view's delay arcs, not its checks. On the release run R17 the view
+       asks 1.828 ns of setup at ``core_rst_n`` where the derated paths
+       inside need 2.086 ns, and flat timing read the core reset into
+       ``u_port3`` at -0.356 ns against -0.151 ns through the view.
+     - high
+     - The views' setup and hold values take, for each input and clock,
+       what the derates cost that input's worst path in the writing session.
+       On a trial top built on such views, flat timing read the reset path
+       at -0.028 ns and sign-off at -0.056 ns (not in a build of record).
+     - Flat timing against the top's sign-off on the next release run.
+   * - C20
+     - The core reset reaches the partitions from the top's synchronizer
+       through its test-mode bypass multiplexer, which drove the strip's
+       reset net itself (153 fF at a 0.49 ns slew, 0.57 ns), and the ECO,
+       which only resizes cells, cannot reach it: setup -0.151 ns at
+       ``u_port3/core_rst_n`` at sign-off (R17).
+     - high
+     - The route stage puts a ``sg13g2_buf_16`` beside the driver of the
+       partitions' reset pins, taking all its loads: on the trial top the
+       multiplexer took 0.22 ns, but the path still missed by 0.056 ns on
+       views that carry their derates, so the synchronizer needs its clock
+       earlier or the strip a faster trunk (open).
+     - Sign-off's setup at the top on the next release run.

@@ -730,7 +730,7 @@ timing against the common read.
 ---------
 
 The two designs synthesize to the sizes in the following table, counted by
-sign-off on the netlists of records R14 and R16. Counts are standard cells
+sign-off on the netlists of the release run R17. Counts are standard cells
 without the mapping buffers, which the floorplan removes. The first estimates
 are those of the plan.
 
@@ -741,15 +741,15 @@ are those of the plan.
    * - Design
      - First estimate (cells)
      - Synthesized (cells)
-     - Placed and routed (cells, R14 and R16)
+     - Placed and routed (cells, R17)
    * - ``agc_port``
      - about 16,000
      - 15,074
-     - 20,392
+     - 20,314
    * - ``niwot_agc``
      - about 12,000
      - 19,546
-     - 31,332
+     - 31,489
 
 The top exceeds its first estimate because of storage the estimate left out:
 the AGC engine's per-port read and result buffers, the histogram's 512
@@ -889,17 +889,20 @@ In shift mode every register is clocked by ``scan_clk`` through its clock
 multiplexer. Both levels hold ``scan_clk`` against placement's repair and
 build it as a tree of its own at the clock tree stage. The partition gives each
 of its five multiplexers' test inputs a driver and ``sg13g2_buf_2`` chains until
-the registers behind them meet a common shift-mode target (0.556 ns of spread,
-record R14). The top runs a trunk of ``sg13g2_buf_8`` along the partitions'
+the registers behind them meet a common shift-mode target (0.546 ns of spread,
+record R17). The top runs a trunk of ``sg13g2_buf_8`` along the partitions'
 north edge, with a driver beside each partition pin and multiplexer test
 input, and chains until each partition pin plus the partition's own insertion
-meets the mean shift-mode arrival at the top's registers (0.197 ns of spread,
-record R16).
+meets the mean shift-mode arrival at the top's registers, less the 0.44 ns
+by which the partition's registers see ``scan_clk`` after its ``core_clk``
+(0.181 ns of spread, record R17).
 
-The partition's tree of record R13 gives the figures in the following table at
-the slow corner, read from the flow's final report with the extraction at the
-slow corner's wire capacitance, against the targets of section 2 and of the
-table above.
+The partition's tree of the release run R17 gives the figures in the
+following table at the slow corner, read by the clock targets check
+(``checks/clock_targets.py``) from the routed database with its extraction at
+the slow corner's wire capacitance, against the targets of section 2 and of
+the table above. Insertion is the latest late arrival, and skew the spread of
+the arrivals taken midway between early and late.
 
 .. list-table::
    :header-rows: 1
@@ -908,23 +911,23 @@ table above.
    * - Item
      - Measured (ns)
      - Met
-   * - ``core_clk`` insertion
-     - 1.207 to 1.540
+   * - ``core_clk`` insertion, from the partition pin
+     - 1.679
      - yes
    * - ``core_clk`` skew
-     - 0.333
+     - 0.248
      - yes
    * - SRAM lead
-     - 0.382 to 0.406 (0.167 to 0.181 at the fast corner)
+     - 0.390 to 0.424
      - yes
    * - Lane capture insertion
-     - 0.840 to 0.899
+     - 0.787 to 0.832
      - yes
-   * - Beam output registers after the mean arrival
-     - 0.103 to 0.178
-     - yes (later than the mean, for output hold)
+   * - ``rx_clk_N`` insertion, from the partition pin
+     - 1.235 to 1.288
+     - yes
    * - ``rx_clk_N`` skew, lanes 0 to 3
-     - 0.409, 0.407, 0.430, 0.412
+     - 0.410, 0.469, 0.427, 0.420
      - yes
 
 The lane capture registers must lie between two limits: their insertion

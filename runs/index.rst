@@ -207,6 +207,26 @@ without macros.
      - 0 (drc passes)
      - 31,332
      - 503,901
+   * - R17
+     - 7e57fc7 (release run, six threads)
+     - agc_port, routed, ECO, sign-off
+     - +0.047
+     - 0
+     - +0.033
+     - 0
+     - 0 (drc passes)
+     - 20,314
+     - 366,572
+   * - R17
+     - 7e57fc7 (release run, six threads)
+     - niwot_agc, routed, ECO, sign-off
+     - -0.151
+     - -0.151
+     - +0.013
+     - 0
+     - 0 (drc passes)
+     - 31,489
+     - 506,091
 
 2 Records
 =========
@@ -230,6 +250,7 @@ they were made.
 - `R14 Partition with its scan clock tree <r14_partition_scan_tree.rst>`_
 - `R15 Trial top on R13's views: the status read <r15_top_trial.rst>`_
 - `R16 Top of record on R14's views <r16_top_record.rst>`_
+- `R17 Release run of both levels <r17_release.rst>`_
 
 3 RTL freeze
 ============

@@ -3,35 +3,35 @@ agc_port,bench_beam_msps,249.984
 agc_port,bench_cycles,30019
 agc_port,bench_latency_cycles,9
 agc_port,bench_s3_host_write_cycles_max,36
-agc_port,bench_s3_host_write_cycles_min,23
-agc_port,cell_area_um2,368091
+agc_port,bench_s3_host_write_cycles_min,21
+agc_port,cell_area_um2,366572
 agc_port,core_area_um2,1.09885e+06
 agc_port,die_area_um2,1.16456e+06
 agc_port,excepted_endpoints,404
 agc_port,exceptions,20
-agc_port,hold_slack_ns,0.038146
+agc_port,hold_slack_ns,0.033268
 agc_port,max_delays_ns,6
 agc_port,period_ns,7.142
-agc_port,power_mw,51.8457
-agc_port,setup_slack_ns,0.102907
+agc_port,power_mw,51.5772
+agc_port,setup_slack_ns,0.047481
 agc_port,synth_cells,15074
 agc_port,timed_endpoints,14963
-agc_port,wire_length_um,1.06919e+06
+agc_port,wire_length_um,1.07091e+06
 niwot_agc,bench_beam_msps,249.984
 niwot_agc,bench_cycles,30019
 niwot_agc,bench_latency_cycles,9
 niwot_agc,bench_s3_host_write_cycles_max,36
 niwot_agc,bench_s3_host_write_cycles_min,21
-niwot_agc,cell_area_um2,503901
+niwot_agc,cell_area_um2,506091
 niwot_agc,core_area_um2,8.57131e+06
 niwot_agc,die_area_um2,8.74131e+06
-niwot_agc,excepted_endpoints,558
+niwot_agc,excepted_endpoints,568
 niwot_agc,exceptions,22
-niwot_agc,hold_slack_ns,0.013695
+niwot_agc,hold_slack_ns,0.012744
 niwot_agc,max_delays_ns,16
 niwot_agc,period_ns,7.142
-niwot_agc,power_mw,264.05
-niwot_agc,setup_slack_ns,0.114651
+niwot_agc,power_mw,262.923
+niwot_agc,setup_slack_ns,-0.151462
 niwot_agc,synth_cells,19546
-niwot_agc,timed_endpoints,21459
-niwot_agc,wire_length_um,3.23235e+06
+niwot_agc,timed_endpoints,21464
+niwot_agc,wire_length_um,3.23375e+06

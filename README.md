@@ -22,52 +22,64 @@ cycles (setup misses of R12), and the `STATUS` flags read from registers
 (R15). Two assertions of the host handshake's held-data rule were added to
 the RTL (design review S1).
 
-- **Partition (`agc_port`): signed off.** Its whole `signoff run` gives
-  SIGNOFF PASS, 29 checks, on the routed database of record R14 (setup
-  +0.103 ns and hold +0.038 ns over both modes and three corners).
-- **Top (`niwot_agc`): not signed off.** Its whole `signoff run` on the routed
-  database of record R16 gives SIGNOFF OPEN: 29 checks pass, drc (135
-  minutes), lvs, levels, slack and routing among them, with setup +0.115 ns
-  and hold +0.014 ns over both modes and three corners. The one open item is
-  electrical: a histogram memory's read data pin carries 64.17 fF against
-  its 64 fF limit. The route stage now buffers such nets beside the pin
-  (trial from R16's hold stage, R16 record), for the next build.
+**The block is not signed off, and release 1.0 is not tagged.** The release
+run R17 (`make signoff` on a clean clone of commit 7e57fc7, build folder
+empty) gives:
 
-The project's own checks on R14 and R16 pass but for two items: the
-capture insertion of lanes 0 and 1 of the partition (0.938 and 0.918 ns
-against 0.9 ns) and a shift-mode removal of -0.022 ns at the fast corner in
-flat timing. Every miss stands in `signoff/pending` with its figure and
-cause, and `runs/` records each decisive run.
+- **Partition (`agc_port`): SIGNOFF PASS**, 29 checks, setup +0.047 ns and
+  hold +0.033 ns over both modes and three corners.
+- **Top (`niwot_agc`): SIGNOFF FAIL.** One slack item misses: setup
+  -0.151 ns at one of 8,300 endpoints, the core reset from the top's
+  synchronizer to `u_port3/core_rst_n`. The reset's test-mode bypass
+  multiplexer drives the strip's reset net itself (153 fF, 0.57 ns), and the
+  ECO, which only resizes cells, could not reach it. The other 29 checks
+  pass, among them drc (122 minutes), lvs, levels and electrical, which R16
+  missed at one memory pin.
+- The project's own checks pass but for flat timing (78 of 80): the same
+  reset path reads -0.356 ns flat (269 endpoints at `u_port3`), because the
+  partition's timing view leaves the partition's derates out of its setup and
+  hold values, and three beam paths read -0.007 ns of hold at the fast
+  corner. Clock targets now pass whole (45 of 45): the lane trees lost their
+  idle levels, and the capture registers sit at 0.787 to 0.832 ns.
+
+The release run took 3 hours 19 minutes at six threads and wrote both rows
+of `runs/signoff.csv`. Each miss stands in `signoff/pending` with its figure
+and cause. Two flow changes for them were tried after the release run and
+committed for the next build (commit 87ecf42, record R17): the timing views
+now carry the derates' cost in their setup and hold values, and the top's
+route stage buffers the core reset's driver. On the trial top the reset path
+then read -0.056 ns at sign-off and -0.028 ns flat, so it still misses;
+neither change is in a build of record.
 
 ## Targets and results
 
-Each figure names the run that made it; runs are described in `runs/`. The
-partition of record R14 was built on the flow of commit 810adb1 and the top
-of record R16 on that of commit 925a873 (its ECO stage re-run on the
-commit that routes moved clock nets again).
+Each figure names the run that made it; runs are described in `runs/`.
+R17 is the release run, on commit 7e57fc7; R16, the previous top, was built
+on commit 925a873.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Beam throughput (`bench_beam_msps`) | at least 249.9 | 249.98 | sign-off bench, R14 |
-| Latency, elastic-buffer read to pin (`bench_latency_cycles`) | at most 10, equal on all ports | 9, equal | sign-off bench, R14 |
-| RTL coverage, lines and branches | at least 90% each | 99.4% and 98.9% (partition, R14); 98.9% and 98.3% (top, R16) | signoff coverage |
-| Mutants caught | 26 of 30, 14 of 20 control | 27 and 16 (partition, R14); 26 and 17 (top, R16) | signoff mutants |
-| Partition, sign-off setup and hold, both modes, three corners | at least 0 | +0.103 ns, +0.038 ns: SIGNOFF PASS | R14, 810adb1 |
-| Top, sign-off setup and hold, both modes, three corners | at least 0 | +0.115 ns, +0.014 ns: SIGNOFF OPEN on electrical only | R16, 925a873 |
-| Top, memory read data load (electrical) | at most 64 fF | 64.17 fF at one histogram memory pin (pending) | R16 |
-| Static IR drop | at most 1.5% | 0.32% (partition, R14); 0.24% VDD and 0.23% VSS (top, R16) | sign-off ir |
-| Power, workload at the typical corner | no limit | 51.8 mW (partition, R14); 264.0 mW (block, R16) | sign-off power |
-| Partition die area (goal) | at most 1,170,000 um2 | 1,164,562 um2 | R14 |
-| Gray pointer buses (requirement 6) | skew at most 1.0 ns, latest bit at most 6.0 ns | 0.481 ns, 2.674 ns (slow); 0.172 ns, 1.100 ns (fast) | checks/gray_skew on R14 |
-| core_clk insertion, register clock pins | at most 5.1 ns | 4.139 ns (top registers), 4.019 to 4.216 ns (through each partition) | checks/clock_targets on R16 |
-| core_clk skew | at most 0.6 ns in a partition, 0.8 ns across the block | 0.228 ns, 0.415 ns | checks/clock_targets on R14, R16 |
-| rx_clk insertion and skew | at most 1.5 ns and 0.5 ns | 1.373 to 1.410 ns; skew 0.397 to 0.440 ns | checks/clock_targets on R14, R16 |
-| Lane capture insertion (plan) | below about 0.9 ns | 0.869 to 0.938 ns (lanes 0 and 1 over, pending) | checks/clock_targets on R14 |
-| scan_clk spread in shift mode | within the 0.8 ns block skew | 0.197 ns at the top's groups, 0.556 ns inside the partition (tree stage estimates) | R14, R16 |
-| Flat timing, both modes, slow and fast | no miss | 79 of 80 pass; func slow setup +0.084 ns, func fast hold +0.038 ns; shift fast removal -0.022 ns (pending) | checks/flat_timing on R14 and R16 |
-| Scan shift through every chain | every chain | 16 of 16 chains (routed netlists) | make scan-sim, R14 and R16 |
-| Partition size | about 16,000 cells | 15,074 at synthesis, 20,392 placed | R14 |
-| Top size | about 12,000 cells (plan) | 19,546 at synthesis, 31,332 placed; the block 79,842 at synthesis against about 76,000 | R16, R14 |
+| Beam throughput (`bench_beam_msps`) | at least 249.9 | 249.98 | sign-off bench, R17 |
+| Latency, elastic-buffer read to pin (`bench_latency_cycles`) | at most 10, equal on all ports | 9, equal | sign-off bench, R17 |
+| RTL coverage, lines and branches | at least 90% each | 99.4% and 98.9% (partition); 98.9% and 98.3% (top) | signoff coverage, R17 |
+| Mutants caught | 26 of 30, 14 of 20 control | 27 and 16 (partition); 26 and 17 (top) | signoff mutants, R17 |
+| Partition, sign-off setup and hold, both modes, three corners | at least 0 | +0.047 ns, +0.033 ns: SIGNOFF PASS | R17, 7e57fc7 |
+| Top, sign-off setup and hold, both modes, three corners | at least 0 | -0.151 ns (one endpoint, pending), +0.013 ns: SIGNOFF FAIL | R17, 7e57fc7 |
+| Top, memory read data load (electrical) | at most 64 fF | passes (R16: 64.17 fF) | R17 |
+| Static IR drop | at most 1.5% | 0.33% (partition); 0.22% VDD and 0.22% VSS (top) | sign-off ir, R17 |
+| Power, workload at the typical corner | no limit | 51.6 mW (partition); 262.9 mW (block) | sign-off power, R17 |
+| Partition die area (goal) | at most 1,170,000 um2 | 1,164,562 um2 | R17 |
+| Gray pointer buses (requirement 6) | skew at most 1.0 ns, latest bit at most 6.0 ns | 0.412 ns, 2.607 ns (slow); 0.151 ns, 1.076 ns (fast) | checks/gray_skew on R17 |
+| core_clk insertion, register clock pins | at most 5.1 ns | 3.938 ns (top registers), 3.747 to 4.026 ns (through each partition) | checks/clock_targets on R17 |
+| core_clk skew | at most 0.6 ns in a partition, 0.8 ns across the block | 0.248 ns, 0.514 ns | checks/clock_targets on R17 |
+| rx_clk insertion and skew | at most 1.5 ns and 0.5 ns | 1.280 to 1.349 ns from the block pin; skew 0.410 to 0.469 ns | checks/clock_targets on R17 |
+| Lane capture insertion (plan) | below about 0.9 ns | 0.787 to 0.832 ns | checks/clock_targets on R17 |
+| scan_clk spread in shift mode | within the 0.8 ns block skew | 0.181 ns at the top's groups, 0.546 ns inside the partition (tree stage estimates) | R17 |
+| Flat timing, both modes, slow and fast | no miss | 78 of 80 pass; func slow recovery -0.356 ns, func fast hold -0.007 ns (pending); shift hold +0.129 ns slow, +0.036 ns fast | checks/flat_timing on R17 |
+| Scan shift through every chain | every chain | 16 of 16 chains (routed netlists) | make scan-sim, R17 |
+| Pin order of both routed levels | every edge in table order | 6 of 6 | make pin-order, R17 |
+| Partition size | about 16,000 cells | 15,074 at synthesis, 20,314 placed | R17 |
+| Top size | about 12,000 cells (plan) | 19,546 at synthesis, 31,489 placed; the block 79,842 at synthesis against about 76,000 | R17 |
 | Elastic-buffer depth | 16 to 24 words | 24 (23 loses a word) | R01 |
 
 ## Use
@@ -100,7 +112,11 @@ scan chain), `make cases` (bench vectors from the model), `make handoff`
 (GDS, LEF, Liberty and SPEF at three corners, netlists and stand-alone SDC of
 both levels, under `build/handoff/`), `make pin-order` (each routed edge
 against the pin tables) and `make signoff` (every level from a clean checkout
-to GDS, then sign-off, the own checks, the pin order and the hand-off views).
+to GDS and through a whole `signoff run --record` of each level, which
+renews its row of `runs/signoff.csv`; the partition's sign-off runs beside
+the top's flow and the top's beside the own checks, the scan check and
+shift simulation on the routed netlists, the pin order and the hand-off
+views).
 The integration notes (`doc/integration.rst`) describe the hand-off views.
 
 ## Layout
@@ -118,17 +134,19 @@ The integration notes (`doc/integration.rst`) describe the hand-off views.
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table and records, layout pictures (made by `flow/picture.tcl` and `flow/picture.py`) and `signoff.csv` (written by `signoff run --record`) |
 
-## What was not run
+## What was not run, and known weaknesses
 
-- `make signoff` has not been run end to end from a clean checkout in one
-  session, so there is no release run yet. The runs of record were built by
-  the same Makefile rules stage by stage, with each earlier stage's database
-  given to make with `-o` once its inputs were final (R14, R16). The
-  partition of record was built before the ECO stage's last two changes
-  (no extraction in its own session, clock nets of moved cells routed
-  again); its ECO resized two cells, and sign-off found no open in it.
-- `make handoff` and `make pin-order` were run on R14 and R16's databases
-  (pin order 6 of 6); the views were read back only by the tools that wrote
-  them, and no chip-level run has used them.
-- No shift-mode timing view of the partition is written; the top times the
-  partitions in shift mode only through flat timing.
+- The release run R17 took 3 hours 19 minutes at six threads. Its top missed sign-off,
+  so v1.0 is not tagged. Two flow changes for its misses were tried after it
+  on trial builds (record R17: timing views with the derates' cost in their
+  checks, and a buffer beside the core reset's driver); neither is in a
+  build of record, so the next release run is the test of both.
+- `make handoff` built every view of both levels in R17; the views were read
+  back only by the tools that wrote them, and no chip-level run has used
+  them. The partition's timing views leave its derates out of their setup
+  and hold values (see the integration notes, section 1.1).
+- No shift-mode timing view of the partition is written. In shift mode the
+  top's sign-off holds the partitions' functional clock pins low, so paths
+  from a partition's outputs to the top's registers are timed only by flat
+  timing (R17: +0.036 ns of hold at the fast corner; a trial top on other
+  views read -0.042 ns there).
