@@ -98,8 +98,8 @@ It runs the model's self-test, `signoff run --only lock,design,bench,coverage,mu
 at both levels, the partition flow through global placement with its checks
 (unconstrained endpoints, unmatched SDC objects, illegal macros, unconnected
 supplies), the floorplan and scan targets, and `signoff run --early` at both
-levels. It took about 9 minutes on 15 cores (CI of this session's
-commits). CI installs `make`, `time`, Python 3 and NumPy where they are
+levels. It took 648 s on 15 cores (`.ci/run` on a clean clone of commit
+87ecf42, beside the release run's top sign-off). CI installs `make`, `time`, Python 3 and NumPy where they are
 missing.
 
 Other targets: `make agc_port niwot_agc` (each level to GDS, the partition
