@@ -551,6 +551,32 @@ foreach inst [memory_instances] {
   lappend groups [list $name $pins core_clk [expr {[mean $times] - $memory_lead}] 0.0 $iterms]
 }
 
+# Registers that lead the tree by a set margin, for a long path that starts
+# at them and has hold to spare: each joins the tree buffer nearest the mean
+# arrival of its clock less the lead, with no leaf buffer of its own
+if {[info exists early_registers]} {
+  foreach {pattern clock lead} $early_registers {
+    set cells [get_cells -quiet $pattern]
+    if {[llength $cells] == 0} {
+      error "early register $pattern: no such cell"
+    }
+    set clock_mean [mean [dict values [dict get $arrival $clock]]]
+    foreach cell $cells {
+      set name [get_full_name $cell]
+      set pins {}
+      set iterms {}
+      foreach pin [get_pins -of_objects $cell -filter "is_clock==1"] {
+        lappend pins [get_full_name $pin]
+        lappend iterms [sta::sta_to_db_pin $pin]
+      }
+      if {[llength $pins] != 1} {
+        error "early register $name: [llength $pins] clock pins"
+      }
+      lappend groups [list $name $pins $clock [expr {$clock_mean - $lead}] 0.0 $iterms]
+    }
+  }
+}
+
 # Lane capture registers clock early, for the hold window at the pins, but
 # within the lane clock's skew of its other registers
 foreach {label clock ports} $port_register_groups {

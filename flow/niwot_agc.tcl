@@ -119,6 +119,16 @@ set memory_lead          0.4
 set beam_lag_min         0.02
 set beam_lag             0.1
 set hold_margin          0.05
+# The core reset synchronizer's last stage drives the reset 2.4 mm along
+# the strip into the partitions, through the test-mode bypass and a dozen
+# repeaters: R17 missed setup at u_port3/core_rst_n by 0.151 ns, and a trial
+# with the reset driver buffer (v2) by 0.056 ns. Its clock leads the top's
+# registers by 0.3 ns (cts.tcl). The reset's removal checks had 0.31 ns at
+# the fast corner there; a lead of 0.4 ns (trial v3) left them under the
+# route stage's hold margin, and its repair put 0.64 ns of delay on the
+# reset's trunk. The block's core skew stays within the partitions' own
+# spread (R17: 3.317 to 3.830 ns at the registers, the stage at 3.710).
+set early_registers {u_core_rst_sync.stage2* core_clk 0.3}
 
 # Scan clock trunk. The partition's registers see scan_clk this much later
 # than its core_clk insertion (R14 at the tree stage: mean 1.819 ns against
@@ -170,6 +180,13 @@ set route_hold_margin  0.1
 # Extra hold margin of the shift-mode repair for paths from the ports
 # (hold.tcl)
 set shift_port_hold_margin 0.2
+# Early derate of the partitions' delay arcs in the route stage's hold
+# repair, against 0.95 elsewhere (route.tcl): their shift-mode hold is timed
+# only flat, where it read 0.33 ns less than the functional hold at the slow
+# corner and 0.10 ns less at the fast one (trial v2), about 18% and 13% of
+# the arcs. With the repair's 0.1 ns margin, 0.80 leaves the shift mode about
+# 0.05 ns at the slow corner and 0.1 ns at the fast one.
+set partition_early_derate 0.80
 # Setup margin of the repair on the routed database. Its extraction is read
 # at each corner's wire capacitance as sign-off reads it, and the two came
 # within 13 ps of each other on the routed databases of R10 and R12.

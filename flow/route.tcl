@@ -175,7 +175,33 @@ global_route -end_incremental -congestion_report_file $build_dir/congestion_desi
 
 estimate_parasitics -global_routing
 repair_timing -setup -skip_last_gasp -repair_tns 100 -setup_margin $route_setup_margin
+# In shift mode the partitions' timing views, written in the functional
+# mode, time no path out of a partition, so no repair sees those paths there.
+# Flat timing read the partition's output registers earlier against the
+# top's in shift than in the functional mode: into
+# u_beam_switch.sample[53]/D, hold -0.055 ns in shift against +0.278 ns
+# functional at the slow corner, and -0.036 against +0.066 ns at the fast
+# one (trial v2), on clock-to-output arcs of about 1.85 and 0.75 ns. This
+# repair therefore takes the partitions' delay arcs at a lower early derate;
+# their checks, and every other cell, keep the constraints' derates.
+set partition_cells {}
+if {[info exists partition_early_derate]} {
+  foreach block_name $blocks {
+    foreach cell [get_cells -quiet -filter "ref_name==$block_name"] {
+      lappend partition_cells $cell
+    }
+  }
+  if {[llength $partition_cells] == 0} {
+    error "partition early derate: no partition instance found"
+  }
+  set_timing_derate -early -cell_delay $partition_early_derate $partition_cells
+  puts "partition delay arcs at an early derate of $partition_early_derate for the hold repair: [llength $partition_cells] instances"
+}
 repair_timing -hold -hold_margin $route_hold_margin -allow_setup_violations
+if {[llength $partition_cells] > 0} {
+  # Back to the early cell derate of the constraints (constraints/common.tcl)
+  set_timing_derate -early -cell_delay 0.95 $partition_cells
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/congestion_timing.rpt
