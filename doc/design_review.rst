@@ -425,8 +425,9 @@ table.
      - The views' setup and hold values take, for each input and clock,
        what the derates cost that input's worst path in the writing session.
        On a trial top built on such views, flat timing read the reset path
-       at -0.028 ns and sign-off at -0.056 ns (not in a build of record).
-     - Flat timing against the top's sign-off on the next release run.
+       at -0.028 ns and sign-off at -0.056 ns; with the fix of C20 the
+       release run R18 reads +0.048 ns flat and +0.109 ns at sign-off.
+     - Flat timing against the top's sign-off in the release run R18.
    * - C20
      - The core reset reaches the partitions from the top's synchronizer
        through its test-mode bypass multiplexer, which drove the strip's
@@ -435,8 +436,29 @@ table.
        ``u_port3/core_rst_n`` at sign-off (R17).
      - high
      - The route stage puts a ``sg13g2_buf_16`` beside the driver of the
-       partitions' reset pins, taking all its loads: on the trial top the
+       partitions' reset pins, taking all its loads: on a trial top the
        multiplexer took 0.22 ns, but the path still missed by 0.056 ns on
-       views that carry their derates, so the synchronizer needs its clock
-       earlier or the strip a faster trunk (open).
-     - Sign-off's setup at the top on the next release run.
+       views that carry their derates. The clock tree stage therefore
+       clocks the synchronizer's last stage 0.3 ns ahead of the top's
+       registers (the reset's removal checks had 0.31 ns at the fast
+       corner; a lead of 0.4 ns left them under the route stage's hold
+       margin, and its repair put 0.64 ns on the reset's trunk). Release
+       run R18: sign-off setup +0.109 ns, flat timing +0.048 ns, block core
+       skew 0.535 ns.
+     - Sign-off's setup at the top and flat timing in the release run R18.
+   * - C21
+     - In shift mode the partitions' timing views, written in the
+       functional mode, time no path out of a partition, so neither the
+       top's repairs nor its sign-off see those paths there; flat timing
+       read the partitions' output registers earlier against the top's in
+       shift than in the functional mode (trial v2: hold into
+       ``u_beam_switch.sample[53]/D`` -0.055 ns in shift against +0.278 ns
+       functional at the slow corner, -0.036 against +0.066 ns at the fast
+       one). The same paths carry capture-mode hold.
+     - medium
+     - The top's route-stage hold repair reads the partitions' delay arcs at
+       an early derate of 0.80 in place of 0.95 (flow only; 53 cells at
+       the route stage; in the release run R18 flat shift-mode hold reads
+       +0.228 ns slow and +0.047 ns fast). A shift-mode view of the partition would time these
+       paths at the top directly; none is written (open).
+     - Flat timing in shift mode in the release run R18.

@@ -730,7 +730,7 @@ timing against the common read.
 ---------
 
 The two designs synthesize to the sizes in the following table, counted by
-sign-off on the netlists of the release run R17. Counts are standard cells
+sign-off on the netlists of the release run R18. Counts are standard cells
 without the mapping buffers, which the floorplan removes. The first estimates
 are those of the plan.
 
@@ -741,7 +741,7 @@ are those of the plan.
    * - Design
      - First estimate (cells)
      - Synthesized (cells)
-     - Placed and routed (cells, R17)
+     - Placed and routed (cells, R18)
    * - ``agc_port``
      - about 16,000
      - 15,074
@@ -749,7 +749,7 @@ are those of the plan.
    * - ``niwot_agc``
      - about 12,000
      - 19,546
-     - 31,489
+     - 31,589
 
 The top exceeds its first estimate because of storage the estimate left out:
 the AGC engine's per-port read and result buffers, the histogram's 512
@@ -853,11 +853,11 @@ Each clock tree is built from its multiplexer output as a buffer tree of
 ``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16`` with an
 ``sg13g2_buf_16`` root, clusters of up to 8 sinks within 100 µm, and buffers
 up to 200 µm apart. The tree is not routed around obstructions, because
-detours round the macro rows more than doubled the ``core_clk`` skew. Three
+detours round the macro rows more than doubled the ``core_clk`` skew. Four
 groups are then taken off their leaf nets and tapped back onto the built tree
 at the buffer whose arrival is nearest their target, within 0.04 ns, with an
-``sg13g2_buf_8`` leaf buffer for each register group. The groups and their
-targets are given in the following table.
+``sg13g2_buf_8`` leaf buffer for each register group of more than one
+register. The groups and their targets are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -876,6 +876,10 @@ targets are given in the following table.
    * - Beam output registers
      - 0.02 to 0.1 ns after the mean ``core_clk`` arrival
      - Beam output hold (section 12.5)
+   * - The core reset synchronizer's last stage (top only)
+     - 0.3 ns before the mean ``core_clk`` arrival of the top's registers
+     - The core reset's path across the strip into the partitions (design
+       review, case C20)
 
 In the top each partition clock pin is fed through a chain of
 ``sg13g2_buf_2`` until the pin arrival plus the partition's own insertion
@@ -890,14 +894,16 @@ multiplexer. Both levels hold ``scan_clk`` against placement's repair and
 build it as a tree of its own at the clock tree stage. The partition gives each
 of its five multiplexers' test inputs a driver and ``sg13g2_buf_2`` chains until
 the registers behind them meet a common shift-mode target (0.546 ns of spread,
-record R17). The top runs a trunk of ``sg13g2_buf_8`` along the partitions'
+record R18). The top runs a trunk of ``sg13g2_buf_8`` along the partitions'
 north edge, with a driver beside each partition pin and multiplexer test
 input, and chains until each partition pin plus the partition's own insertion
 meets the mean shift-mode arrival at the top's registers, less the 0.44 ns
 by which the partition's registers see ``scan_clk`` after its ``core_clk``
-(0.181 ns of spread, record R17).
+(record R18: the groups within 0.066 ns, and 0.482 ns over the top's
+registers, since the core reset synchronizer's last stage leads by 0.3 ns in
+shift mode too).
 
-The partition's tree of the release run R17 gives the figures in the
+The partition's tree of the release run R18 gives the figures in the
 following table at the slow corner, read by the clock targets check
 (``checks/clock_targets.py``) from the routed database with its extraction at
 the slow corner's wire capacitance, against the targets of section 2 and of

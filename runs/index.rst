@@ -227,6 +227,26 @@ without macros.
      - 0 (drc passes)
      - 31,489
      - 506,091
+   * - R18
+     - b2b8f6c (release run, six threads)
+     - agc_port, routed, ECO, sign-off
+     - +0.047
+     - 0
+     - +0.033
+     - 0
+     - 0 (drc passes)
+     - 20,314
+     - 366,572
+   * - R18
+     - b2b8f6c (release run, six threads)
+     - niwot_agc, routed, ECO, sign-off
+     - +0.109
+     - 0
+     - +0.066
+     - 0
+     - 0 (drc passes)
+     - 31,589
+     - 507,794
 
 2 Records
 =========
@@ -251,6 +271,7 @@ they were made.
 - `R15 Trial top on R13's views: the status read <r15_top_trial.rst>`_
 - `R16 Top of record on R14's views <r16_top_record.rst>`_
 - `R17 Release run of both levels <r17_release.rst>`_
+- `R18 Release run of both levels, both signed off <r18_release.rst>`_
 
 3 RTL freeze
 ============

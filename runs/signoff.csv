@@ -22,16 +22,16 @@ niwot_agc,bench_cycles,30019
 niwot_agc,bench_latency_cycles,9
 niwot_agc,bench_s3_host_write_cycles_max,36
 niwot_agc,bench_s3_host_write_cycles_min,21
-niwot_agc,cell_area_um2,506091
+niwot_agc,cell_area_um2,507794
 niwot_agc,core_area_um2,8.57131e+06
 niwot_agc,die_area_um2,8.74131e+06
-niwot_agc,excepted_endpoints,568
+niwot_agc,excepted_endpoints,576
 niwot_agc,exceptions,22
-niwot_agc,hold_slack_ns,0.012744
+niwot_agc,hold_slack_ns,0.065774
 niwot_agc,max_delays_ns,16
 niwot_agc,period_ns,7.142
-niwot_agc,power_mw,262.923
-niwot_agc,setup_slack_ns,-0.151462
+niwot_agc,power_mw,263.205
+niwot_agc,setup_slack_ns,0.109376
 niwot_agc,synth_cells,19546
-niwot_agc,timed_endpoints,21464
-niwot_agc,wire_length_um,3.23375e+06
+niwot_agc,timed_endpoints,21468
+niwot_agc,wire_length_um,3.23896e+06
