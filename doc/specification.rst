@@ -385,6 +385,48 @@ is valid only when the port has run at every read of that window. A page that
 is not valid is skipped by the engine and the histogram, so the first window
 after a reset or a re-alignment changes no gain and adds no count.
 
+5.6 Restart and rejoin times
+----------------------------
+
+The start-up and join rules bring every enabled port into the lockstep when
+the words of all enabled lanes are spread over at most 6 words at the
+release, as the lane skew of the requirements allows. The join window is
+``JOIN_FILL`` − ``READY_FILL`` = 10 words wide, so up to 10 words are taken.
+A port whose data lags the earliest lane by more stays out, as section 5.4
+describes for a lasting frequency offset. Two ports at opposite ends of
+±200 ppm move apart by one word every 2,500 words (about 2,800 core cycles),
+so a bench that holds such offsets for long runs past 6 words.
+
+The following table gives the longest times from a reset release to the
+first sample of every affected port at the beam outputs. A frame is 128
+words, 144 core cycles at the slowest lane clock (125 MHz − 200 ppm).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 62
+
+   * - Reset
+     - Core cycles
+     - Steps from the release of the pin
+   * - ``core_rst_n``
+     - 830
+     - 2 in the reset synchronizer, 514 to ``init_done``, two frames (288)
+       until every lane holds its marker inside the join window at one
+       frame start, 5 to the join fill and 12 from E-3 to the pin (821)
+   * - ``rx_rst_n_N``
+     - 320
+     - 5 until the read-side clear ends, two frames (288) for the marker and
+       the running ports' next frame start, 5 to the join fill and 12 from
+       E-3 to the pin (310)
+   * - ``cfg_rst_n``
+     - 0
+     - no port leaves the lockstep
+
+Two frames are allowed because a lane that gives up its marker just before
+``init_done`` or before a frame start waits for the next marker. Samples that
+reach the beam outputs after a rejoin are the port's input samples in order,
+with none lost and none repeated.
+
 6 Datapath
 ==========
 
