@@ -103,6 +103,9 @@
       "+test=core_reset",
       "+test=cfg_reset",
       "+test=lane_reset",
+      "+test=core_reset_repeat +seed=1",
+      "+test=core_reset_repeat +seed=2 +ppm=200",
+      "+test=reset_repeat +seed=3 +ppm=200",
       "+test=overflow",
       "+test=axi",
       "+test=agc_host",

@@ -31,6 +31,8 @@ module niwot_agc_tb;
   int    lane_skew [16];
   real   lane_phase [16];
   longint run_cycles;
+  int    run_seed;
+  real   run_ppm;
 
   // --------------------------------------------------------------------------
   // Clocks, resets and pins
@@ -289,6 +291,7 @@ module niwot_agc_tb;
   // Lane n of port p sends stream word m = index - skew; marker on slot pair 0
   longint lane_index [16];
   int     lane_slip [16];
+  real    lane_change_time [16];
   longint stream_base;
 
   function automatic logic [12:0] lane_word(int lane, longint m);
@@ -343,6 +346,7 @@ module niwot_agc_tb;
         #(4.0);
         rx_clk[lane] = 1'b0;
         lane_index[lane] = lane_index[lane] + 1 + lane_slip[lane];
+        lane_change_time[lane] = $realtime;
         lane_slip[lane] = 0;
         word = lane_word(lane, lane_stream(lane));
         rx_marker[lane] = word[12];
@@ -475,6 +479,7 @@ module niwot_agc_tb;
   int     port_joins [4];
   int     port_drops [4];
   longint port_first_join_cycle [4];
+  longint port_join_cycle [4];
   longint init_low_cycle;
 
   longint out_frames;
@@ -795,6 +800,7 @@ module niwot_agc_tb;
     port_m[port] = m + 1;
     port_state[port] = PORT_RUN;
     port_join_frame[port] = out_frames;
+    port_join_cycle[port] = cyc;
     if (port_first_join_cycle[port] < 0) begin
       port_first_join_cycle[port] = cyc;
     end
@@ -1231,6 +1237,227 @@ module niwot_agc_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Lane spread and restart times
+  // --------------------------------------------------------------------------
+
+  localparam int CORE_RESTART_MAX = 830;
+  localparam int LANE_REJOIN_MAX  = 320;
+  localparam int SPREAD_MAX       = 6;
+  localparam int CORE_KIND        = 0;
+  localparam int LANE_KIND        = 1;
+
+  longint release_cycle;
+  int     mismatch_mark;
+  int     misalign_mark;
+  longint restart_low [2];
+  longint restart_high [2];
+  real    spread_low;
+  real    spread_high;
+
+  // Port offsets reverse after every 1.25 words of drift, so the ports are
+  // frequency-locked on average. Lane 2 then never falls behind lane 13, and
+  // the spread stays that of set_skew.
+  longint swing_cycles = 0;
+
+  initial begin : ppm_swing
+    wait (clocks_go && swing_cycles > 0);
+    forever begin
+      repeat (swing_cycles) @(posedge core_clk);
+      for (int p = 0; p < 4; p++) begin
+        port_ppm[p] = -port_ppm[p];
+      end
+    end
+  end
+
+  task automatic swing_offsets();
+    port_ppm[0] = -run_ppm;
+    port_ppm[2] = run_ppm;
+    swing_cycles = longint'(1.25e6 / run_ppm * 8.0 / core_period);
+  endtask
+
+  // Lane position in word times, counted on from its last word change
+  function automatic real lane_position(int lane);
+    real period;
+    period = 8.0 / (1.0 + port_ppm[lane / 4] * 1.0e-6);
+    return real'(lane_stream(lane)) + ($realtime - lane_change_time[lane]) / period;
+  endfunction
+
+  function automatic longint lead_stream();
+    longint lead;
+    lead = lane_stream(0);
+    for (int lane = 1; lane < 16; lane++) begin
+      if (lane_stream(lane) > lead) lead = lane_stream(lane);
+    end
+    return lead;
+  endfunction
+
+  function automatic longint lag_stream();
+    longint lag;
+    lag = lane_stream(0);
+    for (int lane = 1; lane < 16; lane++) begin
+      if (lane_stream(lane) < lag) lag = lane_stream(lane);
+    end
+    return lag;
+  endfunction
+
+  // The lane phases add up to 2 ns on top of the word skews, so lanes are
+  // compared in word times and the spread is rounded to whole words. The
+  // raw lane_stream difference reads one more while a word is in transit.
+  task automatic spread_guard(string name);
+    real lead;
+    real lag;
+    real spread;
+    int  lead_lane;
+    int  lag_lane;
+    lead = lane_position(0);
+    lag = lead;
+    lead_lane = 0;
+    lag_lane = 0;
+    for (int lane = 1; lane < 16; lane++) begin
+      if (lane_position(lane) > lead) begin
+        lead = lane_position(lane);
+        lead_lane = lane;
+      end
+      if (lane_position(lane) < lag) begin
+        lag = lane_position(lane);
+        lag_lane = lane;
+      end
+    end
+    spread = lead - lag;
+    if (spread < spread_low) spread_low = spread;
+    if (spread > spread_high) spread_high = spread;
+    $display("NOTE cyc=%0d %s: lane spread %0.2f words from lane %0d to lane %0d, lane_stream %0d apart", cyc, name,
+             spread, lead_lane, lag_lane, lead_stream() - lag_stream());
+    if ($rtoi(spread + 0.5) > SPREAD_MAX) begin
+      fatal($sformatf("environment error: %s released at a lane spread of %0.2f words, above the %0d words %s",
+                      name, spread, SPREAD_MAX, "that start-up and join must take"));
+    end
+  endtask
+
+  task automatic restart_note(int kind, longint cycles);
+    if (cycles < restart_low[kind]) restart_low[kind] = cycles;
+    if (cycles > restart_high[kind]) restart_high[kind] = cycles;
+  endtask
+
+  function automatic bit no_port_joined();
+    return port_first_join_cycle[0] < 0 && port_first_join_cycle[1] < 0 && port_first_join_cycle[2] < 0 &&
+           port_first_join_cycle[3] < 0;
+  endfunction
+
+  function automatic bit all_ports_joined();
+    return port_first_join_cycle[0] >= 0 && port_first_join_cycle[1] >= 0 && port_first_join_cycle[2] >= 0 &&
+           port_first_join_cycle[3] >= 0;
+  endfunction
+
+  // A transaction caught by a core reset ends with SLVERR, unless its answer
+  // left before the two cfg synchronizer stages and the response register
+  // saw the reset
+  function automatic bit spanning_answer_ok(bit done, logic [1:0] resp, longint done_cycle, longint assert_cycle);
+    if (!done) return 1'b0;
+    if (resp === SLVERR) return 1'b1;
+    return resp === OKAY && done_cycle - assert_cycle <= 6;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Core reset steps
+  // --------------------------------------------------------------------------
+
+  task automatic core_assert(string name);
+    core_rst_n = 1'b0;
+    for (int p = 0; p < 4; p++) begin
+      port_may_drop[p] = 1'b1;
+    end
+    $display("NOTE cyc=%0d %s: core reset asserted %0d cycles after the last release, leading lane at word %0d", cyc,
+             name, cyc - release_cycle, lead_stream() % 128);
+  endtask
+
+  // Release on a cfg edge. A phase of 0 to 127 first waits until the leading
+  // lane sends that word of its frame.
+  task automatic core_release(string name, int low_cycles, int phase);
+    logic [31:0] id_data;
+    logic [1:0]  id_resp;
+    logic [1:0]  control_resp;
+    bit          id_done;
+    bit          control_done;
+    wait_cycles(low_cycles);
+    if (phase >= 0) begin
+      while (lead_stream() % 128 != phase) @(posedge bench_clk);
+    end
+    @(posedge host_clk);
+    #1;
+    spread_guard(name);
+    core_rst_n = 1'b1;
+    release_cycle = cyc;
+    monitor_reset();
+    for (int p = 0; p < 4; p++) begin
+      port_may_drop[p] = 1'b0;
+    end
+
+    // First cycle after release
+    axi_immediate = 1'b1;
+    fork
+      axi_read(16'h0000, id_data, id_resp, id_done);
+      axi_write(16'h0004, 32'hF1, 4'hF, control_resp, control_done);
+      begin
+        #2;
+        axi_immediate = 1'b0;
+      end
+    join
+    check(id_done && id_resp === OKAY && id_data === 32'h4E414743, {name, "_first_cycle_read"});
+    check(control_done && control_resp === OKAY, {name, "_first_cycle_write"});
+  endtask
+
+  task automatic core_restart_check(string name);
+    longint limit;
+    longint worst;
+    string  seen;
+    limit = release_cycle + 2 * CORE_RESTART_MAX;
+    while (!all_ports_joined() && cyc < limit) @(posedge bench_clk);
+    worst = 0;
+    seen = "";
+    for (int p = 0; p < 4; p++) begin
+      if (port_first_join_cycle[p] >= 0) begin
+        restart_note(CORE_KIND, port_first_join_cycle[p] - release_cycle);
+        if (port_first_join_cycle[p] - release_cycle > worst) worst = port_first_join_cycle[p] - release_cycle;
+        seen = {seen, $sformatf(" %0d (frame %0d)", port_first_join_cycle[p] - release_cycle, port_join_frame[p])};
+      end else begin
+        seen = {seen, " none"};
+      end
+    end
+    $display("NOTE %s: ports 0 to 3 at the pins after%s cycles", name, seen);
+    check(all_ports_joined() && worst <= CORE_RESTART_MAX, {name, "_restart_within_830"});
+  endtask
+
+  // Errors since the previous call, so that each reset answers for its own
+  task automatic traffic_check(string name);
+    check(mismatches == mismatch_mark, {name, "_output_equals_model"});
+    check(misaligned == misalign_mark, {name, "_beams_aligned"});
+    check_backlog({name, "_no_lost_sample"});
+    mismatch_mark = mismatches;
+    misalign_mark = misaligned;
+  endtask
+
+  task automatic read_status_until_init(output logic [31:0] status);
+    for (int n = 0; n < 200; n++) begin
+      reg_read(16'h000C, status);
+      if (status[10] === 1'b1) return;
+    end
+    fail("STATUS.init_done never set");
+  endtask
+
+  task automatic restart_summary();
+    $display("NOTE lane spread at the releases %0.2f to %0.2f words", spread_low, spread_high);
+    if (restart_high[CORE_KIND] >= 0) begin
+      $display("NOTE core reset to a port at the pins: %0d to %0d cycles", restart_low[CORE_KIND],
+               restart_high[CORE_KIND]);
+    end
+    if (restart_high[LANE_KIND] >= 0) begin
+      $display("NOTE lane reset to its port at the pins: %0d to %0d cycles", restart_low[LANE_KIND],
+               restart_high[LANE_KIND]);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
   // Run control
   // --------------------------------------------------------------------------
 
@@ -1290,11 +1517,22 @@ module niwot_agc_tb;
       port_joins[p] = 0;
       port_drops[p] = 0;
       port_first_join_cycle[p] = -1;
+      port_join_cycle[p] = -1;
       port_passes[p] = 0;
     end
     for (int lane = 0; lane < 16; lane++) begin
       lane_index[lane] = 0;
       lane_slip[lane] = 0;
+      lane_change_time[lane] = 0.0;
+    end
+    release_cycle = 0;
+    mismatch_mark = 0;
+    misalign_mark = 0;
+    spread_low = 1.0e9;
+    spread_high = 0.0;
+    for (int kind = 0; kind < 2; kind++) begin
+      restart_low[kind] = 1000000;
+      restart_high[kind] = -1;
     end
   endtask
 
@@ -1387,6 +1625,13 @@ module niwot_agc_tb;
     if ($value$plusargs("period_ns=%f", period_arg)) begin
       core_period = period_arg;
     end
+    if (!$value$plusargs("seed=%d", run_seed)) begin
+      run_seed = 1;
+    end
+    if (!$value$plusargs("ppm=%f", run_ppm)) begin
+      run_ppm = 100.0;
+    end
+    void'($urandom(run_seed));
     stream_base = 300;
     axi_rready_delay = 0;
     axi_bready_delay = 0;
@@ -1397,6 +1642,8 @@ module niwot_agc_tb;
       "core_reset": run_core_reset();
       "cfg_reset":  run_cfg_reset();
       "lane_reset": run_lane_reset();
+      "core_reset_repeat": run_core_reset_repeat();
+      "reset_repeat":      run_reset_repeat();
       "overflow":   run_overflow();
       "axi":        run_axi();
       "agc_host":   run_agc_host();
@@ -1821,6 +2068,436 @@ module niwot_agc_tb;
     check(mismatches == 0 && port_drops[1] == 0 && port_drops[2] == 1 && port_drops[3] == 0,
           "c3_other_ports_bit_exact");
     check_backlog("c3_no_lost_sample");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // core_reset_repeat: core resets at each start-up step and in traffic
+  // --------------------------------------------------------------------------
+
+  task automatic run_core_reset_repeat();
+    string       name;
+    logic [31:0] status;
+    logic [31:0] data;
+    logic [1:0]  resp;
+    bit          done;
+    longint      done_cycle;
+    longint      assert_cycle;
+    longint      target;
+    int          low_cycles;
+    int          phase;
+    int          offset;
+    int          kind;
+    int          delay;
+    int          word;
+    int          ok;
+    real         edge_ns;
+    logic [15:0] address;
+
+    swing_offsets();
+    set_skew();
+    run_cycles = 40000;
+    load_case();
+    start_up();
+    release_cycle = cyc;
+    spread_guard("repeat_start");
+    reg_write(16'h0004, 32'hF1);
+    agc_on = 1'b1;
+
+    // Lanes searching, init_done low. Its release waits for the leading
+    // lane at word 76 to 127 of a frame, so init_done (about 461 words
+    // later) comes after every held marker has been given up.
+    name = "repeat_search";
+    target = release_cycle + $urandom_range(440, 60);
+    low_cycles = $urandom_range(60, 2);
+    phase = (76 + $urandom_range(52, 0)) % 128;
+    edge_ns = real'($urandom_range(69, 1)) / 10.0;
+    while (cyc < target) @(posedge bench_clk);
+    reg_read(16'h000C, status);
+    check(status[10] === 1'b0 && status[3:0] === 4'h0 && status[7:4] === 4'hF, {name, "_status_searching"});
+    @(posedge bench_clk);
+    #(edge_ns);
+    core_assert(name);
+    core_release(name, low_cycles, phase);
+
+    // Ports waiting after init_done, before the markers of the next frame
+    name = "repeat_waiting";
+    low_cycles = $urandom_range(60, 2);
+    phase = (76 + $urandom_range(52, 0)) % 128;
+    edge_ns = real'($urandom_range(69, 1)) / 10.0;
+    read_status_until_init(status);
+    check(status[3:0] === 4'h0 && status[7:4] === 4'hF && no_port_joined(), {name, "_status_waiting"});
+    @(posedge bench_clk);
+    #(edge_ns);
+    core_assert(name);
+    core_release(name, low_cycles, phase);
+
+    // Every lane holding the marker of the first frame after init_done
+    name = "repeat_held";
+    offset = $urandom_range(2, 0);
+    low_cycles = $urandom_range(60, 2);
+    edge_ns = real'($urandom_range(69, 1)) / 10.0;
+    read_status_until_init(status);
+    while (lag_stream() % 128 != offset) @(posedge bench_clk);
+    check(no_port_joined(), {name, "_markers_held_before_join"});
+    #(edge_ns);
+    core_assert(name);
+    core_release(name, low_cycles, -1);
+
+    // First port seen joining at the pins
+    name = "repeat_join";
+    delay = $urandom_range(3, 0);
+    low_cycles = $urandom_range(60, 2);
+    edge_ns = real'($urandom_range(69, 1)) / 10.0;
+    wait_init_done();
+    while (no_port_joined() && cyc < release_cycle + 2 * CORE_RESTART_MAX) @(posedge bench_clk);
+    check(!no_port_joined(), {name, "_join_seen"});
+    wait_cycles(delay);
+    #(edge_ns);
+    core_assert(name);
+    core_release(name, low_cycles, -1);
+    wait_init_done();
+    core_restart_check(name);
+    wait_cycles(400);
+    traffic_check(name);
+
+    // Host read in flight: accumulator, gain or histogram bin
+    name = "repeat_host";
+    kind = $urandom_range(2, 0);
+    delay = $urandom_range(3, 0);
+    word = $urandom_range(1023, 0);
+    low_cycles = $urandom_range(60, 2);
+    edge_ns = real'($urandom_range(69, 1)) / 10.0;
+    address = kind == 0 ? 16'h6000 + 16'(4 * word) : kind == 1 ? 16'h4000 + 16'(4 * word) : 16'h8000 + 16'(4 * (word % 256));
+    wait_cycles($urandom_range(1200, 200));
+    fork
+      begin
+        axi_read(address, data, resp, done);
+        done_cycle = cyc;
+      end
+      begin
+        while (!(s_axi_arvalid && s_axi_arready)) @(posedge host_clk);
+        wait_cycles(delay);
+        #(edge_ns);
+        assert_cycle = cyc;
+        core_assert(name);
+      end
+    join
+    $display("NOTE %s: read of %h answered %b, %0d cycles after the reset", name, address, resp, done_cycle - assert_cycle);
+    check(spanning_answer_ok(done, resp, done_cycle, assert_cycle), {name, "_read_in_flight_answered"});
+    core_release(name, low_cycles, -1);
+    wait_init_done();
+    core_restart_check(name);
+    wait_cycles(300);
+    traffic_check(name);
+
+    // Histogram swap request landing as the reset falls
+    name = "repeat_swap";
+    delay = $urandom_range(8, 0);
+    low_cycles = $urandom_range(60, 2);
+    edge_ns = real'($urandom_range(69, 1)) / 10.0;
+    wait_cycles($urandom_range(1200, 200));
+    fork
+      begin
+        axi_write(16'h0008, 32'h2, 4'hF, resp, done);
+        done_cycle = cyc;
+      end
+      begin
+        while (!(s_axi_awvalid && s_axi_awready)) @(posedge host_clk);
+        wait_cycles(delay);
+        #(edge_ns);
+        assert_cycle = cyc;
+        core_assert(name);
+      end
+    join
+    $display("NOTE %s: swap request answered %b, %0d cycles after the reset", name, resp, done_cycle - assert_cycle);
+    check(spanning_answer_ok(done, resp, done_cycle, assert_cycle), {name, "_swap_request_answered"});
+    core_release(name, low_cycles, -1);
+    ok = 0;
+    reg_read(16'h0008, data);
+    if (data === 32'h0) ok++;
+    for (int n = 0; n < 256; n += 51) begin
+      reg_read(16'h8000 + 16'(4 * n), data);
+      if (data === 32'h0) ok++;
+    end
+    check(ok == 7, {name, "_command_and_histogram_clear"});
+    wait_init_done();
+    core_restart_check(name);
+    wait_cycles(300);
+    traffic_check(name);
+
+    // Inside the first engine pass, with a swap request waiting for it
+    name = "repeat_pass";
+    delay = $urandom_range(2200, 50);
+    low_cycles = $urandom_range(60, 2);
+    edge_ns = real'($urandom_range(69, 1)) / 10.0;
+    wait_window(1);
+    wait_cycles(delay);
+    reg_write(16'h0008, 32'h2);
+    reg_read(16'h0008, data);
+    check(data[1] === 1'b1, {name, "_swap_waits_for_pass"});
+    @(posedge bench_clk);
+    #(edge_ns);
+    core_assert(name);
+    core_release(name, low_cycles, -1);
+    ok = 0;
+    for (int n = 0; n < 4; n++) begin
+      reg_read(16'h4000 + 16'(4 * (256 * n + 37 * n + 11)), data);
+      if (data === 32'd4096) ok++;
+    end
+    check(ok == 4, {name, "_gains_back_to_unity"});
+    wait_init_done();
+    core_restart_check(name);
+
+    // First pass after the last reset
+    wait_window(1);
+    wait_cycles(300);
+    histogram_check({name, "_hist_first_pass"});
+    traffic_check(name);
+    check(mismatches == 0 && misaligned == 0, "repeat_whole_run_equals_model");
+    restart_summary();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // reset_repeat: each lane reset alone, and cfg resets, in traffic
+  // --------------------------------------------------------------------------
+
+  task automatic lane_reset_once(int lane);
+    string       name;
+    int          port;
+    int          joins_before;
+    int          drops_before [4];
+    bit          short_pulse;
+    real         pulse_ns;
+    real         edge_ns;
+    int          low_cycles;
+    longint      rejoin;
+    bit          others_ok;
+    logic [31:0] status;
+    logic [31:0] data;
+    logic [31:0] id_data;
+    logic [1:0]  id_resp;
+    logic [1:0]  map_resp;
+    bit          id_done;
+    bit          map_done;
+
+    name = $sformatf("lane%0d", lane);
+    port = lane / 4;
+    short_pulse = $urandom_range(3, 0) == 0;
+    pulse_ns = real'($urandom_range(50, 10)) / 10.0;
+    low_cycles = $urandom_range(60, 30);
+    edge_ns = real'($urandom_range(69, 1)) / 10.0;
+    wait_cycles($urandom_range(400, 100));
+
+    joins_before = port_joins[port];
+    drops_before = port_drops;
+    port_may_drop[port] = 1'b1;
+    @(posedge bench_clk);
+    #(edge_ns);
+    rx_rst_n[lane] = 1'b0;
+    $display("NOTE cyc=%0d %s: lane reset asserted for %s", cyc, name,
+             short_pulse ? $sformatf("%0.1f ns", pulse_ns) : $sformatf("%0d cycles", low_cycles));
+
+    // While the lane is in reset its port neither runs nor waits
+    if (short_pulse) begin
+      #(pulse_ns);
+    end else begin
+      fork
+        wait_cycles(low_cycles);
+        begin
+          wait_cycles(8);
+          reg_read(16'h000C, status);
+        end
+      join
+      check(status[port] === 1'b0 && status[4 + port] === 1'b0, {name, "_status_during_reset"});
+      #(edge_ns);
+    end
+    spread_guard(name);
+    rx_rst_n[lane] = 1'b1;
+    release_cycle = cyc;
+
+    // First cycle after release
+    axi_immediate = 1'b1;
+    fork
+      axi_read(16'h0000, id_data, id_resp, id_done);
+      axi_write(16'h9000 + 16'(4 * (16 + lane)), 32'(16'hE000 + lane), 4'hF, map_resp, map_done);
+      begin
+        #0.1;
+        axi_immediate = 1'b0;
+      end
+    join
+    check(id_done && id_resp === OKAY && id_data === 32'h4E414743, {name, "_first_cycle_read"});
+    check(map_done && map_resp === OKAY, {name, "_first_cycle_write"});
+
+    while (port_joins[port] == joins_before && cyc < release_cycle + 2 * LANE_REJOIN_MAX) @(posedge bench_clk);
+    rejoin = -1;
+    if (port_joins[port] != joins_before) begin
+      rejoin = port_join_cycle[port] - release_cycle;
+      restart_note(LANE_KIND, rejoin);
+    end
+    $display("NOTE %s: port %0d left %0d times and is at the pins %0d cycles after the release", name, port,
+             port_drops[port] - drops_before[port], rejoin);
+    check(port_drops[port] == drops_before[port] + 1 && port_joins[port] == joins_before + 1 && rejoin >= 0 &&
+          rejoin <= LANE_REJOIN_MAX, {name, "_rejoin_within_320"});
+    others_ok = 1'b1;
+    for (int p = 0; p < 4; p++) begin
+      if (p != port && (port_drops[p] != drops_before[p] || port_state[p] != PORT_RUN)) others_ok = 1'b0;
+    end
+    check(others_ok, {name, "_other_ports_run_on"});
+    port_may_drop[port] = 1'b0;
+    wait_cycles(200);
+    traffic_check(name);
+    reg_read(16'h0010, data);
+    check(data[15:12] === 4'(1 << port) && data[7:0] === 8'h00, {name, "_events_left_lockstep"});
+    reg_write(16'h0010, 32'hFFFF);
+    reg_read(16'h000C, status);
+    check(status[3:0] === 4'hF && status[7:4] === 4'h0, {name, "_status_all_running"});
+  endtask
+
+  // Map words 0 to 7 of the inactive page hold 16'hA500 + word
+  task automatic cfg_reset_once(int index);
+    string       name;
+    string       what;
+    int          kind;
+    int          delay;
+    int          hold;
+    int          word;
+    int          drops_before [4];
+    int          joins_before [4];
+    bit          kept;
+    logic [15:0] cut_address;
+    logic [31:0] cut_value;
+    logic [31:0] data;
+    logic [1:0]  resp;
+    bit          done;
+    logic [31:0] first_data;
+    logic [1:0]  first_resp;
+    logic [1:0]  write_resp;
+    bit          first_done;
+    bit          write_done;
+
+    name = $sformatf("cfg%0d", index);
+    kind = index % 3;
+    delay = $urandom_range(3, 0);
+    hold = $urandom_range(20, 2);
+    word = $urandom_range(1023, 0);
+    cut_address = 16'h9000 + 16'(4 * index);
+    cut_value = 32'(16'hC300 + index);
+    wait_cycles($urandom_range(400, 100));
+    drops_before = port_drops;
+    joins_before = port_joins;
+
+    // Accumulator read, map write or no transaction when cfg_rst_n falls
+    fork
+      begin
+        if (kind == 0) axi_read(16'h6000 + 16'(4 * word), data, resp, done);
+        if (kind == 1) axi_write(cut_address, cut_value, 4'hF, resp, done);
+      end
+      begin
+        if (kind == 0) begin
+          while (!(s_axi_arvalid && s_axi_arready)) @(posedge host_clk);
+        end else if (kind == 1) begin
+          while (!(s_axi_awvalid && s_axi_awready)) @(posedge host_clk);
+        end else begin
+          @(posedge host_clk);
+        end
+        repeat (delay) @(posedge host_clk);
+        #1;
+        cfg_rst_n = 1'b0;
+        axi_abort = 1'b1;
+      end
+    join
+    if (kind == 0) begin
+      what = "an accumulator read";
+    end else if (kind == 1) begin
+      what = "a map write";
+    end else begin
+      what = "no transaction";
+    end
+    $display("NOTE cyc=%0d %s: cfg reset with %s in flight", cyc, name, what);
+    repeat (hold) @(posedge host_clk);
+    #1;
+    axi_abort = 1'b0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    cfg_rst_n = 1'b1;
+    release_cycle = cyc;
+
+    // First cycle after release
+    axi_immediate = 1'b1;
+    fork
+      axi_read(16'h9000 + 16'(4 * (4 + index)), first_data, first_resp, first_done);
+      axi_write(16'h9000 + 16'(4 * (8 + index)), 32'(16'hD200 + index), 4'hF, write_resp, write_done);
+      begin
+        #2;
+        axi_immediate = 1'b0;
+      end
+    join
+    check(first_done && first_resp === OKAY && first_data === 32'(16'hA500 + 4 + index), {name, "_first_cycle_read"});
+    check(write_done && write_resp === OKAY, {name, "_first_cycle_write"});
+    if (kind == 1) begin
+      reg_read(cut_address, data);
+      check(data === cut_value || data === 32'(16'hA500 + index), {name, "_cut_write_whole"});
+    end
+    reg_read(16'h0004, data);
+    check(data === 32'hF1, {name, "_registers_kept"});
+    kept = 1'b1;
+    for (int p = 0; p < 4; p++) begin
+      if (port_drops[p] != drops_before[p] || port_joins[p] != joins_before[p] || port_state[p] != PORT_RUN) begin
+        kept = 1'b0;
+      end
+    end
+    check(kept, {name, "_no_port_left_lockstep"});
+    wait_cycles(200);
+    traffic_check(name);
+  endtask
+
+  task automatic run_reset_repeat();
+    int order [16];
+    int cfg_after [3];
+    int pick;
+    int swap;
+
+    swing_offsets();
+    set_skew();
+    run_cycles = 30000;
+    load_case();
+    start_up();
+    release_cycle = cyc;
+    spread_guard("reset_repeat_start");
+    reg_write(16'h0004, 32'hF1);
+    agc_on = 1'b1;
+    wait_init_done();
+    core_restart_check("reset_repeat_start");
+    for (int n = 0; n < 8; n++) begin
+      reg_write(16'h9000 + 16'(4 * n), 32'(16'hA500 + n));
+    end
+
+    // Lanes in a seeded order, with a cfg reset in each third
+    for (int n = 0; n < 16; n++) begin
+      order[n] = n;
+    end
+    for (int n = 15; n > 0; n--) begin
+      pick = $urandom_range(n, 0);
+      swap = order[n];
+      order[n] = order[pick];
+      order[pick] = swap;
+    end
+    cfg_after[0] = $urandom_range(4, 0);
+    cfg_after[1] = $urandom_range(9, 5);
+    cfg_after[2] = $urandom_range(15, 10);
+    for (int n = 0; n < 16; n++) begin
+      lane_reset_once(order[n]);
+      for (int k = 0; k < 3; k++) begin
+        if (cfg_after[k] == n) cfg_reset_once(k);
+      end
+    end
+    wait_cycles(300);
+    traffic_check("reset_repeat_end");
+    check(mismatches == 0 && misaligned == 0, "reset_repeat_whole_run_equals_model");
+    restart_summary();
   endtask
 
   // --------------------------------------------------------------------------
