@@ -462,3 +462,36 @@ table.
        +0.228 ns slow and +0.047 ns fast). A shift-mode view of the partition would time these
        paths at the top directly; none is written (open).
      - Flat timing in shift mode in the release run R18.
+   * - C22
+     - Three more core resets late in the ``core_reset`` run, with ports
+       held at +100 and −100 ppm for the whole run (a probe outside the
+       bench, R18): port 2 did not restart, ``STATUS`` showed it waiting
+       for 3,000 cycles, and its lanes went between marker search and
+       marker hold.
+     - none
+     - Cause in the probe. Reproduced with core resets about 7,000 cycles
+       apart: from the reset near core cycle 30,800 on, the lasting offsets
+       had moved port 2's data 5 words behind port 0's, on top of the 6
+       words of lane skew. A spread of 11 words at the reset lies beyond
+       the 6 of the requirements and the 10 that the join window takes
+       (Specification, section 5.6). At a spread of 10 every port
+       restarted. The design is unchanged.
+     - ``core_reset_repeat`` at ±100 and ±200 ppm, whose offsets reverse
+       so that the spread stays within 6 words at every reset, with the
+       restart bound of 830 core cycles checked after each reset.
+   * - C23
+     - Lane 8 reset while its read pointer is about to wrap
+       (``reset_repeat``, seed 3, ±200 ppm, reset at core cycle 9,754): at
+       cycle 9,764 port 2 sends slot pair 38 with its even I zero
+       (``001050 e93000`` for ``001050 e939db``), then leaves the lockstep.
+       While the write side is in reset its count stays at 0 and entry 0
+       is clocked with the cleared capture word; the read side, cleared two
+       core cycles later, pops that entry. 6 of 12 seeds of the run hit it.
+     - high
+     - The entry clock gates are enabled only while the write side is out
+       of reset (``elastic_buffer``). The start-up, join and leave rules
+       and the lane reset's behaviour at the ports are unchanged; the
+       specification (section 3.3) and the interface (access ordering)
+       now state that the write side writes nothing in reset.
+     - ``reset_repeat`` at both levels, with every lane reset on its own;
+       15 seeds pass after the fix.

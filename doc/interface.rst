@@ -695,6 +695,11 @@ which gives the outcome or states that the order is free.
    * - ``COMMAND``
      - Request written while the same request is pending
      - The two requests merge into one swap.
+   * - Elastic buffer of lane N
+     - Lane reset and the read side's last pops before its clear
+     - The write side writes no entry while in reset, so those pops take the
+       lane's own words. The port then leaves the lockstep and sends zero
+       samples.
    * - Gain memories after reset
      - Initialization, engine, host and lanes
      - Engine and host wait for ``init_done``, and no port joins the lockstep

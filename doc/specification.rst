@@ -164,7 +164,9 @@ edge after the pin. The core side samples this write-side reset, not the pin,
 through two ``core_clk`` stages and clears the read pointer and the deskew
 state of the lane synchronously while it is low. A pulse shorter than a core
 cycle therefore clears both sides, and the read side leaves its clear only
-after the write side has left reset.
+after the write side has left reset. The write side writes no entry while
+it is in reset, so the words that the read side still takes in the two
+cycles before its clear are the lane's own.
 
 The port of the lane leaves the lockstep at once, sends zero samples, and
 invalidates its current accumulator page. The other ports continue without

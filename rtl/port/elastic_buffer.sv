@@ -134,6 +134,8 @@ module elastic_buffer #(
 
   logic [12:0] entry [DEPTH];
 
+  // The write side in reset writes no entry. The read side still pops for
+  // two core cycles before its clear lands, and must find the lane's own words.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
 
     logic        entry_clk;
@@ -141,7 +143,7 @@ module elastic_buffer #(
 
     clock_gate u_entry_gate (
       .clk         (wr_clk),
-      .enable      (wr_enable && (wr_index == INDEX_W'(i))),
+      .enable      (wr_rst_n && wr_enable && (wr_index == INDEX_W'(i))),
       .test_enable (scan_en),
       .gclk        (entry_clk)
     );
