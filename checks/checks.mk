@@ -20,9 +20,10 @@ closing_line = if ! grep -qE '^[0-9]+ passed, [0-9]+ failed$$' $(1); then \
 	  echo "FAIL no closing line in $(1)"; exit 1; fi; \
 	  grep -qE '^[1-9][0-9]* passed, 0 failed$$' $(1) && exit $$status || exit 1
 
-OWN_CHECKS := gray-skew-slow gray-skew-fast xsim flat-timing clock-targets floorplan-targets
+OWN_CHECKS := gray-skew-slow gray-skew-fast xsim flat-timing clock-targets floorplan-targets \
+              scan-links-port scan-links-top
 
-.PHONY: own-checks $(addprefix check-,$(OWN_CHECKS))
+.PHONY: own-checks $(addprefix check-,$(OWN_CHECKS)) check-scan-links-selftest
 
 # Every check runs, and the target fails if any of them fails
 own-checks:
@@ -67,3 +68,47 @@ check-floorplan-targets:
 	  checks/floorplan_targets.tcl > /dev/null 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|NOTE)|passed, .* failed' $(CHECKS_LOGS)/floorplan_targets.log; \
 	  $(call closing_line,$(CHECKS_LOGS)/floorplan_targets.log)
+
+check-scan-links-port check-scan-links-top: design = $(if $(filter %-port,$@),agc_port,niwot_agc)
+check-scan-links-port check-scan-links-top:
+	@mkdir -p $(CHECKS_LOGS)
+	@echo "== scan_links $(design)"
+	@DESIGN=$(design) BUILD_DIR=$(BUILD)/$(design) NUM_THREADS=4 SCAN_LINKS_DB= \
+	  $(OPENROAD) -no_init -exit -threads 4 -log $(CHECKS_LOGS)/scan_links_$(design).log \
+	  checks/scan_links.tcl > /dev/null 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|NOTE)|passed, .* failed' $(CHECKS_LOGS)/scan_links_$(design).log; \
+	  $(call closing_line,$(CHECKS_LOGS)/scan_links_$(design).log)
+
+# Each case puts a bad load on a copy of a routed database, and the check
+# must fail on it with the line that the case expects
+SCAN_LINKS_CASES := port-data port-gate port-enable top-data
+SELFTEST_LOGS    := $(CHECKS_LOGS)/scan_links_selftest
+
+check-scan-links-selftest:
+	@mkdir -p $(SELFTEST_LOGS)
+	@echo "== scan_links self-test"
+	@passed=0; failed=0; \
+	for case in $(SCAN_LINKS_CASES); do \
+	  case $$case in top-*) design=niwot_agc ;; *) design=agc_port ;; esac; \
+	  log=$(SELFTEST_LOGS)/$$case; \
+	  rm -f $$log.odb; \
+	  SELFTEST_CASE=$$case SOURCE_DB=$(BUILD)/$$design/final.odb OUT_DB=$$log.odb \
+	    $(OPENROAD) -no_init -exit -threads 4 -log $$log.edit.log checks/scan_links_selftest.tcl > /dev/null 2>&1; \
+	  expected=$$(sed -n 's/^EXPECT //p' $$log.edit.log); \
+	  if [ ! -f $$log.odb ] || [ -z "$$expected" ]; then \
+	    echo "FAIL $$case: the bad load was not put in (see $$log.edit.log)"; failed=$$((failed + 1)); continue; \
+	  fi; \
+	  DESIGN=$$design BUILD_DIR=$(BUILD)/$$design NUM_THREADS=4 SCAN_LINKS_DB=$$log.odb \
+	    $(OPENROAD) -no_init -exit -threads 4 -log $$log.log checks/scan_links.tcl > /dev/null 2>&1; \
+	  status=$$?; \
+	  grep -E '^FAIL|passed, .* failed' $$log.log | sed "s/^/  $$case: /"; \
+	  if [ $$status -ne 0 ] && grep -qE '^[0-9]+ passed, [1-9][0-9]* failed$$' $$log.log \
+	     && grep '^FAIL ' $$log.log | grep -qF -- "$$expected"; then \
+	    echo "PASS $$case: the check fails on $$expected"; passed=$$((passed + 1)); \
+	  else \
+	    echo "FAIL $$case: the check did not fail on $$expected"; failed=$$((failed + 1)); \
+	  fi; \
+	  rm -f $$log.odb; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]

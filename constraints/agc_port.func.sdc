@@ -150,24 +150,28 @@ set_false_path -hold -from $lane_resets
 # Scan ports
 # ----------------------------------------------------------------------------
 
-# Scan data moves only with scan_en high, which this mode holds low, so the
-# chain ends are static here and get the bound of an asynchronous pin. The
-# shift mode times them. Until the chains are stitched, scan_in drives nothing
-# and these exceptions would match no path.
+# Scan data is captured only with scan_en high, which this mode holds low,
+# so the chain ends get the bound of an asynchronous pin. The shift mode
+# times them. Until the chains are stitched, scan_in drives nothing and these
+# exceptions would match no path.
 set chain_loads [get_pins -quiet -of_objects [get_nets -quiet {scan_in[*]}]]
 if {[llength $chain_loads]} {
   set_max_delay 6.0 -ignore_clock_latency -from [get_ports {scan_in[*]}]
-  # Static scan input, so it has no hold relation
+  # scan_in reaches only the first flop of its chain at the scan data
+  # input, deselected while scan_en is low
   set_false_path -hold -from [get_ports {scan_in[*]}]
-  # Static scan output, bounded like the scan input
+  # Scan output, bounded like the scan input
   set_max_delay 6.0 -ignore_clock_latency -to [get_ports {scan_out[*]}]
-  # Static scan output, so it has no hold relation
+  # scan_out follows the last flop of its chain through a lock-up latch and
+  # toggles in this mode. At the top it reaches only scan data inputs,
+  # deselected while scan_en is low, as the scan link check confirms.
   set_false_path -hold -to [get_ports {scan_out[*]}]
 
   # A lock-up latch hands a chain from one clock to the next flop's scan
-  # input on another. The chain is static here too, so the link gets the
-  # same bound.
+  # input on another. Its data is captured only in shift mode, so the link
+  # gets the same bound.
   set_max_delay 6.0 -ignore_clock_latency -from [get_cells scan_lockup_*] -to [get_pins */SCD]
-  # Static chain link, so it has no hold relation
+  # The latch toggles with its chain's last flop in this mode, but it feeds
+  # only scan data inputs and scan_out, and scan_en low deselects them
   set_false_path -hold -from [get_cells scan_lockup_*] -to [get_pins */SCD]
 }

@@ -125,38 +125,45 @@ set_false_path -hold -from $async_resets
 # Scan ports
 # ----------------------------------------------------------------------------
 
-# Scan data moves only with scan_en high, which this mode holds low, so the
-# chain ends are static here and get the bound of an asynchronous pin. The
-# shift mode times them.
+# Scan data is captured only with scan_en high, which this mode holds low,
+# so the chain ends get the bound of an asynchronous pin. The shift mode
+# times them.
 set_max_delay 6.0 -ignore_clock_latency -from [get_ports {scan_in[*]}]
-# Static scan input, so it has no hold relation
+# scan_in reaches only u_port0's scan_in pins, whose loads are scan data
+# inputs, deselected while scan_en is low
 set_false_path -hold -from [get_ports {scan_in[*]}]
-# Static scan output, bounded like the scan input
+# Scan output, bounded like the scan input
 set_max_delay 6.0 -ignore_clock_latency -to [get_ports {scan_out[*]}]
-# Static scan output, so it has no hold relation
+# scan_out follows the last flop of its chain through a lock-up latch and
+# toggles in this mode, but the tester samples it only in shift mode
 set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # The chains also pass through the partitions, where a lock-up latch on one
-# clock meets a partition chain on a lane clock or core_clk. They hold still
-# in this mode too, so these crossings get the same bound.
+# clock meets a partition chain on a lane clock or core_clk. Their data is
+# captured only in shift mode, so these crossings get the same bound.
 set_max_delay 6.0 -ignore_clock_latency -to [get_pins {u_port*/scan_in[*]}]
-# Static partition scan input, so it has no hold relation
+# Inside the partition, scan_in reaches only scan data inputs, deselected
+# while scan_en is low
 set_false_path -hold -to [get_pins {u_port*/scan_in[*]}]
-# Static partition scan output. The last partition's chain ends hand over
-# to the top's own chains, whose first flops may lie across the strip, so
-# this bound is looser than a functional crossing's; these links move only
-# in shift mode, which times them against scan_clk.
+# Partition scan output. The last partition's chain ends hand over to the
+# top's own chains, whose first flops may lie across the strip, so this bound
+# is looser than a functional crossing's. The shift mode times these links
+# against scan_clk.
 set_max_delay 10.0 -ignore_clock_latency -through [get_pins {u_port*/scan_out[*]}]
-# Static partition scan output, so it has no hold relation
+# The pin follows the partition's last chain flop through a lock-up latch and
+# toggles in this mode. Its only loads are the next partition's scan_in pins
+# and the scan data inputs of the top's chains, deselected while scan_en is
+# low, as the scan link check confirms.
 set_false_path -hold -through [get_pins {u_port*/scan_out[*]}]
 
 # Lock-up latches, once the chains are stitched
 set lockups [get_cells -quiet scan_lockup_*]
 if {[llength $lockups]} {
   # A lock-up latch hands a chain from one clock to the next flop's scan
-  # input on another. The chain holds still in this mode, so the link gets
-  # the bound of a functional crossing.
+  # input on another. Its data is captured only in shift mode, so the link
+  # gets the bound of a functional crossing.
   set_max_delay 6.0 -ignore_clock_latency -from $lockups -to [get_pins */SCD]
-  # Static chain link, so it has no hold relation
+  # The latch toggles with its chain's last flop in this mode, but it feeds
+  # only scan data inputs and scan_out, and scan_en low deselects them
   set_false_path -hold -from $lockups -to [get_pins */SCD]
 }
