@@ -291,6 +291,20 @@ module niwot_agc_tb;
   int     lane_slip [16];
   longint stream_base;
 
+  // A lane in reset may send anything, so lane_junk sends junk with the
+  // marker set. lane_window moves the word changes to the ends of the
+  // interface's input window, 1.0 and 4.4 ns after the rise, word by word.
+  localparam logic [12:0] JUNK_WORD = 13'h1A5A;
+
+  bit     lane_junk [16];
+  bit     lane_window;
+
+  // Lane index at the core reset release of start_up, from which the write
+  // pointers count over their 2 x 24 states
+  localparam int EB_STATES = 48;
+
+  longint lane_release_index [16];
+
   function automatic logic [12:0] lane_word(int lane, longint m);
     logic [47:0] pair;
     int port;
@@ -325,7 +339,9 @@ module niwot_agc_tb;
       real edge_time;
       real rise_time;
       real period;
+      bit  early;
       logic [12:0] word;
+      early = 1'b0;
       rx_clk[lane] = 1'b0;
       rx_data[lane] = '0;
       rx_marker[lane] = 1'b0;
@@ -339,14 +355,25 @@ module niwot_agc_tb;
         #(rise_time - $realtime);
         rx_clk[lane] = 1'b1;
 
-        // Data changes with the falling edge, 4 ns after the rise
-        #(4.0);
-        rx_clk[lane] = 1'b0;
+        // Data changes with the falling edge, 4 ns after the rise, or at
+        // either end of the input window in turn
+        early = lane_window && !early;
+        if (early) begin
+          #(1.0);
+        end else begin
+          #(4.0);
+          rx_clk[lane] = 1'b0;
+          if (lane_window) #(0.4);
+        end
         lane_index[lane] = lane_index[lane] + 1 + lane_slip[lane];
         lane_slip[lane] = 0;
-        word = lane_word(lane, lane_stream(lane));
+        word = lane_junk[lane] ? JUNK_WORD : lane_word(lane, lane_stream(lane));
         rx_marker[lane] = word[12];
         rx_data[lane] = word[11:0];
+        if (early) begin
+          #(3.0);
+          rx_clk[lane] = 1'b0;
+        end
         edge_time = edge_time + period;
       end
     end
@@ -380,7 +407,7 @@ module niwot_agc_tb;
       #10.0;
       for (int lane = 0; lane < 16; lane++) begin
         lane_index[lane] = lane_index[lane] + 1;
-        word = lane_word(lane, lane_stream(lane));
+        word = lane_junk[lane] ? JUNK_WORD : lane_word(lane, lane_stream(lane));
         rx_marker[lane] = word[12];
         rx_data[lane] = word[11:0];
       end
@@ -1295,7 +1322,9 @@ module niwot_agc_tb;
     for (int lane = 0; lane < 16; lane++) begin
       lane_index[lane] = 0;
       lane_slip[lane] = 0;
+      lane_junk[lane] = 1'b0;
     end
+    lane_window = 1'b0;
   endtask
 
   task automatic set_defaults();
@@ -1370,6 +1399,9 @@ module niwot_agc_tb;
     #1;
     cfg_rst_n = 1'b1;
     core_rst_n = 1'b1;
+    for (int lane = 0; lane < 16; lane++) begin
+      lane_release_index[lane] = lane_index[lane];
+    end
     monitor_on = 1'b1;
   endtask
 
@@ -1650,6 +1682,10 @@ module niwot_agc_tb;
     port_ppm[3] = -150.0;
     cfg_lead = 4.0;
     set_skew();
+
+    // Lane words change at either end of their input window
+    lane_window = 1'b1;
+
     run_cycles = 12000;
     load_case();
     start_up();
@@ -1718,6 +1754,8 @@ module niwot_agc_tb;
           "cfg_reset_traffic_bit_exact");
     check(misaligned == 0, "cfg_reset_beams_aligned");
     check_backlog("cfg_reset_no_lost_sample");
+    check(port_joins[0] == 1 && port_joins[1] == 1 && port_joins[2] == 1 && port_joins[3] == 1 && mismatches == 0,
+          "lane_words_at_window_ends_taken");
   endtask
 
   task automatic gain_reset_sub(int port, int sub);
@@ -2270,6 +2308,8 @@ module niwot_agc_tb;
     real         loaded_pace;
     real         free_pace;
     real         read_allowance;
+    longint      release_cycle;
+    longint      restart;
 
     case_name = "uniform";
     for (int p = 0; p < 4; p++) begin
@@ -2405,6 +2445,41 @@ module niwot_agc_tb;
     check(mismatches == 0, "dr5_every_gain_update_seen");
     check(misaligned == 0, "agc_host_beams_aligned");
     check_backlog("agc_host_no_lost_sample");
+
+    // A short core reset while the write pointers stand in the upper half of
+    // their states, where a write side that kept its pointer would block its
+    // lane. Every port must be back at the pins within the 830 cycles of the
+    // restart time. Lane 0 stands for every lane, since all run at one rate,
+    // and 28 of 48 leaves room on either side for the words written around
+    // the release and during the reset.
+    while ((lane_index[0] - lane_release_index[0]) % EB_STATES != 28) @(posedge bench_clk);
+    @(posedge bench_clk);
+    #1;
+    core_rst_n = 1'b0;
+    for (int p = 0; p < 4; p++) begin
+      port_may_drop[p] = 1'b1;
+    end
+
+    // Held 8 cycles, because the partition's read_latency assertion looks 5
+    // cycles back and fails when a shorter reset cuts a read in flight
+    wait_cycles(8);
+    #1;
+    core_rst_n = 1'b1;
+    release_cycle = cyc;
+    monitor_reset();
+    agc_on = 1'b0;
+    for (int p = 0; p < 4; p++) begin
+      port_may_drop[p] = 1'b0;
+    end
+    wait_all_running(3000, "short_core_reset_every_port_restarts");
+    restart = 0;
+    for (int p = 0; p < 4; p++) begin
+      if (port_first_join_cycle[p] - release_cycle > restart) restart = port_first_join_cycle[p] - release_cycle;
+    end
+    $display("NOTE every port at the pins %0d cycles after the short core reset", restart);
+    check(restart <= 830, "short_core_reset_restart_time");
+    wait_cycles(300);
+    check(mismatches == 0 && misaligned == 0, "short_core_reset_output_equals_model");
   endtask
 
   // --------------------------------------------------------------------------
@@ -2425,6 +2500,10 @@ module niwot_agc_tb;
   // Resets pass straight through in test mode, so they are applied and
   // released here with scan_clk stopped
   task automatic run_test_mode();
+    int     drops_before;
+    int     joins_before;
+    longint limit;
+
     run_cycles = 5000;
     load_case();
 
@@ -2505,6 +2584,32 @@ module niwot_agc_tb;
     wait_cycles(3 * 128);
     check(errors == 0 && mismatches == 0 && misaligned == 0, "test_mode_output_after_core_reset");
     check_backlog("test_mode_no_lost_sample");
+
+    // Lane 0 alone in reset, sending junk with the marker set up to the last
+    // scan_clk edge before its release. Its first real word comes 2 words
+    // before a marker, and port 0 must rejoin on that marker with none of
+    // the junk in its samples.
+    drops_before = port_drops[0];
+    joins_before = port_joins[0];
+    port_may_drop[0] = 1'b1;
+    @(posedge scan_clk);
+    #15.0;
+    rx_rst_n[0] = 1'b0;
+    lane_junk[0] = 1'b1;
+    wait_cycles(8);
+    do begin
+      @(posedge scan_clk);
+      #5.0;
+    end while ((lane_stream(0) + 1) % 128 != 126);
+    lane_junk[0] = 1'b0;
+    #10.0;
+    rx_rst_n[0] = 1'b1;
+    limit = cyc + 4 * 128;
+    while (port_joins[0] == joins_before && cyc < limit) @(posedge bench_clk);
+    check(port_drops[0] == drops_before + 1 && port_joins[0] == joins_before + 1, "test_mode_lane_reset_rejoins");
+    port_may_drop[0] = 1'b0;
+    wait_cycles(2 * 128);
+    check(mismatches == 0 && misaligned == 0, "test_mode_lane_reset_junk_ignored");
   endtask
 
   // --------------------------------------------------------------------------
