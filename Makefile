@@ -103,7 +103,7 @@ $(BUILD)/%/eco.odb: $(BUILD)/%/detail_route.odb flow/extract.tcl flow/eco.tcl fl
 	$(call run_openroad,$*,flow/extract.tcl,$(BUILD)/$*/eco_extract.log,EXTRACT_STAGE=detail_route)
 	$(call run_openroad,$*,flow/eco.tcl,$(BUILD)/$*/eco.log)
 
-$(BUILD)/%/final.odb: $(BUILD)/%/eco.odb flow/final.tcl flow/clocks.tcl flow/timing_report.tcl $(FLOW_COMMON) flow/%.tcl $$(SDC_$$*)
+$(BUILD)/%/final.odb: $(BUILD)/%/eco.odb flow/final.tcl flow/fill_trim.tcl flow/clocks.tcl flow/timing_report.tcl $(FLOW_COMMON) flow/%.tcl $$(SDC_$$*)
 	$(call run_openroad,$*,flow/final.tcl,$(BUILD)/$*/final.log)
 
 # The kit's cell and memory layouts, and the routed partition at the top

@@ -8,6 +8,11 @@ open_checkpoint_corners eco
 
 set block [ord::get_db_block]
 
+# Fill out of the empty stretches of a wide core
+if {[info exists fill_trim_window]} {
+  source flow/fill_trim.tcl
+}
+
 # The router's patches go with extraction, so the database and DEF come first
 write_db $build_dir/final.odb.tmp
 file rename -force $build_dir/final.odb.tmp $build_dir/final.odb

@@ -197,6 +197,10 @@ set eco_memory_slew_ns 0.58
 set eco_repeater_cell  sg13g2_buf_8
 set antenna_cell     sg13g2_antennanp
 set fill_cells       {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# Fill is taken out of row stretches with no cell within a 10 um window
+# (fill_trim.tcl): the DRC decks' time follows the filled area, and most of
+# the strip east and west of the centre holds no cell
+set fill_trim_window 10.0
 set route_iterations 64
 set antenna_rounds   3
 
