@@ -1,6 +1,14 @@
 include = "signoff/niwot_agc.limits.toml"
 design = "designs/niwot_agc.json"
 
+# Every tool's time-out is doubled, to 360 minutes for a DRC deck. The
+# slowest deck of the top is the extra rules' main part: 964 s on the
+# trimmed fill of trial T1 on this build machine, and at least 1,000 s on the
+# fully filled layout of release 1.0, whose whole drc took 6,383 s beside
+# the release run's other checks (R18). A machine at half that speed, also
+# loaded by the release run, stays well inside 360 minutes.
+patience = 2
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
@@ -112,10 +120,10 @@ reason = "the synchronized core reset enters each partition in core_clk; inside,
 [[crossing]]
 scheme = "static"
 from   = ["u_port0.scan_out", "u_port1.scan_out", "u_port2.scan_out"]
-reason = "scan chain links between partitions; scan_en holds every chain still in func mode"
+reason = "scan chain links between partitions; in func mode they reach only scan-data inputs, deselected while scan_en is low (checks/scan_links.tcl)"
 
 [[crossing]]
 scheme = "static"
 from   = ["scan_in"]
 to     = ["u_port0.scan_in"]
-reason = "scan inputs straight into the first partition's chains; scan_en holds every chain still in func mode"
+reason = "scan inputs straight into the first partition's chains, which reach only scan-data inputs, deselected while scan_en is low (checks/scan_links.tcl)"
