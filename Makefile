@@ -226,6 +226,18 @@ ci-flow: $(BUILD)/agc_port/global.odb flow/ci_check.tcl
 	fi
 
 # ----------------------------------------------------------------------------
+# Release records
+# ----------------------------------------------------------------------------
+
+# Cell count by RTL module, and the stage, check and DRC deck times of a build
+.PHONY: module-cells step-times
+module-cells:
+	python3 flow/module_cells.py --work $(BUILD)/module_cells
+
+step-times:
+	python3 runs/step_times.py --build $(BUILD) agc_port niwot_agc
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
