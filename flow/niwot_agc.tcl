@@ -172,6 +172,12 @@ set memory_output_buffer sg13g2_buf_4
 # beside it at the route stage
 set reset_partition_pins {u_port*/core_rst_n}
 set reset_driver_buffer  sg13g2_buf_16
+# Delay cell at each partition's lane reset pins (route.tcl). In shift mode
+# the pins reach the lanes' reset synchronizers, whose removal checks no
+# timing view carries, and flat timing read -0.011 ns at the fast corner
+# into u_port0 lane 2 (R19).
+set lane_reset_pins       {u_port*/rx_rst_n_*}
+set lane_reset_delay_cell sg13g2_dlygate4sd3_1
 set route_setup_margin 0.15
 # The readiness loop (partition eb_* to the lockstep control and back) runs
 # 2.5 mm along the strip: its nets may take Metal5 at global route

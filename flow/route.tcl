@@ -166,6 +166,27 @@ if {[info exists reset_partition_pins]} {
   }
 }
 
+# In shift mode the lane reset pins are timed from the top's mean scan_clk
+# arrival, while the lanes' registers inside a partition are clocked up to
+# 0.25 ns later, and no repair here sees those removal checks. The pins are
+# asynchronous in the functional mode, bounded by a 6 ns maximum delay, so
+# each gets a delay cell beside it.
+if {[info exists lane_reset_pins]} {
+  set count 0
+  foreach pin [get_pins -quiet $lane_reset_pins] {
+    set name [string map {/ _} [get_full_name $pin]]
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    insert_buffer -buffer_cell $lane_reset_delay_cell -net [get_full_name [get_nets -of_objects $pin]] \
+      -load_pins [list [get_full_name $pin]] -location [list [micron $x] [micron $y]] \
+      -buffer_name lane_reset_delay_$name -net_name lane_reset_delay_net_$name
+    incr count
+  }
+  if {$count == 0} {
+    error "lane reset delay: no pin matches $lane_reset_pins"
+  }
+  puts "lane reset delay: $count partition pins behind $lane_reset_delay_cell"
+}
+
 # Detailed routing stretched a 0.15 pF net from the datapath band to the
 # north band to 0.24 pF, so long wires are buffered whatever their slack
 repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin -max_wire_length $max_wire_length
