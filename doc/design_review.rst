@@ -495,3 +495,28 @@ table.
        now state that the write side writes nothing in reset.
      - ``reset_repeat`` at both levels, with every lane reset on its own;
        15 seeds pass after the fix.
+   * - C24
+     - The top's func SDC dropped the hold check through
+       ``u_port*/scan_out[*]`` as a static output. The pin is the output of
+       the partition's last lock-up latch and toggles in functional
+       operation, so the exception stood on no proof.
+     - medium
+     - The scan link check traces every load behind each hold false path
+       inside one clock, at both levels, and fails on any load other than
+       a scan-data input whose scan enable comes from ``scan_en`` (held low
+       in this mode), a lock-up latch feeding only such inputs, a
+       partition's ``scan_in`` or a ``scan_out`` port. It failed on four
+       altered databases. The SDC comments give that reason.
+     - Own check ``scan-links`` on the routed levels of R19.
+   * - C25
+     - A clean rebuild of release 1.0 on a machine at about half the speed
+       did not sign the top off: one of its extra-rules DRC decks passed
+       the 180-minute time-out. The top's rows were filled over the whole
+       strip, and the decks' time follows the filled area; rule Act.c
+       (an enclosure of poly by diffusion) was the longest statement.
+     - high
+     - Fill stays only in 10 µm windows of a row pair that hold a cell
+       (``fill_trim.tcl``), and the top's sign-off runs with a patience of
+       2. On release 1.0's routed top the slowest deck fell from over
+       4,978 s to 964 s (trial T1, record R19).
+     - Top drc in the release run R19, with each deck's time.

@@ -8,7 +8,7 @@ gain, holds every gain to a planned level from the measured power, and switches
 the scaled sub-channels of four ports onto four beams. It is built in IHP SG13G2
 at 140 MHz as four hardened port partitions and a top.
 
-The datasheet has four parts:
+The datasheet has five parts:
 
 - `Specification <specification.rst>`_: function, clocks, resets, floorplan and
   budgets
@@ -18,3 +18,5 @@ The datasheet has four parts:
   and must provide
 - `Design review <design_review.rst>`_: faults found in the plan and their
   fixes
+- `Releases <releases.rst>`_: each release with its commit, release run and
+  changes

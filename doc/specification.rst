@@ -774,7 +774,7 @@ timing against the common read.
 ---------
 
 The two designs synthesize to the sizes in the following table, counted by
-sign-off on the netlists of the release run R18. Counts are standard cells
+sign-off on the netlists of the release run R20. Counts are standard cells
 without the mapping buffers, which the floorplan removes. The first estimates
 are those of the plan.
 
@@ -785,15 +785,15 @@ are those of the plan.
    * - Design
      - First estimate (cells)
      - Synthesized (cells)
-     - Placed and routed (cells, R18)
+     - Placed and routed (cells, R20)
    * - ``agc_port``
      - about 16,000
-     - 15,074
-     - 20,314
+     - 15,055
+     - 20,232
    * - ``niwot_agc``
      - about 12,000
      - 19,546
-     - 31,589
+     - 31,418
 
 The top exceeds its first estimate because of storage the estimate left out:
 the AGC engine's per-port read and result buffers, the histogram's 512
@@ -947,7 +947,7 @@ by which the partition's registers see ``scan_clk`` after its ``core_clk``
 registers, since the core reset synchronizer's last stage leads by 0.3 ns in
 shift mode too).
 
-The partition's tree of the release run R18 gives the figures in the
+The partition's tree of the release run R20 gives the figures in the
 following table at the slow corner, read by the clock targets check
 (``checks/clock_targets.py``) from the routed database with its extraction at
 the slow corner's wire capacitance, against the targets of section 2 and of
@@ -962,22 +962,22 @@ the arrivals taken midway between early and late.
      - Measured (ns)
      - Met
    * - ``core_clk`` insertion, from the partition pin
-     - 1.679
+     - 1.582
      - yes
    * - ``core_clk`` skew
-     - 0.248
+     - 0.206
      - yes
    * - SRAM lead
-     - 0.390 to 0.424
+     - 0.398 to 0.415
      - yes
    * - Lane capture insertion
-     - 0.787 to 0.832
+     - 0.782 to 0.811
      - yes
    * - ``rx_clk_N`` insertion, from the partition pin
-     - 1.235 to 1.288
+     - 1.211 to 1.259
      - yes
    * - ``rx_clk_N`` skew, lanes 0 to 3
-     - 0.410, 0.469, 0.427, 0.420
+     - 0.428, 0.407, 0.412, 0.406
      - yes
 
 The lane capture registers must lie between two limits: their insertion

@@ -247,6 +247,46 @@ without macros.
      - 0 (drc passes)
      - 31,589
      - 507,794
+   * - R19
+     - edabd6c (release run, six threads)
+     - agc_port, routed, ECO, sign-off
+     - +0.127
+     - 0
+     - +0.049
+     - 0
+     - 0 (drc passes)
+     - 20,232
+     - 366,286
+   * - R19
+     - edabd6c (release run, six threads)
+     - niwot_agc, routed, ECO, sign-off
+     - +0.063
+     - 0
+     - +0.051
+     - 0
+     - 0 (drc passes; flat timing 79 of 80)
+     - 31,400
+     - 504,724
+   * - R20
+     - 7123497 (release run, six threads)
+     - agc_port, routed, ECO, sign-off
+     - +0.127
+     - 0
+     - +0.049
+     - 0
+     - 0 (drc passes)
+     - 20,232
+     - 366,286
+   * - R20
+     - 7123497 (release run, six threads)
+     - niwot_agc, routed, ECO, sign-off
+     - +0.040
+     - 0
+     - +0.050
+     - 0
+     - 0 (drc passes)
+     - 31,418
+     - 505,147
 
 2 Records
 =========
@@ -272,6 +312,8 @@ they were made.
 - `R16 Top of record on R14's views <r16_top_record.rst>`_
 - `R17 Release run of both levels <r17_release.rst>`_
 - `R18 Release run of both levels, both signed off <r18_release.rst>`_
+- `R19 Release run, flat timing one short <r19_release.rst>`_
+- `R20 Release run of release 1.1 <r20_release.rst>`_
 
 3 RTL freeze
 ============
@@ -289,4 +331,6 @@ changes at the top: the partitions' read words registered at the arbiter
 input and the histogram's increment split over two cycles (c96c33c, R12),
 and the ``STATUS`` flags read from registers (f5c99fa, R15). The host
 handshake gained two assertions of its held-data rule (c291a42, design
-review S1). The partition's RTL did not change.
+review S1). In release 1.1 the partition's elastic buffer stopped writing
+entries while its write side is in reset (fddd3a2), with the failing bench
+run ``reset_repeat`` as the reason (design review C23).

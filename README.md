@@ -15,61 +15,73 @@ SRAM macros of the kit.
 
 The RTL, reference model, testbench and constraints are complete at full size,
 and the bench passes at both levels with coverage and mutants above the
-sign-off bars. The RTL was frozen at commit b9d64b0. Three changes followed,
-each with its reason from a run record: the partitions' read words
-registered at the arbiter input and the histogram's increment split over two
-cycles (setup misses of R12), and the `STATUS` flags read from registers
-(R15). Two assertions of the host handshake's held-data rule were added to
-the RTL (design review S1).
+sign-off bars. The RTL was frozen at commit b9d64b0. Four changes followed,
+each with its reason from a run record or a failing test: the partitions'
+read words registered at the arbiter input and the histogram's increment
+split over two cycles (setup misses of R12), the `STATUS` flags read from
+registers (R15), and, in release 1.1, no elastic-buffer entry written while
+the lane's write side is in reset (the bench run `reset_repeat`, design
+review C23). Two assertions of the host handshake's held-data rule were
+added to the RTL (design review S1).
 
-**Both levels are signed off.** The release run R18 (`make signoff` on a
-clean clone of commit b2b8f6c, build folder empty, 2 hours 49 minutes at six
-threads) gives:
+**Release 1.1 signs off both levels.** Its release run R20 (`make signoff`
+on a clean clone of commit 7123497, build folder empty, 1 hour 32 minutes at six
+threads on 15 cores) gives:
 
-- **Partition (`agc_port`): SIGNOFF PASS**, 29 checks, setup +0.047 ns and
-  hold +0.033 ns over both modes and three corners.
-- **Top (`niwot_agc`): SIGNOFF PASS**, 30 checks, setup +0.109 ns and hold
-  +0.066 ns. R17's miss, the core reset's path across the strip to
-  `u_port3/core_rst_n` (-0.151 ns), is closed: the partitions' timing views
-  now carry their derates' cost in their checks, a buffer drives the reset
-  beside its multiplexer, and the reset synchronizer's last stage is clocked
-  0.3 ns ahead of the top's registers.
+- **Partition (`agc_port`): SIGNOFF PASS**, 29 checks, setup +0.127 ns and
+  hold +0.049 ns over both modes and three corners.
+- **Top (`niwot_agc`): SIGNOFF PASS**, 30 checks, setup +0.040 ns and
+  hold +0.050 ns. Its drc took 1,183 s, against 6,383 s in R18,
+  since the top's rows are filled only near cells (design review C25).
 - The project's own checks pass whole: flat timing 80 of 80 (both modes,
   slow and fast), clock targets 45 of 45, Gray buses 17 of 17 at each
   corner, four-state simulation 21 of 21, floorplan targets 19 of 19, scan
-  shift through 16 of 16 chains and the pin order of both levels. Every
-  hand-off view was built.
+  links 30 of 30 and 91 of 91, scan shift through 16 of 16 chains and the
+  pin order of both levels. Every hand-off view was built.
 
-`signoff/pending` is empty. Release 1.0 is tagged on the commit that
-records R18. The run wrote both rows of `runs/signoff.csv`.
+Closed since release 1.0: R18's open question, a probe's port 2 that did
+not restart after repeated core resets, came from the probe, whose lasting
+ppm offsets had spread the lanes' data over 11 words (design review C22).
+The bench now holds repeated core, configuration and lane resets, which
+found the elastic-buffer fault above. The hold false paths through the scan
+links have a check behind them (C24), and the top's drc no longer depends
+on a fast machine (C25).
+
+The releases, their commits, runs and changes are listed in the release
+notes, Niwot-AGC releases (`doc/releases.rst`); no statement here rests
+on a git tag.
+`signoff/pending` is empty. The run wrote both rows of `runs/signoff.csv`.
 
 ## Targets and results
 
 Each figure names the run that made it; runs are described in `runs/`.
-R18 is the release run, on commit b2b8f6c.
+R20 is the release run of release 1.1, on commit 7123497.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Beam throughput (`bench_beam_msps`) | at least 249.9 | 249.98 | sign-off bench, R18 |
-| Latency, elastic-buffer read to pin (`bench_latency_cycles`) | at most 10, equal on all ports | 9, equal | sign-off bench, R18 |
-| RTL coverage, lines and branches | at least 90% each | 99.4% and 98.9% (partition); 98.9% and 98.3% (top) | signoff coverage, R18 |
-| Mutants caught | 26 of 30, 14 of 20 control | 27 and 16 (partition); 26 and 17 (top) | signoff mutants, R18 |
-| Partition, sign-off setup and hold, both modes, three corners | at least 0 | +0.047 ns, +0.033 ns: SIGNOFF PASS | R18, b2b8f6c |
-| Top, sign-off setup and hold, both modes, three corners | at least 0 | +0.109 ns, +0.066 ns: SIGNOFF PASS | R18, b2b8f6c |
-| Static IR drop | at most 1.5% | 0.33% (partition); 0.246% VDD and 0.252% VSS (top) | sign-off ir, R18 |
-| Power, workload at the typical corner | no limit | 51.6 mW (partition); 263.2 mW (block) | sign-off power, R18 |
-| Partition die area (goal) | at most 1,170,000 um2 | 1,164,562 um2 | R18 |
-| Gray pointer buses (requirement 6) | skew at most 1.0 ns, latest bit at most 6.0 ns | 0.412 ns, 2.607 ns (slow); 0.151 ns, 1.076 ns (fast) | checks/gray_skew on R18 |
-| core_clk insertion, register clock pins | at most 5.1 ns | 4.257 ns (top registers), 4.130 to 4.325 ns (through each partition) | checks/clock_targets on R18 |
-| core_clk skew | at most 0.6 ns in a partition, 0.8 ns across the block | 0.248 ns, 0.535 ns | checks/clock_targets on R18 |
-| rx_clk insertion and skew | at most 1.5 ns and 0.5 ns | 1.280 to 1.349 ns from the block pin; skew 0.410 to 0.469 ns | checks/clock_targets on R18 |
-| Lane capture insertion (plan) | below about 0.9 ns | 0.787 to 0.832 ns | checks/clock_targets on R18 |
-| scan_clk spread in shift mode | within the 0.8 ns block skew | 0.482 ns at the top's registers and groups (0.066 ns over the groups; the reset stage leads by design), 0.546 ns inside the partition (tree stage estimates) | R18 |
-| Flat timing, both modes, slow and fast | no miss | 80 of 80; func setup +0.048 ns, func hold +0.056 ns (fast), shift hold +0.228 ns slow, +0.047 ns fast | checks/flat_timing on R18 |
-| Scan shift through every chain | every chain | 16 of 16 chains (routed netlists) | make scan-sim, R18 |
-| Pin order of both routed levels | every edge in table order | 6 of 6 | make pin-order, R18 |
-| Partition size | about 16,000 cells | 15,074 at synthesis, 20,314 placed | R18 |
-| Top size | about 12,000 cells (plan) | 19,546 at synthesis, 31,589 placed; the block 79,842 at synthesis against about 76,000 | R18 |
+| Beam throughput (`bench_beam_msps`) | at least 249.9 | 249.98 | sign-off bench, R20 |
+| Latency, elastic-buffer read to pin (`bench_latency_cycles`) | at most 10, equal on all ports | 9, equal | sign-off bench, R20 |
+| Restart after a core reset, rejoin after a lane reset (specification 5.6) | at most 830 and 320 core cycles | 554 to 629, 21 to 154 | bench runs `core_reset_repeat`, `reset_repeat`, R20 |
+| RTL coverage, lines and branches | at least 90% each | 99.4% and 98.9% (partition); 98.9% and 98.3% (top) | signoff coverage, R20 |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 and 16 (partition); 26 and 17 (top) | signoff mutants, R20 |
+| Partition, sign-off setup and hold, both modes, three corners | at least 0 | +0.127 ns, +0.049 ns: SIGNOFF PASS | R20, 7123497 |
+| Top, sign-off setup and hold, both modes, three corners | at least 0 | +0.040 ns, +0.050 ns: SIGNOFF PASS | R20, 7123497 |
+| Static IR drop | at most 1.5% | 0.31% (partition); 0.242% VDD and 0.226% VSS (top) | sign-off ir, R20 |
+| Power, workload at the typical corner | no limit | 51.5 mW (partition); 262.8 mW (block) | sign-off power, R20 |
+| Partition die area (goal) | at most 1,170,000 um2 | 1,164,562 um2 | R20 |
+| Gray pointer buses (requirement 6) | skew at most 1.0 ns, latest bit at most 6.0 ns | 0.388 ns, 2.524 ns (slow); 0.142 ns, 1.045 ns (fast) | checks/gray_skew on R20 |
+| core_clk insertion, register clock pins | at most 5.1 ns | 4.072 ns (top registers), 4.075 to 4.124 ns (through each partition) | checks/clock_targets on R20 |
+| core_clk skew | at most 0.6 ns in a partition, 0.8 ns across the block | 0.206 ns, 0.556 ns | checks/clock_targets on R20 |
+| rx_clk insertion and skew | at most 1.5 ns and 0.5 ns | 1.250 to 1.305 ns from the block pin; skew 0.406 to 0.428 ns | checks/clock_targets on R20 |
+| Lane capture insertion (plan) | below about 0.9 ns | 0.782 to 0.811 ns | checks/clock_targets on R20 |
+| scan_clk spread in shift mode | within the 0.8 ns block skew | not read in R20; R18: 0.482 ns at the top's registers, 0.546 ns inside the partition (tree stage estimates) | R18 |
+| Flat timing, both modes, slow and fast | no miss | 80 of 80; func setup +0.040 ns, func hold +0.050 ns (fast), shift hold +0.116 ns slow, +0.021 ns fast | checks/flat_timing on R20 |
+| Scan links behind the hold false paths | only scan-data loads | 30 of 30 (partition), 91 of 91 (top) | checks/scan_links on R20 |
+| Scan shift through every chain | every chain | 16 of 16 chains (routed netlists) | make scan-sim, R20 |
+| Pin order of both routed levels | every edge in table order | 6 of 6 | make pin-order, R20 |
+| Top drc time | inside its time-out on a machine at half the speed | 1,183 s, slowest deck 870 s, time-out 360 minutes a deck | sign-off drc, R20 |
+| Partition size | about 16,000 cells | 15,055 at synthesis, 20,232 placed | R20 |
+| Top size | about 12,000 cells (plan) | 19,546 at synthesis, 31,418 placed; the block 79,766 at synthesis against about 76,000 | R20 |
 | Elastic-buffer depth | 16 to 24 words | 24 (23 loses a word) | R01 |
 
 ## Use
@@ -88,16 +100,19 @@ It runs the model's self-test, `signoff run --only lock,design,bench,coverage,mu
 at both levels, the partition flow through global placement with its checks
 (unconstrained endpoints, unmatched SDC objects, illegal macros, unconnected
 supplies), the floorplan and scan targets, and `signoff run --early` at both
-levels. It took 684 s on 15 cores (`.ci/run` on a clean clone of commit
-be97c23, beside a release build). CI installs `make`, `time`, Python 3 and NumPy where they are
-missing.
+levels. It took 721 s on 15 cores (`.ci/run` on a clean clone of commit
+7123497, beside a release build). CI installs `make`, `time`, Python 3 and
+NumPy where they are missing.
 
 Other targets: `make agc_port niwot_agc` (each level to GDS, the partition
 with its abstract and timing views), each stage by name (`make niwot_agc-route`,
 `make agc_port-eco`, ...; the ECO stage mends the last setup and memory-slew
 misses on the routed database by sizing), `make own-checks` (the project's
 checks beside sign-off: Gray pointer skew, four-state simulation, flat timing,
-clock targets, floorplan targets), `make scan-sim` (a pattern through every
+clock targets, floorplan targets and the scan links behind the hold false
+paths, with `make check-scan-links-selftest` showing that check fail on
+altered databases), `make module-cells` (cell count by RTL module),
+`make step-times` (stage, check and DRC deck times of a build), `make scan-sim` (a pattern through every
 scan chain), `make cases` (bench vectors from the model), `make handoff`
 (GDS, LEF, Liberty and SPEF at three corners, netlists and stand-alone SDC of
 both levels, under `build/handoff/`), `make pin-order` (each routed edge
@@ -126,25 +141,34 @@ The integration notes (`doc/integration.rst`) describe the hand-off views.
 
 ## What was not run, and known weaknesses
 
-- The release run R18 took 2 hours 49 minutes at six threads. It is the only
-  build of the current flow from a clean checkout; the trial builds named in
-  its record were made at other thread counts.
-- `make handoff` built every view of both levels in R18; the views were read
+- The release run R20 is the only build of release 1.1's flow from a clean
+  checkout on its final commit. R19, on the commit before, differed in the
+  top's lane reset delay cells alone.
+- `make handoff` built every view of both levels in R20; the views were read
   back only by the tools that wrote them, and no chip-level run has used
   them.
 - No shift-mode timing view of the partition is written. In shift mode the
   top's sign-off holds the partitions' functional clock pins low, so paths
-  from a partition's outputs to the top's registers are timed only by flat
-  timing (R18: +0.047 ns of hold at the fast corner). The top's route stage
-  repairs their hold with the partitions' delay arcs at an early derate of
-  0.80, a margin that stands in for such a view (design review, C21).
-- Mutants that survive the bench, with no test yet that answers them: four
-  at the top and three in its control logic, three in the partition and four
-  in its control logic (listed in record R18). Both levels pass the bars.
-- A probe bench outside the repository, which applied three more core
-  resets with traffic running under the `core_reset` run's own lane skews
-  (up to 6 words) and ports at ±100 ppm, saw port 2 fail to restart in
-  nearly every case: `STATUS` showed it waiting for 3,000 cycles while its
-  lanes went between searching and holding the marker, and ports 0, 1 and 3
-  ran. The run's first core reset, which is longer, restarts every port.
-  Whether the design or that bench is at fault is not known.
+  between the top and the partitions' registers are timed there only by
+  flat timing (design review C21). R19 missed one such check, a lane reset
+  synchronizer's removal in `u_port0` (-0.011 ns), which the top's delay
+  cells at the lane reset pins answer in R20.
+- Mutants that survive the bench: four at the top and three in its control
+  logic, one in the partition and four in its control logic. Record R20
+  gives each with an argument, none of them a proof; three have neither a
+  test nor an argument (top control 105, partition control 94 and 96), and
+  for top control 105 the specification does not say which event an
+  overflow that meets the first cycle of a lane reset reports. Both levels
+  pass the bars.
+- The repeated-reset runs hold the lane spread at 6 words and restarted
+  every port well inside the bounds of the specification (section 5.6), so
+  neither the bounds' two-frame case nor spreads between 6 and 10 words were
+  run. The configuration and lane resets ran with one seed in the bench and
+  12 more outside it.
+- The assertion `read_latency` of `memory_port` fails falsely on a core
+  reset shorter than about five cycles that cuts a read in flight, since it
+  looks five cycles back across the reset. The bench's resets are longer.
+- The top's rows are filled only near cells, and density rules were not
+  checked at either level; the chip's fill must cover the empty stretches.
+- The scan link check recognizes lock-up latches, partition scan pins and
+  scan ports partly by name, and accepts antenna diodes as loads.
