@@ -121,6 +121,21 @@ $(BUILD)/%/final.gds: $(BUILD)/%/final.odb flow/gds.py $$(GDS_BLOCKS_$$*)
 $(BUILD)/%/global.odb: $(BUILD)/%/pdn.odb flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) flow/%.tcl $$(SDC_$$*)
 	$(call run_openroad,$*,flow/place.tcl,$(BUILD)/$*/global.log,PLACE_STOP=global)
 
+# Placement judged at global route: the route stage's layers and
+# adjustments without its repairs, and the overflowed gcells drawn over the
+# placed cells
+$(BUILD)/%/congestion_place.log: $(BUILD)/%/place.odb flow/congestion.tcl $(FLOW_COMMON) flow/%.tcl
+	$(call run_openroad,$*,flow/congestion.tcl,$@)
+
+.PRECIOUS: $(BUILD)/%/congestion_place.log
+
+$(BUILD)/%/congestion_place.png: $(BUILD)/%/congestion_place.log flow/congestion_boxes.py flow/picture.tcl flow/picture.py
+	DB_FILE=$(BUILD)/$*/place.odb BOX_FILE=$(BUILD)/$*/congestion_place.boxes \
+	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(BUILD)/$*/congestion_picture.log 2>&1
+	python3 flow/congestion_boxes.py $< $(BUILD)/$*/congestion_place.rpt >> $(BUILD)/$*/congestion_place.boxes
+	$(KLAYOUT) -zz -r flow/picture.py -rd boxes=$(BUILD)/$*/congestion_place.boxes -rd out=$@ -rd width=1600 \
+	  >> $(BUILD)/$*/congestion_picture.log 2>&1
+
 # ----------------------------------------------------------------------------
 # Partition views
 # ----------------------------------------------------------------------------

@@ -89,19 +89,25 @@ if {$design eq "agc_port"} {
     place_firm $partition $x [expr {$edge_space + $south_band}] R0 0
   }
 
-  # Histogram banks either side of the centre line, the map memory east of
-  # them; all pins face south into the strip
+  # The memories block Metal1 to Metal4, and the strip's horizontal wiring
+  # is densest at its centre, where the buses of both halves meet the beam
+  # switch, the engine and the arbiter. The histogram banks, which meet the
+  # engine through ten signals, stand at the east end of the north edge,
+  # where only u_port3's buses pass under them. The map memory serves the
+  # beam switch and stands on the centre line. All pins face south.
   set bank0 [find_macro $histogram_master $histogram_bank0_path]
   set bank1 [find_macro $histogram_master $histogram_bank1_path]
   set map   [find_macro $map_master $map_path]
   set centre [expr {($core_left + $core_right) / 2}]
   set memory_y [expr {$core_top - [macro_height $bank0]}]
   set memory_y [expr {$core_bottom + floor(($memory_y - $core_bottom) / 3.78) * 3.78}]
-  place_firm $bank0 [expr {$centre - $memory_gap / 2 - [macro_width $bank0]}] $memory_y R0
-  place_firm $bank1 [expr {$centre + $memory_gap / 2}] $memory_y R0
+  set bank1_x [expr {$core_right - [macro_width $bank1]}]
+  set bank0_x [expr {$bank1_x - $memory_gap - [macro_width $bank0]}]
+  place_firm $bank0 $bank0_x $memory_y R0
+  place_firm $bank1 $bank1_x $memory_y R0
   set map_y [expr {$core_top - [macro_height $map]}]
   set map_y [expr {$core_bottom + floor(($map_y - $core_bottom) / 3.78) * 3.78}]
-  place_firm $map [expr {$centre + $memory_gap * 1.5 + [macro_width $bank1]}] $map_y R0
+  place_firm $map [expr {$centre - [macro_width $map] / 2}] $map_y R0
 }
 
 # ----------------------------------------------------------------------------

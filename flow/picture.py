@@ -19,6 +19,8 @@ styles = [
     ("flop",       "#d07a3a", "#d07a3a", 0),
     ("macro",      "#58606a", "#20242a", 0),
     ("pin",        "#d02020", "#d02020", 0),
+    ("overflow_h", "#e02020", "#e02020", 0),
+    ("overflow_v", "#2040e0", "#2040e0", 0),
 ]
 
 layout = pya.Layout()

@@ -37,6 +37,18 @@ if {[info exists scan_clock_port]} {
   }
 }
 
+# At the top the target density follows the cells, so that they spread over
+# place_fill of the free rows rather than packing the strip's centre
+if {[info exists place_fill]} {
+  set row_area 0.0
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + [micron [$box dx]] * [micron [$box dy]]}]
+  }
+  lassign [instance_areas] cell_count cell_area macro_area
+  set place_density [format %.2f [expr {$cell_area / ($row_area * $place_fill)}]]
+  puts [format "cells %.0f um2 in rows of %.0f um2: density %s" $cell_area $row_area $place_density]
+}
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 
 # Scan chains by location, then the SDC again so that the scan-port
