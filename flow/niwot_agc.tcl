@@ -85,9 +85,6 @@ set band_vdd_offset        6.0
 set min_route_layer  Metal2
 set max_route_layer  TopMetal1
 set place_density    0.60
-# Share of the free rows that the cells spread over at global placement;
-# the density then follows from the cell area (place.tcl)
-set place_fill       0.75
 # Repeater spacing of the placement and route repairs. An sg13g2_buf_4 on
 # the extracted Metal5 wire (0.44 ohm/um, 0.21 fF/um) is fastest at about
 # 330 um between repeaters.
