@@ -93,12 +93,13 @@ if {$design eq "agc_port"} {
   # is densest at its centre, where the buses of both halves meet the beam
   # switch, the engine and the arbiter. The histogram banks, which meet the
   # engine through ten signals, stand at the east end of the north edge,
-  # where only u_port3's buses pass under them. The map memory serves the
-  # beam switch and stands on the centre line. All pins face south.
+  # where only u_port3's buses pass under them. The map memory, which meets
+  # the beam switch through 41 signals, stands west of them: on the centre
+  # line it took the tracks under it from the buses (trial t350). All pins
+  # face south.
   set bank0 [find_macro $histogram_master $histogram_bank0_path]
   set bank1 [find_macro $histogram_master $histogram_bank1_path]
   set map   [find_macro $map_master $map_path]
-  set centre [expr {($core_left + $core_right) / 2}]
   set memory_y [expr {$core_top - [macro_height $bank0]}]
   set memory_y [expr {$core_bottom + floor(($memory_y - $core_bottom) / 3.78) * 3.78}]
   set bank1_x [expr {$core_right - [macro_width $bank1]}]
@@ -107,7 +108,7 @@ if {$design eq "agc_port"} {
   place_firm $bank1 $bank1_x $memory_y R0
   set map_y [expr {$core_top - [macro_height $map]}]
   set map_y [expr {$core_bottom + floor(($map_y - $core_bottom) / 3.78) * 3.78}]
-  place_firm $map [expr {$centre - [macro_width $map] / 2}] $map_y R0
+  place_firm $map [expr {$bank0_x - $memory_gap - [macro_width $map]}] $map_y R0
 }
 
 # ----------------------------------------------------------------------------

@@ -84,7 +84,10 @@ set band_vdd_offset        6.0
 
 set min_route_layer  Metal2
 set max_route_layer  TopMetal1
-set place_density    0.60
+# The centre of the strip is where both halves' buses meet the shared
+# logic. Packed at 0.60 its own wiring left no horizontal track in two
+# columns of gcells (trial t350).
+set place_density    0.45
 # Repeater spacing of the placement and route repairs. An sg13g2_buf_4 on
 # the extracted Metal5 wire (0.44 ohm/um, 0.21 fF/um) is fastest at about
 # 330 um between repeaters.
