@@ -136,6 +136,11 @@ $(BUILD)/%/congestion_place.png: $(BUILD)/%/congestion_place.log flow/congestion
 	$(KLAYOUT) -zz -r flow/picture.py -rd boxes=$(BUILD)/$*/congestion_place.boxes -rd out=$@ -rd width=1600 \
 	  >> $(BUILD)/$*/congestion_picture.log 2>&1
 
+# The top's cells whose nets meet one partition, and how many stand above it
+$(BUILD)/%/port_placement.txt: $(BUILD)/%/place.odb flow/port_placement.tcl
+	DB_FILE=$< $(OPENROAD) -no_init -exit flow/port_placement.tcl > $@.tmp 2>&1 || (tail -5 $@.tmp; exit 1)
+	grep "cells meeting" $@.tmp > $@
+
 # ----------------------------------------------------------------------------
 # Partition views
 # ----------------------------------------------------------------------------

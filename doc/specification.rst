@@ -872,20 +872,119 @@ middle of the south edge. Every pin that meets the top is on the north edge.
 
 The flow builds the die from the partition outline. The four partitions stand
 in a row 50 µm above the south edge, with 30 µm channels between them and
-20 µm at each end, and the top logic fills a 550 µm strip to their north. With
-the partition outline of section 11.2 this gives a die of
-6,650.4 × 1,314.4 µm and a core margin of 10 µm. The plan's 350 µm strip left
-the top's horizontal buses too few tracks (design review, case C6). Seven rows
+20 µm at each end, and the top logic fills a 350 µm strip to their north.
+With the partition outline of section 11.2 this gives a die of
+6,650.3 × 1,114.4 µm (7.41 mm²) and a core margin of 10 µm. Seven rows
 between the south edge and the partitions hold the lane and beam ports' own
-buffers, straight under the partition pins they feed (case C8).
+buffers, straight under the partition pins they feed (case C8). Lanes, lane
+resets and beams leave on the south edge in the neighbours' pin order, and
+clocks, ``core_rst_n``, ``cfg_rst_n``, ``frame_sync``, AXI4-Lite and the scan
+ports on the north edge.
 
-The AGC engine, the beam switch and the memory-access arbiter sit at the
-centre of the strip. The two histogram banks stand along its north edge on
-either side of the centre line, 60 µm apart, and the map memory stands 60 µm
-east of them. All three have their pins facing south into the strip. The
-AXI4-Lite slave sits near its pins. Lanes, lane resets and beams leave on the
-south edge in the neighbours' pin order, and clocks, ``core_rst_n``,
-``cfg_rst_n``, ``frame_sync``, AXI4-Lite and the scan ports on the north edge.
+11.3.1 Data flow
+~~~~~~~~~~~~~~~~
+
+Each partition exchanges the signals in the following table with the top's
+units, counted from the partition's port list. The AGC engine reaches the
+partitions only through the memory-access arbiter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Top unit
+     - From the partition
+     - To the partition
+     - Total
+   * - Beam switch (``smp_data``, ``smp_valid``, ``beam_in_*``)
+     - 49
+     - 50
+     - 99
+   * - Memory-access arbiter (``mem_*``)
+     - 65
+     - 45
+     - 110
+   * - Lockstep control (``eb_ready``, ``eb_join``, ``eb_wait``,
+       ``eb_run``, ``eb_full``, ``lock_*``)
+     - 5
+     - 11
+     - 16
+   * - Control and status registers (``eb_overflow``, ``eb_misalign``,
+       ``smp_ovl``)
+     - 3
+     - 0
+     - 3
+   * - Total
+     - 122
+     - 106
+     - 228
+
+Clocks, resets, test controls and the eight scan links come on top. The beam
+switch and the arbiter serve all four partitions, so the buses of the west
+and east halves meet at the centre of the strip, and 2 × 228 = 456 signals
+cross its centre line, with the lockstep control's broadcasts and the scan
+links.
+
+11.3.2 Horizontal tracks
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every horizontal wire of the top runs in the strip. The partitions' abstracts
+block Metal1 to Metal5, TopMetal1 runs north and south, and the memories block
+Metal1 to Metal4. The strip's horizontal layers are Metal3 and Metal5, each on
+a 0.42 µm pitch. Global routing keeps half of Metal3 and 15% of Metal5 in
+reserve (section 11.4), which leaves 3.2 tracks for each micron of strip
+height. The 456 signals alone take 142 µm of height at the centre line, and
+the rest of each column's tracks serves the shared logic's own wiring.
+
+11.3.3 Memories and logic
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A memory in the strip takes its height out of the horizontal tracks of every
+column that it covers, so the memories stand where the fewest buses pass.
+The two histogram banks stand at the east end of the north edge, 60 µm
+apart, and the map memory 60 µm west of them, all three with their pins
+facing south. Only ``u_port3``'s buses pass under them. The histogram meets
+the AGC engine through ten signals, and the map meets the beam switch
+through 41.
+
+The beam switch, the arbiter, the AGC engine and the lockstep control sit at
+the centre of the strip. Each port's repeater registers (stage E5) and the
+arbiter's holding and read registers for that port stand between the
+partition's pins and the centre. The AXI4-Lite slave sits near its pins.
+Placement spreads the logic to a density of 0.45, so that its own wiring
+leaves the buses their tracks.
+
+11.3.4 Height
+~~~~~~~~~~~~~
+
+The strip's height is the smallest at which global routing of the placed
+design has no overflow and placement's setup is no worse than that of the
+550 µm strip of release 1.1 on the same flow (-0.098 ns, run record R22, T2),
+which the clock tree stage's repair closes. The following table gives the
+trials of run record R24 with the plan of this section. At 325 µm the
+logic spreads wider at the same density, and the control and status
+registers' read path misses by 0.406 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Strip (µm)
+     - Die area (mm²)
+     - Setup at placement (ns)
+     - Global-route overflow
+   * - 350
+     - 7.41
+     - -0.038
+     - 0
+   * - 325
+     - 7.25
+     - -0.406
+     - 0
+   * - 300
+     - 7.08
+     - -0.268
+     - V300
 
 11.4 Layers and power
 ---------------------
@@ -896,6 +995,46 @@ TopMetal1 and reaches the partitions' supply pins from TopMetal2, which carries
 power only. The top's TopMetal1 straps stand at the partition pitch over 24
 (69.17 µm), each VSS and VDD pair 6 µm apart and centred in every channel, so
 that both nets of each partition join the strip's grid (case C8).
+
+The following table gives the top's signal layers and what each carries.
+Global routing keeps part of each layer in reserve, for pin access and to
+shorten detailed routing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 16 54
+
+   * - Layer
+     - Direction
+     - Reserve
+     - Use at the top
+   * - Metal2
+     - north-south
+     - 65%
+     - Pin access and local wiring
+   * - Metal3
+     - east-west
+     - 50%
+     - Local wiring and the strip's buses
+   * - Metal4
+     - north-south
+     - 15%
+     - Crossings of the strip's buses between Metal3 and Metal5, and the
+       drops to the partitions' pins
+   * - Metal5
+     - east-west
+     - 15%
+     - The strip's long buses, at under half the resistance and capacitance
+       per micron of Metal2 to Metal4
+   * - TopMetal1
+     - north-south
+     - 15%
+     - Power straps, and the only signal layer over the partitions
+
+Global routing gives the 10% of nets with the least slack first choice of the
+less resistive upper layers, which takes the readiness loop (the partitions'
+``eb_*`` to the lockstep control and back, 2.5 mm along the strip) onto
+Metal5.
 
 11.5 Clock trees
 ----------------
