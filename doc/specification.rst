@@ -806,7 +806,7 @@ The top exceeds its first estimate because of storage the estimate left out:
 the AGC engine's per-port read and result buffers, the histogram's 512
 first-touch flags and its forwarding path, the beam switch, the arbiter's
 holding registers (section 7.6) and the read registers at its input. The
-block of four partitions and the top comes to 79,842 cells at
+block of four partitions and the top comes to 79,766 cells at
 synthesis against the plan's about 76,000. Nothing was added or removed to
 reach a size.
 
@@ -923,7 +923,10 @@ Clocks, resets, test controls and the eight scan links come on top. The beam
 switch and the arbiter serve all four partitions, so the buses of the west
 and east halves meet at the centre of the strip, and 2 × 228 = 456 signals
 cross its centre line, with the lockstep control's broadcasts and the scan
-links.
+links. The memories have links of their own. The histogram meets the AGC
+engine through 10 signals and the control and status registers through 45
+(bank swap and the host's 32-bit reads), and the map memory meets the beam
+switch through 41.
 
 11.3.2 Horizontal tracks
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -933,8 +936,11 @@ block Metal1 to Metal5, TopMetal1 runs north and south, and the memories block
 Metal1 to Metal4. The strip's horizontal layers are Metal3 and Metal5, each on
 a 0.42 µm pitch. Global routing keeps half of Metal3 and 15% of Metal5 in
 reserve (section 11.4), which leaves 3.2 tracks for each micron of strip
-height. The 456 signals alone take 142 µm of height at the centre line, and
-the rest of each column's tracks serves the shared logic's own wiring.
+height, or 1,093 tracks in the 340 µm of core above the partitions. The
+busiest column lies just east of the centre line, where the memories' 96
+links join the 456 signals of the partitions' buses. These 552 signals take
+172 µm of height, and the rest of the column's tracks serves the shared
+logic's own wiring.
 
 11.3.3 Memories and logic
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -942,10 +948,10 @@ the rest of each column's tracks serves the shared logic's own wiring.
 A memory in the strip takes its height out of the horizontal tracks of every
 column that it covers, so the memories stand where the fewest buses pass.
 The two histogram banks stand at the east end of the north edge, 60 µm
-apart, and the map memory 60 µm west of them, all three with their pins
-facing south. Only ``u_port3``'s buses pass under them. The histogram meets
-the AGC engine through ten signals, and the map meets the beam switch
-through 41.
+apart, and the map memory (236.8 µm wide) 60 µm west of them, all three
+with their pins facing south. The map reaches 93 µm over ``u_port2``'s east
+end, east of that partition's last pins, so only ``u_port3``'s buses pass
+under the memories.
 
 The beam switch, the arbiter, the AGC engine and the lockstep control sit at
 the centre of the strip. Each port's repeater registers (stage E5) and the
