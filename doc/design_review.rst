@@ -178,7 +178,7 @@ table.
 3 Changes after the reviews
 ===========================
 
-Fifteen later changes alter the architecture, the floorplan, the flow or
+Later changes alter the architecture, the floorplan, the flow or
 the project's checks. Each was forced by the failing case in the following
 table.
 
@@ -561,3 +561,91 @@ table.
        (section 2). Release 1.1's build reads 0.709 ns (partition),
        0.498 ns (top, tree stage) and 1.072 ns (block).
      - Clock targets check in the release run.
+   * - C30
+     - The 550 µm strip of release 1.1 (8.74 mm²) held the top's logic in
+       its middle third, under the histogram banks and the map memory,
+       which stood on the centre line. The memories block Metal1 to Metal4,
+       so they took their height out of the horizontal tracks where both
+       halves' buses meet. A control at 250 µm overflowed by 184,285 at
+       global route.
+     - medium
+     - The strip is planned from its data flow (specification, section
+       11.3): the memories stand at the east end, where only one
+       partition's buses pass, the logic is placed at a density of 0.45,
+       and the height is the smallest that routes globally without
+       overflow with placement's setup no worse than at 550 µm. The strip
+       is 350 µm and the die 7.41 mm².
+     - Trials at 350, 325 and 300 µm, with the congestion maps, in record
+       R24.
+
+
+4 Review of the strip plan
+==========================
+
+The changed floorplan (specification, sections 11.3 and 11.4) was read
+against the requirements by a reviewer who had no part in it and got only
+the requirements and the plan. The reviewer found no fault of high
+severity. The following table lists the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The rows between the partitions and the south edge form a band
+       40 µm tall inside the core, against the requirements' limit of
+       30 µm for the top's channels.
+     - medium
+     - None. The band is not a channel between blocks: it holds the lane
+       and beam ports' own buffers under the pins they feed (C8), and the
+       channels between partitions stay at 30 µm.
+     - Floorplan targets check (channel widths) on every build.
+   * - F2
+     - The ports' buffers in that band lie on the lane clock and data
+       paths, which the budgets of sections 12.4 and 12.5 take from the
+       partition pin. One unmatched buffer on ``rx_clk`` would take the
+       capture insertion from 0.811 to about 0.92 ns, over its 0.9 ns
+       bound.
+     - medium
+     - None in this change, which leaves the band as it was. The
+       insertion and capture window are measured from the block pin.
+     - Clock targets check (block part, ``rx_clk`` from the block pin) and
+       flat timing in the release run.
+   * - F3
+     - The track budget counted the centre line alone and the strip's
+       full height. Just east of the centre the memories' links add 96
+       signals, and only 340 µm of the 350 µm is core.
+     - low
+     - Section 11.3.2 counts the busiest column, 552 signals in 172 µm of
+       the 340 µm.
+     - Global route without overflow at the route stage (R24).
+   * - F4
+     - Section 11.3.3 named only the histogram's ten links to the engine.
+       The host's 32-bit reads of the histogram cross the strip too.
+     - low
+     - Section 11.3.1 lists the histogram's 45 links to the control and
+       status registers and the map's 41 to the beam switch.
+     - Setup of these links at every corner in the top's sign-off (R24).
+   * - F5
+     - The 350 µm strip passes the setup criterion by 0.060 ns on one
+       placement, and the trials are not monotonic (325 µm -0.406 ns,
+       300 µm -0.268 ns).
+     - low
+     - None. One placement was made at each height, so the limit between
+       325 and 350 µm is not settled by a second seed. The clock tree
+       stage's repair closes the placement figure at 350 µm.
+     - Stage figures of the 350 µm build in R24.
+   * - F6
+     - Outside the change, section 11.1 gave the block as 79,842 cells,
+       where its own table gives 4 × 15,055 + 19,546 = 79,766, and the
+       partition's bands in section 11.2 add up to 680.5 µm of its
+       684.18 µm core.
+     - low
+     - The total is corrected to 79,766. The bands' figures are rounded
+       from the flow's scaling and were left.
+     - None.
