@@ -646,6 +646,6 @@ severity. The following table lists the findings.
        partition's bands in section 11.2 add up to 680.5 µm of its
        684.18 µm core.
      - low
-     - The total is corrected to 79,766. The bands' figures are rounded
-       from the flow's scaling and were left.
+     - The total is corrected to 79,766. The bands' figures were not
+       rechecked in this change and stand as they were.
      - None.
