@@ -990,7 +990,7 @@ registers' read path misses by 0.406 ns.
    * - 300
      - 7.08
      - -0.268
-     - V300
+     - 1,026
 
 11.4 Layers and power
 ---------------------
