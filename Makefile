@@ -27,11 +27,15 @@ SDC_niwot_agc ?= constraints/niwot_agc.func.sdc
 SHIFT_SDC_agc_port  ?= constraints/agc_port.shift.sdc
 SHIFT_SDC_niwot_agc ?= constraints/niwot_agc.shift.sdc
 
-# The top reads the routed partition through its abstract and timing views
+# The top reads the routed partition through its abstract and timing views,
+# and its shift-mode repairs through the partition's shift-mode views
 VIEWS_agc_port  := $(BUILD)/agc_port/agc_port.lef \
                    $(foreach corner,$(CORNERS),$(BUILD)/agc_port/agc_port_$(corner).lib)
+SHIFT_VIEWS_agc_port := $(foreach corner,$(CORNERS),$(BUILD)/agc_port/agc_port_shift_$(corner).lib)
 BLOCKS_agc_port  :=
 BLOCKS_niwot_agc := $(VIEWS_agc_port)
+SHIFT_BLOCKS_agc_port  :=
+SHIFT_BLOCKS_niwot_agc := $(SHIFT_VIEWS_agc_port)
 
 FLOW_COMMON := flow/kit.tcl flow/common.tcl
 
@@ -133,6 +137,10 @@ $(BUILD)/agc_port/agc_port.lef: $(BUILD)/agc_port/final.odb flow/abstract.tcl $(
 $(BUILD)/agc_port/agc_port_%.lib: $(BUILD)/agc_port/final.odb flow/timing_model.tcl flow/model_derates.tcl flow/model_limits.tcl flow/agc_port.tcl $(FLOW_COMMON) $(SDC_agc_port)
 	$(call run_openroad,agc_port,flow/timing_model.tcl,$(BUILD)/agc_port/timing_model_$*.log,CORNER=$*)
 
+# Shift mode, one corner a session on the functional view's SPEF
+$(BUILD)/agc_port/agc_port_shift_%.lib: $(BUILD)/agc_port/agc_port_%.lib flow/timing_model.tcl flow/model_derates.tcl flow/model_limits.tcl flow/agc_port.tcl $(FLOW_COMMON) $(SHIFT_SDC_agc_port) constraints/common.tcl
+	$(call run_openroad,agc_port,flow/timing_model.tcl,$(BUILD)/agc_port/timing_model_shift_$*.log,CORNER=$* MODE=shift SHIFT_SDC_FILE=$(SHIFT_SDC_agc_port))
+
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
@@ -160,7 +168,7 @@ $(foreach design,$(DESIGNS),$(foreach stage,$(STAGES),\
 all: $(DESIGNS)
 agc_port: agc_port-gds views
 niwot_agc: niwot_agc-gds
-views: $(VIEWS_agc_port)
+views: $(VIEWS_agc_port) $(SHIFT_VIEWS_agc_port)
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -7,6 +7,11 @@
 source flow/common.tcl
 set handoff_dir $::env(HANDOFF_DIR)
 set corner      $::env(CORNER)
+set library     ${design}_$corner
+set shift       [expr {[info exists ::env(MODE)] && $::env(MODE) eq "shift"}]
+if {$shift} {
+  set library ${design}_shift_$corner
+}
 open_checkpoint final $corner
 
 # A level with partitions inside is extracted over their abstracts and
@@ -34,10 +39,13 @@ proc mark_estimate {path line} {
 # Parasitics
 # ----------------------------------------------------------------------------
 
-# Wire capacitance scaled to the corner from the platform's nominal rules
-write_corner_spefs $handoff_dir/$design [list $corner]
+# Wire capacitance scaled to the corner from the platform's nominal rules.
+# The shift-mode view reads the SPEF that the functional view's session wrote.
 set spef $handoff_dir/${design}_$corner.spef
-mark_estimate $spef [expr {$estimate ne "" ? "// $estimate" : ""}]
+if {!$shift} {
+  write_corner_spefs $handoff_dir/$design [list $corner]
+  mark_estimate $spef [expr {$estimate ne "" ? "// $estimate" : ""}]
+}
 read_spef $spef
 
 # ----------------------------------------------------------------------------
@@ -59,7 +67,6 @@ set derated [input_clock_slacks]
 unset_timing_derate
 set costs [derate_costs $derated [input_clock_slacks]]
 
-set library ${design}_$corner
 write_timing_model -library_name $library -cell_name $design $handoff_dir/$library.lib.tmp
 puts "checks with the derates' cost added: [add_derate_costs $handoff_dir/$library.lib.tmp $costs]"
 if {[info exists view_input_slew]} {

@@ -27,6 +27,10 @@ PARTITION_VIEWS := $(BUILD)/agc_port/agc_port.lef \
 HANDOFF_BLOCKS_agc_port  :=
 HANDOFF_BLOCKS_niwot_agc := $(PARTITION_VIEWS)
 
+# Shift-mode Liberty views are written for the partition only
+HANDOFF_SHIFT_CORNERS_agc_port  := $(HANDOFF_CORNERS)
+HANDOFF_SHIFT_CORNERS_niwot_agc :=
+
 .DELETE_ON_ERROR:
 
 # $(call handoff_openroad,design,script,log[,environment])
@@ -63,6 +67,15 @@ $(HANDOFF)/$(1)/$(1)_$(corner).lib $(HANDOFF)/$(1)/$(1)_$(corner).spef &: \
 	  CORNER=$(corner) SDC_FILE=$(SDC_$(1)))
 )
 
+# Shift mode, one corner a session on the functional view's SPEF
+$(foreach corner,$(HANDOFF_SHIFT_CORNERS_$(1)),
+$(HANDOFF)/$(1)/$(1)_shift_$(corner).lib: \
+    $(HANDOFF)/$(1)/$(1)_$(corner).lib $$(HANDOFF_INPUTS_$(1)) flow/handoff_timing.tcl flow/model_derates.tcl flow/model_limits.tcl \
+    $(SHIFT_SDC_$(1)) constraints/common.tcl
+	$$(call handoff_openroad,$(1),flow/handoff_timing.tcl,$(1)_timing_shift_$(corner),\
+	  CORNER=$(corner) MODE=shift SDC_FILE=$(SHIFT_SDC_$(1)))
+)
+
 # Budgets from the flow's SDC, with the clock arrivals of the corners' SPEF
 $(foreach mode,$(HANDOFF_MODES),
 $(HANDOFF)/$(1)/$(1).$(mode).sdc: \
@@ -78,6 +91,7 @@ HANDOFF_VIEWS_$(1) := \
   $(HANDOFF)/$(1)/$(1).v \
   $(HANDOFF)/$(1)/$(1)_pg.v \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib $(HANDOFF)/$(1)/$(1)_$(corner).spef) \
+  $(foreach corner,$(HANDOFF_SHIFT_CORNERS_$(1)),$(HANDOFF)/$(1)/$(1)_shift_$(corner).lib) \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1).$(mode).sdc)
 endef
 
