@@ -93,11 +93,17 @@ $(BUILD)/%/cts.odb: $(BUILD)/%/tree.odb flow/cts_repair.tcl flow/clocks.tcl flow
 	$(call run_openroad,$*,flow/cts_repair.tcl,$(BUILD)/$*/cts_repair.log)
 
 # Hold in scan shift mode, where the asynchronous trees meet on scan_clk
-$(BUILD)/%/hold.odb: $(BUILD)/%/cts.odb flow/hold.tcl $(FLOW_COMMON) flow/%.tcl $$(SHIFT_SDC_$$*)
+$(BUILD)/%/hold.odb: $(BUILD)/%/cts.odb flow/hold.tcl $(FLOW_COMMON) flow/%.tcl $$(SHIFT_SDC_$$*) $$(SHIFT_BLOCKS_$$*)
 	$(call run_openroad,$*,flow/hold.tcl,$(BUILD)/$*/hold.log,SHIFT_SDC_FILE=$(SHIFT_SDC_$*))
 
-$(BUILD)/%/route.odb: $(BUILD)/%/hold.odb flow/route.tcl flow/clocks.tcl flow/timing_report.tcl $(FLOW_COMMON) flow/%.tcl $$(SDC_$$*)
+# A level with partitions repairs shift-mode hold again at global route, in
+# a session of its own: one session cannot hold both modes' partition views
+ROUTE_SHIFT_agc_port  :=
+ROUTE_SHIFT_niwot_agc := flow/route_shift.tcl $(SHIFT_SDC_niwot_agc) $(SHIFT_BLOCKS_niwot_agc)
+
+$(BUILD)/%/route.odb: $(BUILD)/%/hold.odb flow/route.tcl flow/clocks.tcl flow/timing_report.tcl $(FLOW_COMMON) flow/%.tcl $$(SDC_$$*) $$(ROUTE_SHIFT_$$*)
 	$(call run_openroad,$*,flow/route.tcl,$(BUILD)/$*/route.log)
+	$(if $(ROUTE_SHIFT_$*),$(call run_openroad,$*,flow/route_shift.tcl,$(BUILD)/$*/route_shift.log,SHIFT_SDC_FILE=$(SHIFT_SDC_$*)))
 
 $(BUILD)/%/detail_route.odb: $(BUILD)/%/route.odb flow/detail_route.tcl $(FLOW_COMMON) flow/%.tcl
 	$(call run_openroad,$*,flow/detail_route.tcl,$(BUILD)/$*/detail_route.log)

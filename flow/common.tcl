@@ -28,23 +28,32 @@ proc read_layout_views {} {
   }
 }
 
-proc read_timing_views {corner} {
+# A partition's timing view of one corner, in the functional mode or in
+# scan shift
+proc block_timing_view {block corner mode} {
+  if {$mode eq "func"} {
+    return [block_view $block _$corner.lib]
+  }
+  return [block_view $block _${mode}_$corner.lib]
+}
+
+proc read_timing_views {corner {mode func}} {
   read_liberty $::cell_lib($corner)
   foreach macro $::macros {
     read_liberty [sram_lib $macro $corner]
   }
   foreach block $::blocks {
-    read_liberty [block_view $block _$corner.lib]
+    read_liberty [block_timing_view $block $corner $mode]
   }
 }
 
-proc open_checkpoint {stage {corner slow}} {
+proc open_checkpoint {stage {corner slow} {mode func}} {
   read_db $::build_dir/$stage.odb
-  read_timing_views $corner
+  read_timing_views $corner $mode
 }
 
 # Slow and fast views in one session, for repairs that must see both
-proc read_corner_views {corners} {
+proc read_corner_views {corners {mode func}} {
   define_corners {*}$corners
   foreach corner $corners {
     read_liberty -corner $corner $::cell_lib($corner)
@@ -52,14 +61,14 @@ proc read_corner_views {corners} {
       read_liberty -corner $corner [sram_lib $macro $corner]
     }
     foreach block $::blocks {
-      read_liberty -corner $corner [block_view $block _$corner.lib]
+      read_liberty -corner $corner [block_timing_view $block $corner $mode]
     }
   }
 }
 
-proc open_checkpoint_corners {stage {corners {slow fast}}} {
+proc open_checkpoint_corners {stage {corners {slow fast}} {mode func}} {
   read_db $::build_dir/$stage.odb
-  read_corner_views $corners
+  read_corner_views $corners $mode
 }
 
 # ----------------------------------------------------------------------------

@@ -3,7 +3,7 @@
 # ============================================================================
 
 source flow/common.tcl
-open_checkpoint_corners cts
+open_checkpoint_corners cts {slow fast} shift
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_route_layer-$max_route_layer
@@ -34,8 +34,8 @@ if {[info exists shift_port_hold_margin]} {
 }
 
 set hold_before [get_property [lindex [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack] 0] slack]
-# The margin of the route-stage repair: this repair is not repeated after
-# routing, and 0.05 ns left a shift-mode output 0.019 ns short at sign-off
+# The margin of the route-stage repair: 0.05 ns left a shift-mode output
+# 0.019 ns short at sign-off
 repair_timing -hold -hold_margin $route_hold_margin -allow_setup_violations
 
 # ----------------------------------------------------------------------------

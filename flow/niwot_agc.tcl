@@ -175,12 +175,6 @@ set memory_output_buffer sg13g2_buf_4
 # beside it at the route stage
 set reset_partition_pins {u_port*/core_rst_n}
 set reset_driver_buffer  sg13g2_buf_16
-# Delay cell at each partition's lane reset pins (route.tcl). In shift mode
-# the pins reach the lanes' reset synchronizers, whose removal checks no
-# timing view carries, and flat timing read -0.011 ns at the fast corner
-# into u_port0 lane 2 (R19).
-set lane_reset_pins       {u_port*/rx_rst_n_*}
-set lane_reset_delay_cell sg13g2_dlygate4sd3_1
 set route_setup_margin 0.15
 # The readiness loop (partition eb_* to the lockstep control and back) runs
 # 2.5 mm along the strip: its nets may take Metal5 at global route
@@ -189,13 +183,6 @@ set route_hold_margin  0.1
 # Extra hold margin of the shift-mode repair for paths from the ports
 # (hold.tcl)
 set shift_port_hold_margin 0.2
-# Early derate of the partitions' delay arcs in the route stage's hold
-# repair, against 0.95 elsewhere (route.tcl): their shift-mode hold is timed
-# only flat, where it read 0.33 ns less than the functional hold at the slow
-# corner and 0.10 ns less at the fast one (trial v2), about 18% and 13% of
-# the arcs. With the repair's 0.1 ns margin, 0.80 leaves the shift mode about
-# 0.05 ns at the slow corner and 0.1 ns at the fast one.
-set partition_early_derate 0.80
 # Setup margin of the repair on the routed database. Its extraction is read
 # at each corner's wire capacitance as sign-off reads it, and the two came
 # within 13 ps of each other on the routed databases of R10 and R12.

@@ -166,27 +166,6 @@ if {[info exists reset_partition_pins]} {
   }
 }
 
-# In shift mode the lane reset pins are timed from the top's mean scan_clk
-# arrival, while the lanes' registers inside a partition are clocked up to
-# 0.25 ns later, and no repair here sees those removal checks. The pins are
-# asynchronous in the functional mode, bounded by a 6 ns maximum delay, so
-# each gets a delay cell beside it.
-if {[info exists lane_reset_pins]} {
-  set count 0
-  foreach pin [get_pins -quiet $lane_reset_pins] {
-    set name [string map {/ _} [get_full_name $pin]]
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-    insert_buffer -buffer_cell $lane_reset_delay_cell -net [get_full_name [get_nets -of_objects $pin]] \
-      -load_pins [list [get_full_name $pin]] -location [list [micron $x] [micron $y]] \
-      -buffer_name lane_reset_delay_$name -net_name lane_reset_delay_net_$name
-    incr count
-  }
-  if {$count == 0} {
-    error "lane reset delay: no pin matches $lane_reset_pins"
-  }
-  puts "lane reset delay: $count partition pins behind $lane_reset_delay_cell"
-}
-
 # Detailed routing stretched a 0.15 pF net from the datapath band to the
 # north band to 0.24 pF, so long wires are buffered whatever their slack
 repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin -max_wire_length $max_wire_length
@@ -196,33 +175,7 @@ global_route -end_incremental -congestion_report_file $build_dir/congestion_desi
 
 estimate_parasitics -global_routing
 repair_timing -setup -skip_last_gasp -repair_tns 100 -setup_margin $route_setup_margin
-# In shift mode the partitions' timing views, written in the functional
-# mode, time no path out of a partition, so no repair sees those paths there.
-# Flat timing read the partition's output registers earlier against the
-# top's in shift than in the functional mode: into
-# u_beam_switch.sample[53]/D, hold -0.055 ns in shift against +0.278 ns
-# functional at the slow corner, and -0.036 against +0.066 ns at the fast
-# one (trial v2), on clock-to-output arcs of about 1.85 and 0.75 ns. This
-# repair therefore takes the partitions' delay arcs at a lower early derate;
-# their checks, and every other cell, keep the constraints' derates.
-set partition_cells {}
-if {[info exists partition_early_derate]} {
-  foreach block_name $blocks {
-    foreach cell [get_cells -quiet -filter "ref_name==$block_name"] {
-      lappend partition_cells $cell
-    }
-  }
-  if {[llength $partition_cells] == 0} {
-    error "partition early derate: no partition instance found"
-  }
-  set_timing_derate -early -cell_delay $partition_early_derate $partition_cells
-  puts "partition delay arcs at an early derate of $partition_early_derate for the hold repair: [llength $partition_cells] instances"
-}
 repair_timing -hold -hold_margin $route_hold_margin -allow_setup_violations
-if {[llength $partition_cells] > 0} {
-  # Back to the early cell derate of the constraints (constraints/common.tcl)
-  set_timing_derate -early -cell_delay 0.95 $partition_cells
-}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/congestion_timing.rpt
