@@ -28,9 +28,15 @@ estimate_parasitics -placement
 # stage's estimate and the final extraction (trial top of the release run,
 # on R14's views: +0.166 ns here, -0.022 ns final, -0.036 ns at sign-off).
 # Where the setting exists, the ports' minimum input delay is lowered by it
-# for this repair only.
+# for this repair only, except at the ports that the setting exempts.
 if {[info exists shift_port_hold_margin]} {
-  set_input_delay {*}$::scan_outside -min [expr {-$shift_port_hold_margin}] $::timed_inputs
+  set exempt {}
+  if {[info exists shift_margin_exempt_ports]} {
+    set exempt [get_ports $shift_margin_exempt_ports]
+  }
+  set margin_inputs [lmap port $::timed_inputs { if {$port in $exempt} continue; set port }]
+  set_input_delay {*}$::scan_outside -min [expr {-$shift_port_hold_margin}] $margin_inputs
+  puts "shift-mode port hold margin: [llength $margin_inputs] inputs, [llength $exempt] exempt"
 }
 
 set hold_before [get_property [lindex [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack] 0] slack]

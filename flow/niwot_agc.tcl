@@ -181,8 +181,14 @@ set route_setup_margin 0.15
 set route_critical_nets 10
 set route_hold_margin  0.1
 # Extra hold margin of the shift-mode repair for paths from the ports
-# (hold.tcl)
-set shift_port_hold_margin 0.2
+# (hold.tcl). The lane data ports are exempt. Each passes one port buffer
+# to a partition pin, where the partition's lane budget allows the top
+# 0.2 ns against rx_clk_N, and in shift their hold reads +0.109 ns at the
+# fast corner through the partition's shift views before any repair. With
+# the margin all 208 fall under the repair's 0.1 ns and each is padded,
+# which spends the lanes' functional setup.
+set shift_port_hold_margin    0.2
+set shift_margin_exempt_ports {rx_data_* rx_marker_*}
 # Setup margin of the repair on the routed database. Its extraction is read
 # at each corner's wire capacitance as sign-off reads it, and the two came
 # within 13 ps of each other on the routed databases of R10 and R12.
