@@ -28,11 +28,13 @@ estimate_parasitics -placement
 # stage's estimate and the final extraction (trial top of the release run,
 # on R14's views: +0.166 ns here, -0.022 ns final, -0.036 ns at sign-off).
 # Where the setting exists, the ports' minimum input delay is lowered by it
-# for this repair only, except at the ports that the setting exempts.
+# for this repair only. The exempt ports take neither this margin nor the
+# repair's own, so they are padded only for an outright miss.
 if {[info exists shift_port_hold_margin]} {
   set exempt {}
   if {[info exists shift_margin_exempt_ports]} {
     set exempt [get_ports $shift_margin_exempt_ports]
+    set_input_delay {*}$::scan_outside -min $route_hold_margin $exempt
   }
   set margin_inputs [lmap port $::timed_inputs { if {$port in $exempt} continue; set port }]
   set_input_delay {*}$::scan_outside -min [expr {-$shift_port_hold_margin}] $margin_inputs

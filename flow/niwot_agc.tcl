@@ -181,12 +181,13 @@ set route_setup_margin 0.15
 set route_critical_nets 10
 set route_hold_margin  0.1
 # Extra hold margin of the shift-mode repair for paths from the ports
-# (hold.tcl). The lane data ports are exempt. Each passes one port buffer
+# (hold.tcl). The lane data ports take neither this margin nor the repair's
+# own, at the hold stage or after global route. Each passes one port buffer
 # to a partition pin, where the partition's lane budget allows the top
-# 0.2 ns against rx_clk_N, and in shift their hold reads +0.109 ns at the
-# fast corner through the partition's shift views before any repair. With
-# the margin all 208 fall under the repair's 0.1 ns and each is padded,
-# which spends the lanes' functional setup.
+# 0.2 ns against rx_clk_N, while the repair pads with a delay cell (0.65 ns
+# at the slow corner). In shift their hold reads +0.109 ns at the fast
+# corner before any repair; with the margin all 208 were padded, and with
+# the repair's margin alone 20 were padded after global route.
 set shift_port_hold_margin    0.2
 set shift_margin_exempt_ports {rx_data_* rx_marker_*}
 # Setup margin of the repair on the routed database. Its extraction is read

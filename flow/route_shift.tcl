@@ -32,6 +32,13 @@ set cells_before [llength [$block getInsts]]
 set hold_before_slow [worst_hold slow]
 set hold_before_fast [worst_hold fast]
 
+# The exempt ports of the hold stage are padded only for an outright miss
+set exempt {}
+if {[info exists shift_margin_exempt_ports]} {
+  set exempt [get_ports $shift_margin_exempt_ports]
+  set_input_delay {*}$::scan_outside -min $route_hold_margin $exempt
+}
+
 # The detailed placer must be set up in this session before a cell is added
 detailed_placement
 global_route -start_incremental
@@ -53,6 +60,9 @@ if {$overflow > 0} {
 # Reports
 # ----------------------------------------------------------------------------
 
+if {[llength $exempt] > 0} {
+  set_input_delay {*}$::scan_outside -min 0.0 $exempt
+}
 estimate_parasitics -global_routing
 set report [open_report route_shift]
 report_line $report design                    $design
