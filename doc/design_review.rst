@@ -412,6 +412,7 @@ table.
      - medium
      - The top's shift-mode repair counts the ports against a minimum input
        delay lowered by 0.2 ns (flow only; 11 more cells at the hold stage).
+       The lane data ports are left out (C30).
      - Sign-off's hold in shift mode at the top in the release run.
    * - C19
      - A partition timing view's setup and hold values leave out the
@@ -459,8 +460,8 @@ table.
      - The top's route-stage hold repair reads the partitions' delay arcs at
        an early derate of 0.80 in place of 0.95 (flow only; 53 cells at
        the route stage; in the release run R18 flat shift-mode hold reads
-       +0.228 ns slow and +0.047 ns fast). A shift-mode view of the partition would time these
-       paths at the top directly; none is written (open).
+       +0.228 ns slow and +0.047 ns fast). Replaced by the partition's
+       shift-mode views (C30).
      - Flat timing in shift mode in the release run R18.
    * - C22
      - Three more core resets late in the ``core_reset`` run, with ports
@@ -561,3 +562,25 @@ table.
        (section 2). Release 1.1's build reads 0.709 ns (partition),
        0.498 ns (top, tree stage) and 1.072 ns (block).
      - Clock targets check in the release run.
+   * - C30
+     - The top's shift-mode repairs read the partitions through their
+       ``func`` views, which time no partition pin in shift mode. The flow
+       made up for it with the early derate of C21 and a delay cell at each
+       of the 16 lane reset pins, for a removal miss that only flat timing
+       read (R19: -0.011 ns). Once views time the pins, the 0.2 ns port
+       margin of C18 pads all 208 lane data inputs (300 cells at the hold
+       stage against 76), and the route stage's 0.1 ns margin pads 20 of
+       them after global route with a delay cell each, which cut
+       ``rx_clk_0`` setup from 3.397 to 2.840 ns. The partition's lane
+       budget leaves the top 0.2 ns on these inputs.
+     - medium
+     - The partition has ``shift`` views at each corner. The top's
+       shift-mode hold repair reads them after the clock tree and again
+       after global route, in a session of its own, and the derate and
+       the fixed delay cells are gone. The lane data inputs, at +0.109 ns
+       of shift hold at the fast corner before repair, take no hold margin
+       and are padded only for an outright miss. The lane resets, at
+       +0.066 ns, keep the margin, and the repair gives each a delay cell.
+       The hold stage adds 92 cells and the session after global route 1.
+     - Flat timing in shift mode and the lanes' functional setup on the
+       trial top of commit 16fb1ac.

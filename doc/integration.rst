@@ -36,6 +36,10 @@ files in the following table for each level.
      - ``<design>_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - Timing model of the ``func`` mode, one corner each
      - top only
+   * - Liberty, ``shift``
+     - ``agc_port_shift_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - Timing model of the partition in the ``shift`` mode, one corner each
+     - no
    * - SPEF
      - ``<design>_slow.spef``, ``_typ.spef``, ``_fast.spef``
      - Extracted parasitics of the routed level, one corner each
@@ -73,7 +77,12 @@ clock-to-output. The flow platform's extraction rules are nominal, so the
 wire capacitance, coupling and ground alike, is scaled by 1.12 at the slow
 corner, 1.0 at the typical and 0.88 at the fast, as sign-off reads the
 corners. The Liberty views are written with the level's ``func`` SDC less
-its input drivers and derates, which the chip applies itself. No timing view of the ``shift`` mode is delivered.
+its input drivers and derates, which the chip applies itself. The
+partition's ``shift`` views are written in the same way from its ``shift``
+SDC, each in a session of its own that reads the SPEF of the ``func``
+view's session at that corner. They time every partition input against
+``scan_clk`` (171 setup and hold pairs) and carry a clock-to-output arc on
+``scan_clk`` for each output. No ``shift`` view of the top is delivered.
 
 The chip's derates reach a view's delay arcs (clock to output) but not its
 setup and hold values, which are checks, and ``write_timing_model`` writes
@@ -354,12 +363,16 @@ top's other registers by about 0.35 ns in this mode too. Flat timing in
 ``shift`` passes at both corners, with +0.021 ns of hold at the fast corner
 (R20). In ``shift`` the top times its inputs from its mean ``scan_clk``
 arrival while the partitions' lane registers are clocked up to 0.25 ns
-later, so each partition lane reset pin has a delay cell beside it (record
-R19). The partitions' views, written in ``func``, time no path out of a
-partition in ``shift``: the top's sign-off holds the partitions' functional
-clock pins low there, and only flat timing times those paths. The top's
-route-stage hold repair reads the partitions' delay arcs at an early derate
-of 0.80 in place of 0.95, as a margin for them (design review, C21).
+later. The partition's ``shift`` views carry those checks and the paths out
+of a partition, and the top's shift-mode hold repair reads them after the
+clock tree and again after global route. A lane data input passes one port
+buffer to its partition pin and must keep to the lane budget of section 3,
+so it is padded only for an outright miss. The other inputs, the lane
+resets among them, are repaired with 0.2 ns of margin. The top's sign-off
+reads one view of the partition for each corner, the ``func`` one, in both
+modes, and holds the partitions' functional clock pins low in ``shift``.
+The paths between the top and the partitions are therefore timed in
+``shift`` by the flow's repairs and by flat timing (design review, C30).
 
 7 Resets
 ========
@@ -399,7 +412,8 @@ The block has the limits in the following list.
   then be cleared, or the lane held in reset.
 - A host read of an accumulator word that meets a window start can return
   the word of the new page. ``WINDOW_COUNT`` read before and after detects it.
-- No timing view of the ``shift`` mode is delivered. A chip that times the
-  block in ``shift`` through the views does not see the paths out of a
-  partition; flat timing of the release run R20 passes them (section 6).
+- No timing view of the top in the ``shift`` mode is delivered. A chip
+  that times the block in ``shift`` through the top's ``func`` views does
+  not see the paths between the top and its partitions. Flat timing of the
+  release run R20 passes them (section 6).
 - Both levels are signed off on the release run R20 (release 1.1).

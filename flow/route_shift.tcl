@@ -17,7 +17,9 @@ foreach {layer adjustment} $route_adjustments {
 
 # The route stage's own repair sees the functional mode alone. Wires are
 # estimated from the routes saved in the database, since the guide file
-# cannot be read back for an estimate.
+# cannot be read back for an estimate. That estimate read hold 0.067 ns
+# worse than the route stage's own at the fast corner on a routed
+# partition, so this repair errs towards more cells.
 set ::clock_tree_built 1
 read_constraints $::env(SHIFT_SDC_FILE)
 set_propagated_clock [all_clocks]

@@ -60,6 +60,12 @@ release run. What has landed so far:
 - The lock-up latch exceptions of the SDCs match the latches alone (C28).
 - The clock targets check reads the `scan_clk` spread in shift mode at both
   levels and across the block (C29).
+- The partition has timing views of the shift mode at each corner, and the
+  top's shift-mode hold repair reads them after the clock tree and again
+  after global route. They replace the route stage's 0.80 derate of the
+  partition arcs and the fixed delay cells at the lane reset pins, and the
+  lane data inputs take no hold margin, so that they keep their functional
+  budget (design review C30).
 
 The releases, their commits, runs and changes are listed in the release
 notes, Niwot-AGC releases (`doc/releases.rst`); no statement here rests
@@ -161,12 +167,19 @@ The integration notes (`doc/integration.rst`) describe the hand-off views.
 - `make handoff` built every view of both levels in R20; the views were read
   back only by the tools that wrote them, and no chip-level run has used
   them.
-- No shift-mode timing view of the partition is written. In shift mode the
-  top's sign-off holds the partitions' functional clock pins low, so paths
-  between the top and the partitions' registers are timed there only by
-  flat timing (design review C21). R19 missed one such check, a lane reset
-  synchronizer's removal in `u_port0` (-0.011 ns), which the top's delay
-  cells at the lane reset pins answer in R20.
+- The top's sign-off reads one partition view for each corner, the
+  functional one, in both modes, and holds the partitions' functional clock
+  pins low in shift mode. Paths between the top and the partitions'
+  registers are therefore timed in shift mode by the flow's repairs, which
+  read the partition's shift views, and by flat timing, never by sign-off
+  (design review C30).
+- The shift-mode repair after global route estimates wires from the routes
+  saved in the database, which do not reproduce the route stage's own
+  estimate. On the partition of a build of commit 0c2b9b5 they read hold
+  0.067 ns worse at the fast corner and setup 0.013 ns better. On the top
+  of the trial of commit 16fb1ac they read `core_clk` setup at least
+  0.23 ns better and every lane's setup alike. The repair may therefore add
+  a few more cells than it needs.
 - Mutants that survive the bench: four at the top and three in its control
   logic, one in the partition and four in its control logic. Record R20
   gives each with an argument, none of them a proof; three have neither a
