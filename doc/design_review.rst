@@ -582,5 +582,9 @@ table.
        and are padded only for an outright miss. The lane resets, at
        +0.066 ns, keep the margin, and the repair gives each a delay cell.
        The hold stage adds 92 cells and the session after global route 1.
+       On the trial top of commit 16fb1ac flat shift-mode hold reads
+       +0.113 ns slow and +0.009 ns fast, the fast one from ``rx_data_1``
+       into ``u_port0``'s lane capture registers, which the views read at
+       +0.038 ns on the same extraction (open, see README).
      - Flat timing in shift mode and the lanes' functional setup on the
        trial top of commit 16fb1ac.

@@ -373,6 +373,9 @@ reads one view of the partition for each corner, the ``func`` one, in both
 modes, and holds the partitions' functional clock pins low in ``shift``.
 The paths between the top and the partitions are therefore timed in
 ``shift`` by the flow's repairs and by flat timing (design review, C30).
+On the trial top of commit 16fb1ac flat timing in ``shift`` reads +0.113 ns
+of hold at the slow corner and +0.009 ns at the fast one, the latter at
+the lane data inputs.
 
 7 Resets
 ========

@@ -173,6 +173,14 @@ The integration notes (`doc/integration.rst`) describe the hand-off views.
   registers are therefore timed in shift mode by the flow's repairs, which
   read the partition's shift views, and by flat timing, never by sign-off
   (design review C30).
+- The lane data inputs hold the block's thinnest margin, shift-mode hold
+  +0.009 ns at the fast corner in flat timing on the trial of commit
+  16fb1ac, from `rx_data_1` into `u_port0`'s lane capture registers. They
+  take no hold margin, since the repair pads with a delay cell of 0.65 ns
+  at the slow corner against their 0.2 ns budget. The partition's shift
+  views read the same path at +0.038 ns on the same extraction, global
+  route's estimate at +0.087 ns and the tree stage's at +0.109 ns. A pad
+  within the budget (one small buffer) is not yet in the flow.
 - The shift-mode repair after global route estimates wires from the routes
   saved in the database, which do not reproduce the route stage's own
   estimate. On the partition of a build of commit 0c2b9b5 they read hold
