@@ -3,7 +3,7 @@
 # ============================================================================
 
 source flow/common.tcl
-open_checkpoint_corners cts
+open_checkpoint_corners cts {slow fast} shift
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_route_layer-$max_route_layer
@@ -28,14 +28,22 @@ estimate_parasitics -placement
 # stage's estimate and the final extraction (trial top of the release run,
 # on R14's views: +0.166 ns here, -0.022 ns final, -0.036 ns at sign-off).
 # Where the setting exists, the ports' minimum input delay is lowered by it
-# for this repair only.
+# for this repair only. The exempt ports take neither this margin nor the
+# repair's own, so they are padded only for an outright miss.
 if {[info exists shift_port_hold_margin]} {
-  set_input_delay {*}$::scan_outside -min [expr {-$shift_port_hold_margin}] $::timed_inputs
+  set exempt {}
+  if {[info exists shift_margin_exempt_ports]} {
+    set exempt [get_ports $shift_margin_exempt_ports]
+    set_input_delay {*}$::scan_outside -min $route_hold_margin $exempt
+  }
+  set margin_inputs [lmap port $::timed_inputs { if {$port in $exempt} continue; set port }]
+  set_input_delay {*}$::scan_outside -min [expr {-$shift_port_hold_margin}] $margin_inputs
+  puts "shift-mode port hold margin: [llength $margin_inputs] inputs, [llength $exempt] exempt"
 }
 
 set hold_before [get_property [lindex [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack] 0] slack]
-# The margin of the route-stage repair: this repair is not repeated after
-# routing, and 0.05 ns left a shift-mode output 0.019 ns short at sign-off
+# The margin of the route-stage repair: 0.05 ns left a shift-mode output
+# 0.019 ns short at sign-off
 repair_timing -hold -hold_margin $route_hold_margin -allow_setup_violations
 
 # ----------------------------------------------------------------------------
