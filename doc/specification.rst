@@ -903,12 +903,17 @@ that both nets of each partition join the strip's grid (case C8).
 Each clock tree is built from its multiplexer output as a buffer tree of
 ``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16`` with an
 ``sg13g2_buf_16`` root, clusters of up to 8 sinks within 100 µm, and buffers
-up to 200 µm apart. The tree is not routed around obstructions, because
-detours round the macro rows more than doubled the ``core_clk`` skew. Four
-groups are then taken off their leaf nets and tapped back onto the built tree
-at the buffer whose arrival is nearest their target, within 0.04 ns, with an
-``sg13g2_buf_8`` leaf buffer for each register group of more than one
-register. The groups and their targets are given in the following table.
+up to 200 µm apart. At the top each cluster is driven by an ``sg13g2_buf_4``,
+the smallest buffer that keeps the clock pins under the 150 ps slew limit at
+the heaviest cluster (79 fF at the typical corner). The tree is not routed
+around obstructions, because detours round the macro rows more than doubled
+the ``core_clk`` skew. Four groups are then taken off their leaf nets and
+tapped back onto the built tree at the buffer whose arrival is nearest their
+target, within 0.04 ns, with an ``sg13g2_buf_8`` leaf buffer for each
+register group of more than one register and for the core reset
+synchronizer's last stage. A group that the corrections leave outside the
+tolerance returns to the taps of its nearest round. The groups and their
+targets are given in the following table.
 
 .. list-table::
    :header-rows: 1

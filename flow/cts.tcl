@@ -27,10 +27,17 @@ foreach inst [memory_instances] {
 # Clock trees
 # ----------------------------------------------------------------------------
 
-# The kit's fanout limit of 8 binds every tree net, the leaves too
+# The kit's fanout limit of 8 binds every tree net, the leaves too. Without
+# a sink buffer the tree builder sizes the leaves for a wire across the whole
+# core at 1% of their load limit, which only the largest buffer passes.
+set sink_buffer_option {}
+if {[info exists cts_sink_buffer]} {
+  set sink_buffer_option [list -sink_clustering_buffer $cts_sink_buffer]
+}
 clock_tree_synthesis \
   -root_buf $cts_root_buffer \
   -buf_list $cts_buffers \
+  {*}$sink_buffer_option \
   -sink_clustering_enable \
   -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
@@ -552,8 +559,12 @@ foreach inst [memory_instances] {
 }
 
 # Registers that lead the tree by a set margin, for a long path that starts
-# at them and has hold to spare: each joins the tree buffer nearest the mean
-# arrival of its clock less the lead, with no leaf buffer of its own
+# at them and has hold to spare: each gets a leaf buffer of its own and joins
+# the tree buffer nearest the mean arrival of its clock less the lead. A bare
+# clock pin could only join a leaf net or a net one level up, which at the top
+# with sg13g2_buf_4 leaves put the core reset synchronizer 0.11 ns late or
+# 0.17 ns early; the early one cost the reset's removal checks a 0.62 ns delay
+# cell on its trunk and setup at the partitions' core_rst_n -0.449 ns.
 if {[info exists early_registers]} {
   foreach {pattern clock lead} $early_registers {
     set cells [get_cells -quiet $pattern]
@@ -572,7 +583,8 @@ if {[info exists early_registers]} {
       if {[llength $pins] != 1} {
         error "early register $name: [llength $pins] clock pins"
       }
-      lappend groups [list $name $pins $clock [expr {$clock_mean - $lead}] 0.0 $iterms]
+      set inputs [leaf_buffers [regsub -all {[^A-Za-z0-9_]+} $name _] $iterms]
+      lappend groups [list $name $pins $clock [expr {$clock_mean - $lead}] $cts_leaf_delay $inputs]
     }
   }
 }
@@ -611,14 +623,21 @@ foreach {label clock ports} $port_register_groups {
   }
 }
 
-# A first guess from the tree, then corrections from the measured arrivals
+proc input_nets {inputs} {
+  return [lmap iterm $inputs {[$iterm getNet] getName}]
+}
+
+# A first guess from the tree, then corrections from the measured arrivals.
+# Each round's miss is kept with the nets that gave it.
 set corrections [dict create]
+set misses [dict create]
 foreach round {1 2 3 4} {
   foreach group $groups {
     lassign $group label pins clock target delay inputs
     set correction 0.0
     if {$round > 1} {
       set error [expr {$target - [group_arrival $pins $clock]}]
+      dict lappend misses $label [list [expr {abs($error)}] [input_nets $inputs]]
       if {abs($error) <= $cts_group_tolerance} {
         continue
       }
@@ -627,6 +646,53 @@ foreach round {1 2 3 4} {
     dict set corrections $label $correction
     puts "round $round $label [join_tree $inputs $clock [expr {$target + $correction}] $delay]"
   }
+  remove_idle_buffers
+  estimate_parasitics -placement
+}
+
+# The corrections need not settle: a far tap's wire is estimated, and at the
+# top the core reset synchronizer swung between taps 0.2 ns apart. A group
+# still outside the tolerance goes back to the nets of its nearest round if
+# they can take it.
+set returned 0
+foreach group $groups {
+  lassign $group label pins clock target delay inputs
+  set miss [expr {abs($target - [group_arrival $pins $clock])}]
+  if {$miss <= $cts_group_tolerance || ![dict exists $misses $label]} {
+    continue
+  }
+  lassign [lindex [lsort -real -index 0 [dict get $misses $label]] 0] best nets
+  if {$best >= $miss || $nets eq [input_nets $inputs]} {
+    continue
+  }
+  set room 1
+  foreach name [lsort -unique $nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set room 0
+      continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads + [llength [lsearch -all -exact $nets $name]] > $cts_cluster_size} {
+      set room 0
+    }
+  }
+  if {!$room} {
+    continue
+  }
+  foreach iterm $inputs name $nets {
+    $iterm disconnect
+    $iterm connect [$block findNet $name]
+  }
+  puts [format "group %s: back to %s, %.3f ns off instead of %.3f" $label [lsort -unique $nets] $best $miss]
+  incr returned
+}
+if {$returned > 0} {
   remove_idle_buffers
   estimate_parasitics -placement
 }

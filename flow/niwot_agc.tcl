@@ -100,6 +100,12 @@ set cts_cluster_size     8
 set cts_cluster_diameter 100
 set cts_buffer_distance  200
 set cts_leaf_buffer      sg13g2_buf_8
+# Leaf buffer of the tree builder's clusters. A cluster's net carries 8 clock
+# pins of 3.0 fF and its wire, and reaches past the 100 um diameter: at the
+# tree stage of 0c2b9b5 the 452 leaf nets carried 45 fF at the median and up
+# to 79 fF at typ (293 um). At 80 fF sg13g2_buf_4 gives a 96 ps slew at typ
+# against the 150 ps limit at clock pins, and sg13g2_buf_2 171 ps.
+set cts_sink_buffer      sg13g2_buf_4
 set cts_leaf_delay       0.15
 set cts_wire_delay       0.03
 set cts_group_tolerance  0.04
