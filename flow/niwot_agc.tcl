@@ -104,7 +104,8 @@ set cts_leaf_buffer      sg13g2_buf_8
 # pins of 3.0 fF and its wire, and reaches past the 100 um diameter: at the
 # tree stage of 0c2b9b5 the 452 leaf nets carried 45 fF at the median and up
 # to 79 fF at typ (293 um). At 80 fF sg13g2_buf_4 gives a 96 ps slew at typ
-# against the 150 ps limit at clock pins, and sg13g2_buf_2 171 ps.
+# against the 150 ps limit at clock pins, and sg13g2_buf_2 171 ps. Routed,
+# that net reads 112 ps in sign-off's clocks check (build of 6c55ccb).
 set cts_sink_buffer      sg13g2_buf_4
 set cts_leaf_delay       0.15
 set cts_wire_delay       0.03
