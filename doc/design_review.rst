@@ -599,11 +599,11 @@ table.
      - The strip is planned from its data flow (specification, section
        11.3): the memories stand at the east end, where only one
        partition's buses pass, the logic is placed at a density of 0.45,
-       and the height is the smallest that routes globally without
-       overflow with placement's setup no worse than at 550 µm. The strip
-       is 350 µm and the die 7.41 mm².
-     - Trials at 350, 325 and 300 µm, with the congestion maps, in record
-       R24.
+       and the height is the smallest at which placement meets setup and
+       global routing has no overflow, after placement and in the route
+       stage. The strip is 400 µm and the die 7.74 mm².
+     - Trials at 300 to 400 µm, with the congestion maps, in record R24,
+       and the top's sign-off of the 400 µm build there.
 
 
 4 Review of the strip plan
@@ -649,7 +649,7 @@ severity. The following table lists the findings.
        signals, and only 340 µm of the 350 µm is core.
      - low
      - Section 11.3.2 counts the busiest column, 552 signals in 172 µm of
-       the 340 µm.
+       the core above the partitions.
      - Global route without overflow at the route stage (R24).
    * - F4
      - Section 11.3.3 named only the histogram's ten links to the engine.
@@ -659,14 +659,16 @@ severity. The following table lists the findings.
        status registers and the map's 41 to the beam switch.
      - Setup of these links at every corner in the top's sign-off (R24).
    * - F5
-     - The 350 µm strip passes the setup criterion by 0.060 ns on one
-       placement, and the trials are not monotonic (325 µm -0.406 ns,
-       300 µm -0.268 ns).
+     - The 350 µm strip, as first chosen, passed its setup criterion by
+       0.060 ns on one placement, and the trials are not monotonic
+       (325 µm -0.406 ns, 300 µm -0.268 ns).
      - low
-     - None. One placement was made at each height, so the limit between
-       325 and 350 µm is not settled by a second seed. The clock tree
-       stage's repair closes the placement figure at 350 µm.
-     - Stage figures of the 350 µm build in R24.
+     - The 350 µm build then stopped in the route stage with three
+       gcells over capacity, and the height was raised to 400 µm, where
+       placement reads +0.194 ns. One placement was made at each height,
+       so a second seed could still move the limit between 375 and
+       400 µm.
+     - Stage figures of the 350, 375 and 400 µm builds in R24.
    * - F6
      - Outside the change, section 11.1 gave the block as 79,842 cells,
        where its own table gives 4 × 15,055 + 19,546 = 79,766, and the

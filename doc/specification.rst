@@ -872,9 +872,9 @@ middle of the south edge. Every pin that meets the top is on the north edge.
 
 The flow builds the die from the partition outline. The four partitions stand
 in a row 50 µm above the south edge, with 30 µm channels between them and
-20 µm at each end, and the top logic fills a 350 µm strip to their north.
+20 µm at each end, and the top logic fills a 400 µm strip to their north.
 With the partition outline of section 11.2 this gives a die of
-6,650.3 × 1,114.4 µm (7.41 mm²) and a core margin of 10 µm. Seven rows
+6,650.3 × 1,164.4 µm (7.74 mm²) and a core margin of 10 µm. Seven rows
 between the south edge and the partitions hold the lane and beam ports' own
 buffers, straight under the partition pins they feed (case C8). Lanes, lane
 resets and beams leave on the south edge in the neighbours' pin order, and
@@ -936,11 +936,12 @@ block Metal1 to Metal5, TopMetal1 runs north and south, and the memories block
 Metal1 to Metal4. The strip's horizontal layers are Metal3 and Metal5, each on
 a 0.42 µm pitch. Global routing keeps half of Metal3 and 15% of Metal5 in
 reserve (section 11.4), which leaves 3.2 tracks for each micron of strip
-height, or 1,093 tracks in the 340 µm of core above the partitions. The
+height, or 1,253 tracks in the 390 µm of core above the partitions. The
 busiest column lies just east of the centre line, where the memories' 96
 links join the 456 signals of the partitions' buses. These 552 signals take
 172 µm of height, and the rest of the column's tracks serves the shared
-logic's own wiring.
+logic's own wiring and the clock trees, and leaves the route stage's
+repairs room for their repeaters.
 
 11.3.3 Memories and logic
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -963,34 +964,48 @@ leaves the buses their tracks.
 11.3.4 Height
 ~~~~~~~~~~~~~
 
-The strip's height is the smallest at which global routing of the placed
-design has no overflow and placement's setup is no worse than that of the
-550 µm strip of release 1.1 on the same flow (-0.098 ns, run record R22, T2),
-which the clock tree stage's repair closes. The following table gives the
-trials of run record R24 with the plan of this section. At 325 µm the
-logic spreads wider at the same density, and the control and status
-registers' read path misses by 0.406 ns.
+The strip's height is the smallest at which placement meets setup and
+global routing has no overflow, both after placement and in the route
+stage, after the clock trees and with the route stage's repairs. The
+following table gives the trials of run record R24 with the plan of this
+section. At 350 µm the route stage's 1,664 repeaters left three gcells just
+west of the centre one track short, and at 375 µm placement missed setup
+by 0.121 ns, so the strip is 400 µm.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 30 30
+   :widths: 14 14 22 25 25
 
    * - Strip (µm)
      - Die area (mm²)
      - Setup at placement (ns)
-     - Global-route overflow
+     - Overflow after placement
+     - Overflow in the route stage
+   * - 400
+     - 7.74
+     - +0.194
+     - 0
+     - 0
+   * - 375
+     - 7.58
+     - -0.121
+     - 0
+     - 0
    * - 350
      - 7.41
      - -0.038
      - 0
+     - 3 gcells, route stage stopped
    * - 325
      - 7.25
      - -0.406
      - 0
+     - not run
    * - 300
      - 7.08
      - -0.268
      - 1,026
+     - not run
 
 11.4 Layers and power
 ---------------------
