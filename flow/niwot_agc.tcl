@@ -29,9 +29,10 @@ set edge_space       20.0
 # Rows between the south edge and the partitions hold the lane and beam
 # ports' own buffers, straight under the partition pins they feed
 set south_band       30.0
-# The engine and switch feed every partition along the strip, and at 350 um
-# its horizontal tracks overflowed at global route
-set strip_height     350.0
+# Every horizontal wire of the top runs in the strip. At 350 um the route
+# stage's repeaters overflowed three gcells west of the centre, and at
+# 375 um placement missed setup by 0.121 ns (R24).
+set strip_height     400.0
 set core_margin      10.0
 
 # Scan
