@@ -7,10 +7,13 @@ held the logic in the middle third, under the histogram banks and the map
 memory, which stood on the centre line (record R20's picture). The strip
 was planned again from its data flow (specification, section 11.3), and
 its height was taken from the trials below. Every trial was built from the
-placement on, at four threads, on the 15-core build machine, from the
-synthesized top and the partition views of commit 0c2b9b5, and then routed
-globally with the route stage's layers and reserves but without its
-repairs (``make congestion_place.png``, ``flow/congestion.tcl``).
+floorplan on, at four threads, on the 15-core build machine, from the
+synthesized top and the partition of commit 0c2b9b5 (flow of that commit),
+and then routed globally with the route stage's layers and reserves but
+without its repairs (``make congestion_place.png``, ``flow/congestion.tcl``).
+Trials s350 to v300 ran on the flow of commits 1dcb09c to c5b20d9; the
+route-stage builds of 350, 375 and 400 µm on that of c5b20d9 with the
+trim of the top's fill taken out.
 
 Trials
 ======
@@ -81,6 +84,22 @@ flow (record R22, trial T2), and the clock tree stage's repair closes it.
      - 1,026
      - 5.13
      - 520,326
+   * - x375
+     - 375
+     - As v350
+     - 0.45
+     - -0.121
+     - 0
+     - 4.10
+     - 509,473
+   * - w400
+     - 400
+     - As v350
+     - 0.45
+     - +0.194
+     - 0
+     - 4.04
+     - 508,292
 
 Spread thin (s350), the logic filled the rows south of the partitions and
 the channels, and its nets then crossed the partitions north and south on
@@ -98,28 +117,75 @@ tracks of a third, below it:
    Metal3 ... 1 /  0 / 15     Metal5 ... 1 /  0 / 26
 
 With the map beside the banks and the logic at 0.45 (v350), global route
-has no overflow. At 300 µm (v300) it overflows by 1,026, in columns over
-``u_port1`` just west of the centre, where the buses of both western
-partitions meet the shared logic, so the horizontal tracks set the limit
-there. At 325 µm the logic spreads wider at the same density and the read
-multiplexer of the control and status registers misses by 0.406 ns
-(``u_csr.command_we`` to ``u_csr.xfer_rdata[13]``); 350 µm is the smallest
-height of the three that meets both conditions.
+after placement has no overflow. At 300 µm (v300) it overflows by 1,026, in
+columns over ``u_port1`` just west of the centre, where the buses of both
+western partitions meet the shared logic, so the horizontal tracks set the
+limit there. At 325 µm the logic spreads wider at the same density and the
+read multiplexer of the control and status registers misses by 0.406 ns
+(``u_csr.command_we`` to ``u_csr.xfer_rdata[13]``).
+
+Global route after placement does not see the clock trees or the route
+stage's repeaters, so the 350, 375 and 400 µm trials were taken through
+the route stage. The following table gives their stage figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Strip
+     - Setup after the tree (ns)
+     - Route stage global route
+     - Route stage setup / hold (ns)
+     - Route stage time (s)
+   * - 350 µm
+     - -0.018
+     - 0 overflow after 23 rip-up rounds; 3 gcells over after the repairs
+     - stopped
+     - 2,851
+   * - 375 µm
+     - -0.043
+     - 0 after 4 rounds, and after the repairs
+     - +0.097 / +0.100
+     - 642
+   * - 400 µm
+     - +0.105
+     - 0 after 7 rounds, and after the repairs
+     - -0.047 / +0.099
+     - 519
+
+At 350 µm the route stage's repair found 1,473 long wires and put 1,664
+repeaters in, each followed by an incremental global route in a nearly
+full grid, which took 45 minutes, and the closing incremental route left
+three gcells one track over, just west of the centre:
+
+.. code-block:: text
+
+   violation type: Horizontal congestion
+   comment: capacity:20 usage:21 overflow:1
+   bbox = (2692.8000, 828.0000) - (2700.0000, 835.2000) on Layer -
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+At 375 µm the route stage passes, but placement misses setup by 0.121 ns,
+so 400 µm is the smallest height that meets both conditions, and 375 µm
+shows where the limit lies. The die is 6,650.32 × 1,164.42 µm, 7.74 mm²,
+11.4% less than release 1.1's 8.74 mm².
 
 Every register that a partition's pins reach directly stands above that
-partition in each trial at 0.45 (``make port_placement.txt``): 266 of 266
-at 350 µm, and 1,294 of the other 1,328 such cells.
+partition in each trial at 0.45 (``make port_placement.txt``): 282 of 282
+at 400 µm, and 1,266 of the other 1,296 such cells, mostly port buffers,
+whose rest stand 134 µm from their partition on average.
 
 The pictures show the placed cells (flops orange, other cells blue) and
 the overflowed gcells (red horizontal, blue vertical):
-``r24_strip_350.png``, ``r24_strip_325.png``, ``r24_strip_300.png``,
-``r24_strip_350_packed.png`` and ``r24_strip_350_spread.png``.
+``r24_strip_400.png``, ``r24_strip_375.png``, ``r24_strip_350.png``,
+``r24_strip_325.png``, ``r24_strip_300.png``, ``r24_strip_350_packed.png``
+and ``r24_strip_350_spread.png``.
 
-.. image:: r24_strip_350.png
+.. image:: r24_strip_400.png
 
 .. image:: r24_strip_300.png
 
-The 350 µm build
+The 400 µm build
 ================
 
 BUILD350
@@ -128,7 +194,7 @@ Not checked
 ===========
 
 One placement was made at each height, so a second seed could move the
-limit between 325 and 350 µm (design review F5). Trial s350 ran before the
+limit between 375 and 400 µm (design review F5). Trial s350 ran before the
 second repair pass at placement, and its figure includes 17 slew misses
 that the pass removes. The partition of these trials was built on the flow
 of commit 0c2b9b5, without the second repair pass at placement.
