@@ -337,6 +337,9 @@ they were made.
 - `R21 Power breakdown and clock-gating coverage of release 1.1 <r21_power_breakdown.rst>`_
 - `R22 Estimates at the extracted wire RC <r22_estimates_rc.rst>`_
 - `R23 Both levels on the extracted-RC estimates <r23_estimates_integrated.rst>`_
+- `R24 The top's strip from its data flow <r24_top_strip.rst>`_
+- `R25 Leaf clock buffers of the top's tree <r25_leaf_buffers.rst>`_
+- `R26 Shift-mode timing views of the partition <r26_shift_views.rst>`_
 
 3 RTL freeze
 ============
