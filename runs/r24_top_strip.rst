@@ -1,6 +1,6 @@
-=========================================
+========================================
 R24 The top's strip from its data flow
-=========================================
+========================================
 
 Release 1.1's top is 6,650.32 × 1,314.42 µm (8.74 mm²). Its 550 µm strip
 held the logic in the middle third, under the histogram banks and the map

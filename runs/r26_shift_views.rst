@@ -1,6 +1,6 @@
-==========================================
+==============================================
 R26 Shift-mode timing views of the partition
-==========================================
+==============================================
 
 Up to release 1.1 the partition's timing views were written in the
 functional mode, with the partition's functional clocks, and timed none of
