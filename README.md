@@ -66,6 +66,17 @@ release run. What has landed so far:
   partition arcs and the fixed delay cells at the lane reset pins, and the
   lane data inputs take no hold margin, so that they keep their functional
   budget (design review C30).
+- The top's strip is planned from its data flow (specification, section
+  11.3, design review C31 and the review of the changed plan). The
+  memories stand at the east end of the strip and the logic is placed at a
+  density of 0.45. The strip is 400 µm, the smallest height of the trials
+  at which placement meets setup and global route has no overflow after
+  placement and in the route stage (record R24), so the die is
+  6,650.32 × 1,164.42 µm, 7.74 mm² against release 1.1's 8.74 mm².
+- The top's tree builder takes `sg13g2_buf_4` as its leaf buffer, where it
+  chose `sg13g2_buf_16` on its own. The top's clock tree draws 13.4 mW on
+  the workload against 22.2 mW in R21, and the block 258.7 mW against
+  267.0 mW in R23 (record R25).
 
 The releases, their commits, runs and changes are listed in the release
 notes, Niwot-AGC releases (`doc/releases.rst`); no statement here rests
