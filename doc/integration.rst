@@ -53,7 +53,7 @@ The corners are those of the kit's cell libraries: slow 1.08 V and 125 C,
 typical 1.20 V and 25 C, fast 1.32 V and −40 C. Every SRAM macro of the
 block has a model of its own at each corner (the fast one at −55 C). The
 outline is 1,630.08 × 714.42 µm for the partition and 6,650.32 × 1,164.42 µm
-for the top, whose strip was 550 µm taller up to release 1.1
+for the top, whose strip was 150 µm taller up to release 1.1
 (1,314.42 µm, release run R20) and is now 400 µm (record R24).
 
 The top's rows hold fill cells only in 10 µm windows in which a cell lies,
