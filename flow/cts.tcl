@@ -48,6 +48,38 @@ clock_tree_synthesis \
   -dont_use_dummy_load \
   -repair_clock_nets
 
+# The tree builder's clusters reach past their diameter, and a sink buffer
+# on a long cluster breaks the clock slew limit: sign-off read up to 193 ps
+# against 150 ps at 32 clock pins of the top, all on four sg13g2_buf_4 leaves
+# whose nets reach 412 to 561 um in half-perimeter (R24). Such a leaf takes
+# the larger leaf buffer.
+if {[info exists cts_sink_buffer]} {
+  set resized 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $cts_sink_buffer} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set reach [micron [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+    if {$reach > $cts_sink_reach} {
+      replace_cell [$inst getName] $cts_leaf_buffer
+      incr resized
+    }
+  }
+  puts "sink buffers over $cts_sink_reach um of reach resized to $cts_leaf_buffer: $resized"
+}
+
 set_propagated_clock [all_clocks]
 set_placement_padding -global -left 0 -right 0
 detailed_placement

@@ -111,6 +111,10 @@ set cts_leaf_buffer      sg13g2_buf_8
 # against the 150 ps limit at clock pins, and sg13g2_buf_2 171 ps. Routed,
 # that net reads 112 ps in sign-off's clocks check (build of 6c55ccb).
 set cts_sink_buffer      sg13g2_buf_4
+# Half-perimeter of a leaf net beyond which its buffer is cts_leaf_buffer.
+# Routed, sg13g2_buf_4 leaves passed 150 ps at typ on nets of 412 to 561 um
+# and stayed at 112 ps on one of 293 um (R24, R25).
+set cts_sink_reach       300.0
 set cts_leaf_delay       0.15
 set cts_wire_delay       0.03
 set cts_group_tolerance  0.04
