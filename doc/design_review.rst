@@ -604,6 +604,16 @@ table.
        stage. The strip is 400 µm and the die 7.74 mm².
      - Trials at 300 to 400 µm, with the congestion maps, in record R24,
        and the top's sign-off of the 400 µm build there.
+   * - C32
+     - On the 400 µm strip the top's sign-off read a clock slew of 193 ps
+       against 150 ps at 32 clock pins (``clocks``, typical corner). They
+       hang on four ``sg13g2_buf_4`` leaves whose nets reach 412 to
+       561 µm, since the tree builder's clusters pass their 100 µm
+       diameter in the spread logic.
+     - high
+     - A leaf whose net reaches over 300 µm takes ``sg13g2_buf_8`` at the
+       tree stage (20 leaves on that placement).
+     - Sign-off's ``clocks`` check on the rebuilt tree (R24).
 
 
 4 Review of the strip plan

@@ -188,7 +188,104 @@ and ``r24_strip_350_spread.png``.
 The 400 µm build
 ================
 
-BUILD350
+The 400 µm strip was then built on the flow of commit 7d3e010, which also
+holds the shift-mode views (R26) and the smaller leaf clock buffers (R25),
+with the top's fill whole, at six threads, from the placement of trial
+w400 and on the partition of the trials (its shift views written in the
+same build). Sign-off ran in two parts side by side, ``--only drc`` and
+every other check but ``record``, each at four threads, with the
+partition's whole run (SIGNOFF PASS) beside it. The following table gives
+the stage figures at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Stage
+     - Setup / hold (ns)
+     - Time (s)
+   * - Placement
+     - +0.194 / not repaired
+     - 234
+   * - Clock tree
+     - +0.104 / +0.046
+     - 198
+   * - Route stage (overflow 0)
+     - +0.077 / +0.099
+     - 495, and 36 for the shift session
+   * - Detailed route (0 violations)
+     - not timed
+     - 2,144
+   * - ECO, first reading
+     - +0.027 / +0.045
+     - 434
+   * - Final
+     - +0.071 / +0.045
+     - 95
+
+The ECO's first reading lies 0.050 ns below global route's, and the ECO
+resized 2 cells and routed 6 nets again. Sign-off passed every check it
+ran but ``clocks``: setup +0.071 ns and hold +0.045 ns over both modes and
+three corners, power 262.07 mW, IR drop 0.32%, and mutants, bench and
+coverage as before. ``clocks`` failed on the slew at 32 clock pins:
+
+.. code-block:: text
+
+   FAIL  clocks       11 of 13 items passed, 1168 s
+         fail slew/func/typ_1p20V_25C: 192.56 ps (at most 150),
+         u_beam_switch.sample[147]$_DFF_PN0_/CLK; 32 of 3694 pins over
+
+The 32 pins hang on four ``sg13g2_buf_4`` leaves whose nets reach 412 to
+561 µm in half-perimeter, since the tree builder's clusters pass their
+100 µm diameter in the spread logic. The tree stage now gives a leaf whose
+net reaches over 300 µm the larger leaf buffer; on this placement it
+resized 20 leaves. DRC
+
+The project's own checks all passed on this build: Gray skew 17 of 17 at
+each corner, four-state simulation 21 of 21, flat timing 80 of 80 (func
+setup +0.053 ns, shift hold +0.084 ns slow and +0.007 ns fast at
+``u_beam_switch.sample[88]``), clock targets 48 of 48 (block ``core_clk``
+skew 0.726 ns, ``scan_clk`` 0.762, 0.596 and 1.271 ns), floorplan targets
+19 of 19, scan links 30 of 30 and 91 of 91, scan shift through 16 of 16
+chains and the pin order 6 of 6.
+
+The following table compares the build with release 1.1 and with R23.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Release 1.1 (R20, R21)
+     - R23 (550 µm)
+     - 400 µm build
+   * - Die area (mm²)
+     - 8.74
+     - 8.74
+     - 7.74
+   * - Top standard-cell area (µm²)
+     - 505,147
+     - 556,640
+     - 561,003
+   * - Top wire length (m)
+     - not read
+     - not read
+     - 3.62
+   * - Top's own power; block power (mW)
+     - 56.6; 262.79
+     - 59.8; 267.04
+     - 54.8; 262.07
+   * - Top clock tree; top repeaters (mW)
+     - 22.2; not split
+     - not split
+     - 17.1; 13.1
+
+The die is 11.4% smaller. The cells are not: the route stage's repair
+found 1,021 long wires in the spread logic and put 1,041 repeaters in (1,664
+at 350 µm), and the top's repeaters draw 13.1 mW. With the leaf buffers of R25 the
+top's clock tree draws 17.1 mW, against 13.4 mW on the 550 µm strip,
+because the inner tree spans the wider logic (236 inner ``sg13g2_buf_16``
+against 186).
 
 Not checked
 ===========
