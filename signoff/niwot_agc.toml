@@ -3,10 +3,11 @@ design = "designs/niwot_agc.json"
 
 # Every tool's time-out is doubled, to 360 minutes for a DRC deck. The
 # slowest deck of the top is the extra rules' main part: 964 s on the
-# trimmed fill of trial T1 on this build machine, and at least 1,000 s on the
-# fully filled layout of release 1.0, whose whole drc took 6,383 s beside
-# the release run's other checks (R18). A machine at half that speed, also
-# loaded by the release run, stays well inside 360 minutes.
+# trimmed fill of trial T1 on this build machine. On the fully filled layout
+# of release 1.0 two decks were still running after 4,978 s in T1, and the
+# whole drc took 6,383 s beside the release run's other checks (R18). A
+# machine at half that speed, also loaded by the release run, stays inside
+# 360 minutes with the trimmed fill.
 patience = 2
 
 [[macro]]
