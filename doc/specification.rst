@@ -1065,7 +1065,9 @@ Each clock tree is built from its multiplexer output as a buffer tree of
 ``sg13g2_buf_16`` root, clusters of up to 8 sinks within 100 µm, and buffers
 up to 200 µm apart. At the top each cluster is driven by an ``sg13g2_buf_4``,
 the smallest buffer that keeps the clock pins under the 150 ps slew limit at
-the heaviest cluster (79 fF at the typical corner). The tree is not routed
+the heaviest cluster (79 fF at the typical corner). Clusters can reach past
+their 100 µm, and a cluster whose net reaches over 300 µm in half-perimeter
+gets an ``sg13g2_buf_8`` (design review C32). The tree is not routed
 around obstructions, because detours round the macro rows more than doubled
 the ``core_clk`` skew. Four groups are then taken off their leaf nets and
 tapped back onto the built tree at the buffer whose arrival is nearest their
