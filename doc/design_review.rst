@@ -613,7 +613,8 @@ table.
      - high
      - A leaf whose net reaches over 300 µm takes ``sg13g2_buf_8`` at the
        tree stage (20 leaves on that placement).
-     - Sign-off's ``clocks`` check on the rebuilt tree (R24).
+     - Sign-off's ``clocks`` check on the build taken again from the tree
+       stage: 124.2 ps, 13 of 13 items (R24).
 
 
 4 Review of the strip plan

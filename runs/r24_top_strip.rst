@@ -239,7 +239,17 @@ The 32 pins hang on four ``sg13g2_buf_4`` leaves whose nets reach 412 to
 561 µm in half-perimeter, since the tree builder's clusters pass their
 100 µm diameter in the spread logic. The tree stage now gives a leaf whose
 net reaches over 300 µm the larger leaf buffer; on this placement it
-resized 20 leaves. DRC
+resized 20 leaves. The build was taken again from the tree stage on the
+flow with that rule (commit f30762d's ``cts.tcl``), at eight threads: the
+tree read +0.104 / +0.051 ns, the route stage +0.048 / +0.099 ns with no
+overflow, the ECO first -0.219 / +0.050 ns and final +0.035 / +0.050 ns,
+after 3 resized cells and 13 nets routed again. Sign-off's ``clocks``,
+``slack`` and ``electrical`` checks, run alone on that build, passed: clock
+slew 124.2 ps, skew 0.451 ns, setup +0.035 ns and hold +0.050 ns. The
+ECO's first reading lay 0.267 ns below global route's on this build, over
+the 0.15 ns aimed at, and the path behind it was not read.
+
+DRC
 
 The project's own checks all passed on this build: Gray skew 17 of 17 at
 each corner, four-state simulation 21 of 21, flat timing 80 of 80 (func

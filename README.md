@@ -214,11 +214,14 @@ The integration notes (`doc/integration.rst`) describe the hand-off views.
 - The assertion `read_latency` of `memory_port` fails falsely on a core
   reset shorter than about five cycles that cuts a read in flight, since it
   looks five cycles back across the reset. The bench's resets are longer.
-- The 400 µm strip is not yet signed off. Its build (record R24, with the
-  shift views and the leaf buffers) passed every sign-off check but
-  `clocks`, whose slew at 32 clock pins read 193 ps against 150 ps on four
-  long `sg13g2_buf_4` leaves. The tree stage now gives such leaves
-  `sg13g2_buf_8` (design review C32); the release run will show it.
+- The 400 µm strip is not yet signed off as a whole. Its build (record R24,
+  with the shift views and the leaf buffers) passed every sign-off check
+  but `clocks`, whose slew at 32 clock pins read 193 ps against 150 ps on
+  four long `sg13g2_buf_4` leaves. The tree stage now gives such leaves
+  `sg13g2_buf_8` (design review C32). Taken again from the tree stage, the
+  build passed `clocks` (124.2 ps), `slack` and `electrical`, but its
+  ECO's first reading lay 0.267 ns below global route's, and the other
+  checks were not run on it.
 - The strip's plan took the die from 8.74 to 7.74 mm², but not the cells:
   the spread logic needs about 1,000 repeaters at the route stage, and the
   top's cells (561,003 µm²) and power (54.8 mW of its own, 262.07 mW for
