@@ -64,7 +64,9 @@ area. The chip's own fill must cover those stretches, since the density
 rules were not checked at block level. With the trimmed fill the top's
 drc took 1,183 s in the release run R20, its slowest deck 870 s, where the
 fully filled layout of release 1.0 had two decks still running after
-4,978 s (trial T1, record R20). The top's sign-off configuration sets a
+4,978 s (trial T1, record R20). On the 400 µm strip, filled whole, two
+decks were still running after 5,700 s (record R24), so the trim stays.
+The top's sign-off configuration sets a
 patience of 2, so that each deck may take 360 minutes: a machine at half
 this speed needs about 30 minutes for the slowest deck, and the time-out
 leaves room beyond that for the load of a release run.

@@ -307,6 +307,36 @@ without macros.
      - 0 (drc passes)
      - 31,607 (global route)
      - 556,640
+   * - R24
+     - c5b20d9 (trial v350, four threads)
+     - niwot_agc, placement, 350 µm strip
+     - -0.038
+     - -0.112
+     - not repaired
+     - 0 (3 gcells in the route stage)
+     - n/a
+     - 29,209
+     - 512,044
+   * - R24
+     - c5b20d9 (trial w400, four threads)
+     - niwot_agc, placement, 400 µm strip
+     - +0.194
+     - 0
+     - not repaired
+     - 0
+     - n/a
+     - 28,996
+     - 508,292
+   * - R24
+     - 7d3e010 (trial, six threads)
+     - niwot_agc, routed, ECO, sign-off but record, 400 µm strip
+     - +0.071
+     - 0
+     - +0.045
+     - 0
+     - not finished (whole fill)
+     - 32,584
+     - 561,003
 
 2 Records
 =========

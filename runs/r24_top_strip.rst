@@ -249,7 +249,13 @@ slew 124.2 ps, skew 0.451 ns, setup +0.035 ns and hold +0.050 ns. The
 ECO's first reading lay 0.267 ns below global route's on this build, over
 the 0.15 ns aimed at, and the path behind it was not read.
 
-DRC
+The build's rows were filled whole, as a hard block is normally delivered,
+to measure the drc again. Sign-off's drc on it finished the front, back,
+wells and four of the extra-rules decks 47 minutes after its start, but
+two extra-rules decks (``extra0`` and ``extra4``) were still running after
+5,700 s when this record was written, where the whole drc of R23's trimmed
+fill took 1,723 s. The fill trim of design review C25 therefore stays in
+the flow, and the drc of the whole fill was not seen to its end.
 
 The project's own checks all passed on this build: Gray skew 17 of 17 at
 each corner, four-state simulation 21 of 21, flat timing 80 of 80 (func
