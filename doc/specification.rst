@@ -268,11 +268,17 @@ travels as one 48-bit word, packed as the following table shows.
 ------------------
 
 Each lane word is registered at the pin on its own ``rx_clk_N`` and written into
-an elastic buffer of ``EB_DEPTH`` words, set by section 12.1 within the legal
-range of 16 to 24. The entries are flip-flops on a gated clock. Both pointers
-count over 2 × ``EB_DEPTH`` states and cross in Gray code through two-stage
-synchronizers in each direction. The write side refuses a word while the
-buffer is full as it sees it, and the read side then reports an overflow.
+an elastic buffer of ``EB_DEPTH`` words, and ``EB_DEPTH`` is 24 (section 12.1).
+The entries are flip-flops on a gated clock. Both pointers count over
+2 × ``EB_DEPTH`` states and cross in Gray code through two-stage synchronizers
+in each direction. The write side refuses a word while the buffer is full as
+it sees it, and the read side then reports an overflow.
+
+The requirements accept a depth of 16 to 24 words, but that is not a range
+that the thresholds of section 5.2 support. At 16 their join window is 4 to 6
+words, so a port whose lanes lie more than about 2.5 words apart never joins,
+against the 6 words of lane skew that the requirements allow. The 10-word join
+window of section 5.6 and the budget of section 12.1 hold only at 24.
 
 5.2 Lane alignment
 ------------------
