@@ -353,7 +353,8 @@ table with the top. Every output comes from a register.
      - out
      - 1
      - output −0.1 to 4.9
-     - one-cycle pulse, a running lane refused a word
+     - one-cycle pulse, a running lane refused a word outside the cycle in
+       which a lane reset reaches the core
    * - ``eb_misalign``
      - out
      - 1
@@ -515,8 +516,8 @@ writes.
      - RO
      - lane dependent
      - [3:0] ``eb_run``, [7:4] ``eb_wait`` (both as of the previous
-       ``core_clk`` cycle), [8] active map page, [9] active histogram bank,
-       [10] ``init_done``
+       ``core_clk`` cycle), [8] active map page, [9] active histogram bank
+       (both 0 after a core reset), [10] ``init_done``
    * - 0x0010
      - ``EVENTS``
      - RW1C
@@ -553,7 +554,7 @@ writes.
      - RO
      - 0
      - ``CYCLE_COUNT`` in the cycle the latest ``frame_sync`` pulse was
-       registered
+       registered, the first registered cycle of a longer pulse
    * - 0x002C
      - ``WINDOW_STAMP``
      - RO
@@ -564,6 +565,8 @@ writes.
 A ``COMMAND`` bit reads 1 while its request is pending and clears when the swap
 is performed. An ``EVENTS`` bit is set by its event, per port, and cleared by
 writing 1. An event in the same cycle as a clear of its bit keeps the bit set.
+An overflow of a port in the cycle in which a lane reset of that port reaches
+the core is not reported, and the port's departure from the lockstep is.
 
 4 Memory windows
 ================
@@ -600,6 +603,11 @@ where p is the port (0 to 3), s the sub-channel (0 to 255) and k the slot pair
      - RW
      - [15:0]
      - word k of the inactive beam map page
+
+Bits outside a window's field read 0 and ignore writes, so a gain written with
+bits [15:14] set reads back, and scales, as its bits [13:0]. The accumulators
+are not cleared at reset, so in their window this holds for every word that a
+sample has written.
 
 5 AXI4-Lite behaviour
 =====================

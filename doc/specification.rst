@@ -157,7 +157,9 @@ and accepts no new one.
 A ``cfg_rst_n`` reset clears the AXI4-Lite slave and drops any transaction in
 progress without a response. The core side sees the reset through a
 synchronizer and drops its pending request and response, so a transaction
-that spans the reset never completes later with stale data. Registers,
+that spans the reset never completes later with stale data. A write that has
+reached its register or its memory bus when the core sees the reset may still
+land, and the host reads the word back to know whether it did. Registers,
 memories, lanes and beams are not affected. The first transaction after
 release is accepted normally.
 
@@ -368,7 +370,8 @@ remove it, and it stays out after its next departure from the lockstep.
 A port leaves the lockstep on a lane reset, on an overflow of a running lane,
 or when the markers of its four lanes disagree on a read. A read that finds a
 running lane empty counts as a marker disagreement. The port then sends zero
-samples, and its bit of ``STATUS.eb_run`` falls. It re-aligns and rejoins at a
+samples, and its bit of ``STATUS.eb_run`` falls. The read that finds the
+marker disagreement already carries zero samples. It re-aligns and rejoins at a
 frame start. When no port runs, the slot and frame counters restart with the
 next join at slot 0 of a new window.
 
@@ -396,9 +399,12 @@ one channelizer feeds them.
 The accumulator memories hold two pages, one per window parity. The page of the
 current window is written by the samples while the finished page of the
 previous window is read by the AGC engine and the host. A port's finished page
-is valid only when the port has run at every read of that window. A page that
-is not valid is skipped by the engine and the histogram, so the first window
-after a reset or a re-alignment changes no gain and adds no count.
+is valid only when the port has run at every read of that window. A port that
+joins with the first read of a window therefore has a valid page, and the next
+pass uses it. A page that is not valid is skipped by the engine and the
+histogram, so a window in which a port joins after its first read changes no
+gain of that port and adds no count. A window cut short by a restart
+(section 5.4) leaves no valid page.
 
 5.6 Restart and rejoin times
 ----------------------------
@@ -715,12 +721,13 @@ After reset the switch uses the identity map (beam b from port b) and does not
 read the memory. The host writes the inactive page. A swap is requested by
 ``COMMAND[0]``. A ``frame_sync`` pulse arms the swap when it is registered
 while the request is pending, and a pulse registered before the request is
-written has no effect. The armed swap takes effect with the next common read
-of slot 0. The inactive page then becomes active, the identity map ends, and
-the request clears. Every slot of a frame therefore uses one page. While no port
-runs there is no read of slot 0, and an armed swap waits. ``beam_valid`` is
-high for each slot pair that had a common read, and ``beam_frame`` marks slot
-pair 0.
+written has no effect. A pulse registered at edge R arms the swap from edge
+R + 1, so the first common read of slot 0 whose E-2 edge (section 10) is R + 1
+or later takes the new page. The inactive page then becomes active, the
+identity map ends, and the request clears. Every slot of a frame therefore uses
+one page. While no port runs there is no read of slot 0, and an armed swap
+waits. ``beam_valid`` is high for each slot pair that had a common read, and
+``beam_frame`` marks slot pair 0.
 
 10 Latency
 ==========
@@ -772,10 +779,11 @@ edge E0 is the edge that moves the word out of the elastic buffer.
      - beam output register
      - partition, south edge
 
-The output changes after E8, so the latency from the elastic-buffer read to the
-pin is 9 core cycles on every port, against a limit of 10. The plan kept two
-spare cycles for repeater registers on long top-level routes, and the routed
-top used one of them (run record R05): the samples of the west and east
+The output changes after E8. The latency from the elastic-buffer read to the
+pin is 9 core cycles on every port, against a limit of 10. The 9 cycles count
+the edges E0 to E8 with both included, and E8 follows E0 by 8 cycles. The plan
+kept two spare cycles for repeater registers on long top-level routes, and the
+routed top used one of them (run record R05): the samples of the west and east
 partitions arrive at the centre of the strip through about 2.4 ns of wire.
 The map memory is read one cycle later to match, so page swaps keep their
 timing against the common read.

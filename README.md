@@ -202,10 +202,10 @@ The integration notes (`doc/integration.rst`) describe the hand-off views.
 - Mutants that survive the bench: four at the top and three in its control
   logic, one in the partition and four in its control logic. Record R20
   gives each with an argument, none of them a proof; three have neither a
-  test nor an argument (top control 105, partition control 94 and 96), and
-  for top control 105 the specification does not say which event an
-  overflow that meets the first cycle of a lane reset reports. Both levels
-  pass the bars.
+  test nor an argument (top control 105, partition control 94 and 96).
+  Top control 105 reports an overflow that meets the first cycle of a lane
+  reset, which the interface (section 3) leaves unreported, and no test
+  catches it. Both levels pass the bars.
 - The repeated-reset runs hold the lane spread at 6 words and restarted
   every port well inside the bounds of the specification (section 5.6), so
   neither the bounds' two-frame case nor spreads between 6 and 10 words were
