@@ -214,6 +214,50 @@ foreach macro $macros {
 }
 
 # ----------------------------------------------------------------------------
+# Grid layers
+# ----------------------------------------------------------------------------
+
+# Straps of each supply over the logic, clear of the memories' own grid
+set memory_boxes {}
+foreach macro $macros {
+  set box [$macro getBBox]
+  lappend memory_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    item 0 "grid: no $net_name net"
+    continue
+  }
+  set straps [dict create Metal5 0 TopMetal1 0]
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia]} {
+        continue
+      }
+      set layer [[$shape getTechLayer] getName]
+      if {![dict exists $straps $layer]} {
+        continue
+      }
+      set over_memory 0
+      foreach memory $memory_boxes {
+        lassign $memory x0 y0 x1 y1
+        if {[$shape xMin] < $x1 && [$shape xMax] > $x0 && [$shape yMin] < $y1 && [$shape yMax] > $y0} {
+          set over_memory 1
+        }
+      }
+      if {!$over_memory && max([$shape getDX], [$shape getDY]) >= [$core dx] / 4} {
+        dict incr straps $layer
+      }
+    }
+  }
+  set metal5 [dict get $straps Metal5]
+  set top1   [dict get $straps TopMetal1]
+  item [expr {$metal5 > 0 && $top1 > 0}] \
+    "$net_name straps over the logic: $metal5 on Metal5, $top1 on TopMetal1 (planned both)"
+}
+
+# ----------------------------------------------------------------------------
 # Pin sides
 # ----------------------------------------------------------------------------
 

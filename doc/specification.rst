@@ -1025,7 +1025,14 @@ by 0.121 ns, so the strip is 400 µm.
 ---------------------
 
 Partitions route signals on Metal1 to Metal5, with their power grid on Metal5
-and TopMetal1 and supply pins on TopMetal1. The top routes signals up to
+and TopMetal1 and supply pins on TopMetal1. The partition's TopMetal1 straps
+are 4 µm wide at a pitch of 75.6 µm and reach the Metal1 rails through via
+stacks two cuts wide. Its Metal5 straps, 1.6 µm wide, run east and west in
+pairs every 75.6 µm (20 rows), each VDD and VSS strap in the middle of one
+of two adjacent rows. They stay clear of the rails, so that no via stack of
+the other net passes through them, and join the TopMetal1 straps where they
+cross. Over the memories, Metal5 straps at 20 µm cross the memories'
+Metal4 supply pins. The top routes signals up to
 TopMetal1 and reaches the partitions' supply pins from TopMetal2, which carries
 power only. The top's TopMetal1 straps stand at the partition pitch over 24
 (69.17 µm), each VSS and VDD pair 6 µm apart and centred in every channel, so

@@ -62,6 +62,9 @@ set strap_tm1_width   4.0
 set strap_tm1_pitch   75.6
 set macro_strap_width 2.2
 set macro_strap_pitch 20.0
+set strap_m5_width    1.6
+set strap_m5_pitch    75.6
+set strap_m5_first_row 9
 
 # ----------------------------------------------------------------------------
 # Placement

@@ -40,6 +40,15 @@ if {$design eq "agc_port"} {
   add_pdn_stripe -grid core -layer TopMetal1 -width $strap_tm1_width -pitch $strap_tm1_pitch -offset 13.6
   add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $rail_via_columns
 
+  # Metal5 straps spread the supply between the TopMetal1 straps. Each pair
+  # lies inside two rows, clear of the Metal1 rails, so that the rails' via
+  # stacks up to TopMetal1 never pass through a strap.
+  set row_height [micron [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]]
+  add_pdn_stripe -grid core -layer Metal5 -width $strap_m5_width -starts_with POWER \
+    -spacing [expr {$row_height - $strap_m5_width}] -pitch $strap_m5_pitch \
+    -offset [expr {($strap_m5_first_row + 0.5) * $row_height}]
+  add_pdn_connect -grid core -layers {Metal5 TopMetal1}
+
 } else {
 
   # --------------------------------------------------------------------------
