@@ -517,6 +517,14 @@ module csr_block (
   // Checks
   // --------------------------------------------------------------------------
 
+  // The request fields cross without synchronizers and are taken in IDLE at
+  // the first edge that sees a live request, so they must not have moved
+  // since the edge before
+  a_request_fields_held : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    (state == IDLE && request_live) |-> $stable({xfer_we, xfer_addr, xfer_wdata})
+  );
+
   // The response crosses into cfg_clk without synchronizers, so it must hold
   // while the acknowledge is up
   a_response_held : assert property (
