@@ -91,9 +91,6 @@ module axi_slave (
       arready      <= 1'b0;
       awready      <= 1'b0;
       xfer_req     <= 1'b0;
-      xfer_we      <= 1'b0;
-      xfer_addr    <= '0;
-      xfer_wdata   <= '0;
       s_axi_rvalid <= 1'b0;
       s_axi_rresp  <= RESP_OKAY;
       s_axi_rdata  <= '0;
@@ -118,10 +115,8 @@ module axi_slave (
         TAKE_READ: begin
           arready <= 1'b0;
           if (read_fire) begin
-            xfer_req  <= 1'b1;
-            xfer_we   <= 1'b0;
-            xfer_addr <= s_axi_araddr;
-            state     <= WAIT_ACK;
+            xfer_req <= 1'b1;
+            state    <= WAIT_ACK;
           end else begin
             state <= IDLE;
           end
@@ -132,11 +127,8 @@ module axi_slave (
           awready <= 1'b0;
           if (write_fire) begin
             if (s_axi_wstrb == 4'hF) begin
-              xfer_req   <= 1'b1;
-              xfer_we    <= 1'b1;
-              xfer_addr  <= s_axi_awaddr;
-              xfer_wdata <= s_axi_wdata[15:0];
-              state      <= WAIT_ACK;
+              xfer_req <= 1'b1;
+              state    <= WAIT_ACK;
             end else begin
               s_axi_bvalid <= 1'b1;
               s_axi_bresp  <= RESP_SLVERR;
@@ -179,6 +171,24 @@ module axi_slave (
         end
 
       endcase
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Request fields
+  // --------------------------------------------------------------------------
+
+  // No reset here. The core may still take the fields for two core edges
+  // after a cfg reset has withdrawn the request, so they keep the last one.
+  always_ff @(posedge clk) begin
+    if (state == TAKE_READ && read_fire) begin
+      xfer_we   <= 1'b0;
+      xfer_addr <= s_axi_araddr;
+    end
+    if (state == TAKE_WRITE && write_fire && s_axi_wstrb == 4'hF) begin
+      xfer_we    <= 1'b1;
+      xfer_addr  <= s_axi_awaddr;
+      xfer_wdata <= s_axi_wdata[15:0];
     end
   end
 
