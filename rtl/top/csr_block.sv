@@ -2,7 +2,9 @@
 // csr_block.sv : register map and memory windows on core_clk
 // ============================================================================
 
-module csr_block (
+module csr_block
+  import niwot_pkg::*;
+(
   input  logic             clk,
   input  logic             rst_n,
   input  logic             cfg_rst_core_n,
@@ -84,11 +86,16 @@ module csr_block (
   localparam logic [3:0] REG_FSYNC_STAMP  = 4'hA;
   localparam logic [3:0] REG_WINDOW_STAMP = 4'hB;
 
-  typedef enum logic [1:0] {
+  // Launch to done pulse of the slowest access that can be granted at the
+  // edge its request is withdrawn, a partition read through the arbiter
+  localparam int CANCEL_CYCLES = MEM_RD_LATENCY + 2;
+
+  typedef enum logic [2:0] {
     IDLE,
     DECODE,
     ACCESS,
-    RESPOND
+    RESPOND,
+    CANCEL
   } state_t;
 
   typedef enum logic [2:0] {
@@ -104,7 +111,7 @@ module csr_block (
   state_t      state;
   logic        request_sync;
   logic        request_live;
-  logic        discard;
+  logic [$clog2(CANCEL_CYCLES+1)-1:0] cancel_count;
 
   logic [15:0] command_addr;
   logic        command_we;
@@ -270,7 +277,7 @@ module csr_block (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state            <= IDLE;
-      discard          <= 1'b0;
+      cancel_count     <= '0;
       command_addr     <= '0;
       command_we       <= 1'b0;
       command_wdata    <= '0;
@@ -302,7 +309,6 @@ module csr_block (
         end
 
         DECODE: begin
-          discard <= 1'b0;
           if (!request_live) begin
             state <= IDLE;
           end else begin
@@ -344,22 +350,35 @@ module csr_block (
           end
         end
 
-        // A memory access in flight always runs to its done pulse. If the
-        // request was withdrawn meanwhile, the result is dropped.
+        // A request withdrawn before its done pulse is cancelled
         ACCESS: begin
-          if (!request_live) begin
-            discard <= 1'b1;
-          end
-          if (access_done) begin
+          if (access_done || !request_live) begin
             csr_req          <= 1'b0;
             map_req_held     <= 1'b0;
             hist_rd_req_held <= 1'b0;
-            if (discard || !request_live) begin
-              state <= IDLE;
-            end else begin
+          end
+          if (access_done) begin
+            if (request_live) begin
               xfer_ack <= 1'b1;
               state    <= RESPOND;
+            end else begin
+              state <= IDLE;
             end
+          end else if (!request_live) begin
+            cancel_count <= ($bits(cancel_count))'(CANCEL_CYCLES);
+            state        <= CANCEL;
+          end
+        end
+
+        // A withdrawn request is dropped at once. The arbiter or the
+        // histogram may have granted it at that same edge, so its done pulse
+        // is awaited for as long as such an access takes and its result is
+        // dropped. The beam map takes a request at the first edge, so a map
+        // access always runs to its done pulse.
+        CANCEL: begin
+          cancel_count <= cancel_count - 1'b1;
+          if (access_done || (target != TARGET_MAP && cancel_count == '0)) begin
+            state <= IDLE;
           end
         end
 
@@ -392,7 +411,7 @@ module csr_block (
   logic access_answer;
 
   assign decode_answer = (state == DECODE) && request_live && (target == TARGET_REGISTER || target == TARGET_NONE);
-  assign access_answer = (state == ACCESS) && access_done && !discard && request_live;
+  assign access_answer = (state == ACCESS) && access_done && request_live;
 
   always_ff @(posedge clk) begin
     if (decode_answer) begin
