@@ -71,7 +71,13 @@ reason = "four-phase handshake between cfg_clk and core_clk; request and acknowl
 [[crossing]]
 scheme = "qualified"
 from   = ["u_axi_slave.xfer_we", "u_axi_slave.xfer_addr", "u_axi_slave.xfer_wdata"]
-reason = "the request fields are held from before the request rises until the acknowledge is seen, and the core side takes them only after its synchronized request"
+reason = "the request fields are loaded as the request rises and then held until the next request, also through a cfg reset, and the core side takes them only after its synchronized request"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_rst_cfg_sync.stage2"]
+to     = ["u_csr.u_echo_sync.stage1"]
+reason = "the cfg side's view of the core reset, brought back to the register block through a two-stage synchronizer; after a core reset the block takes no request until it has seen that view fall and rise"
 
 [[crossing]]
 scheme = "qualified"
@@ -96,8 +102,8 @@ reason = "the cfg reset is asserted at once and released through its reset synch
 scheme = "reset"
 modes  = ["func"]
 from   = ["core_rst_n"]
-to     = ["u_core_rst_cfg_sync.stage1"]
-reason = "the cfg side sees the core reset only through two synchronous stages, asserted and released on cfg_clk"
+to     = ["u_core_rst_cfg_catch.stage1", "u_core_rst_cfg_catch.stage2"]
+reason = "a core reset of any width, also without cfg_clk, clears the cfg side's own reset synchronizer at once, which holds it until its second cfg_clk edge after release; u_core_rst_cfg_sync then takes that level through two cfg_clk stages to the slave"
 
 [[crossing]]
 scheme = "reset"

@@ -139,18 +139,19 @@ module axi_slave (
           end
         end
 
-        // Core reset ends the wait with an error
+        // A core reset seen before or with the acknowledge ends the wait
+        // with an error
         WAIT_ACK: begin
           if (ack_sync || !core_rst_cfg_n) begin
             xfer_req <= 1'b0;
             state    <= RESPOND;
             if (xfer_we) begin
               s_axi_bvalid <= 1'b1;
-              s_axi_bresp  <= (ack_sync && !xfer_error) ? RESP_OKAY : RESP_SLVERR;
+              s_axi_bresp  <= (ack_sync && core_rst_cfg_n && !xfer_error) ? RESP_OKAY : RESP_SLVERR;
             end else begin
               s_axi_rvalid <= 1'b1;
-              s_axi_rresp  <= (ack_sync && !xfer_error) ? RESP_OKAY : RESP_SLVERR;
-              s_axi_rdata  <= ack_sync ? xfer_rdata : '0;
+              s_axi_rresp  <= (ack_sync && core_rst_cfg_n && !xfer_error) ? RESP_OKAY : RESP_SLVERR;
+              s_axi_rdata  <= (ack_sync && core_rst_cfg_n) ? xfer_rdata : '0;
             end
           end
         end

@@ -8,6 +8,7 @@ module csr_block
   input  logic             clk,
   input  logic             rst_n,
   input  logic             cfg_rst_core_n,
+  input  logic             core_rst_cfg_n,
 
   // Handshake from the cfg domain
   input  logic             xfer_req,
@@ -95,7 +96,9 @@ module csr_block
     DECODE,
     ACCESS,
     RESPOND,
-    CANCEL
+    CANCEL,
+    WAIT_SEEN,
+    WAIT_CLEAR
   } state_t;
 
   typedef enum logic [2:0] {
@@ -111,6 +114,7 @@ module csr_block
   state_t      state;
   logic        request_sync;
   logic        request_live;
+  logic        core_rst_echo_n;
   logic [$clog2(CANCEL_CYCLES+1)-1:0] cancel_count;
 
   logic [15:0] command_addr;
@@ -155,6 +159,17 @@ module csr_block
 
   // A request that falls before it is acknowledged was withdrawn by a cfg reset
   assign request_live = request_sync & cfg_rst_core_n;
+
+  // The cfg side's view of the core reset, brought back. It comes out of a
+  // core reset high, so only a low that the cfg side really shows counts.
+  sync_cell #(
+    .RESET_VALUE (1'b1)
+  ) u_echo_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (core_rst_cfg_n),
+    .q     (core_rst_echo_n)
+  );
 
   // --------------------------------------------------------------------------
   // Address decode
@@ -276,7 +291,7 @@ module csr_block
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state            <= IDLE;
+      state            <= WAIT_SEEN;
       cancel_count     <= '0;
       command_addr     <= '0;
       command_we       <= 1'b0;
@@ -297,6 +312,22 @@ module csr_block
       hist_rd_addr     <= '0;
     end else begin
       case (state)
+
+        // After a core reset nothing is taken until the cfg side has shown
+        // that it saw the reset and has released it with no request up. A
+        // request accepted before the cfg side saw the reset ends there with
+        // SLVERR, so the core must never take it.
+        WAIT_SEEN: begin
+          if (!core_rst_echo_n) begin
+            state <= WAIT_CLEAR;
+          end
+        end
+
+        WAIT_CLEAR: begin
+          if (core_rst_echo_n && !request_sync) begin
+            state <= IDLE;
+          end
+        end
 
         // Request data is held by the cfg side while its request is up
         IDLE: begin

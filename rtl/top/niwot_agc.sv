@@ -126,6 +126,7 @@ module niwot_agc
   logic rst_n;
   logic cfg_rst_int_n;
   logic cfg_rst_core_n;
+  logic core_rst_caught_n;
   logic core_rst_cfg_n;
 
   clock_mux u_core_clk_mux (
@@ -156,7 +157,7 @@ module niwot_agc
     .rst_out_n (cfg_rst_int_n)
   );
 
-  // Each domain sees the other's reset only through two synchronous stages
+  // The core side sees the cfg reset only through two synchronous stages
   sync_cell #(
     .RESET_VALUE (1'b0)
   ) u_cfg_rst_core_sync (
@@ -166,12 +167,24 @@ module niwot_agc
     .q     (cfg_rst_core_n)
   );
 
+  // A core reset shorter than a cfg_clk cycle, or one without a clock, must
+  // still reach the slave, so the cfg side first catches it in a reset
+  // synchronizer of its own, which holds it until its second cfg_clk edge
+  // after release. Its output is data, not a reset, so it keeps the catch in
+  // test mode as well.
+  reset_sync u_core_rst_cfg_catch (
+    .clk       (cfg_clk_int),
+    .rst_in_n  (core_rst_n),
+    .test_mode (1'b0),
+    .rst_out_n (core_rst_caught_n)
+  );
+
   sync_cell #(
     .RESET_VALUE (1'b0)
   ) u_core_rst_cfg_sync (
     .clk   (cfg_clk_int),
     .rst_n (cfg_rst_int_n),
-    .d     (core_rst_n),
+    .d     (core_rst_caught_n),
     .q     (core_rst_cfg_n)
   );
 
@@ -698,6 +711,7 @@ module niwot_agc
     .clk            (clk),
     .rst_n          (rst_n),
     .cfg_rst_core_n (cfg_rst_core_n),
+    .core_rst_cfg_n (core_rst_cfg_n),
     .xfer_req       (xfer_req),
     .xfer_we        (xfer_we),
     .xfer_addr      (xfer_addr),
