@@ -54,6 +54,8 @@ module axi_slave (
   logic awready;
   logic read_fire;
   logic write_fire;
+  logic write_waiting;
+  logic write_turn;
 
   // --------------------------------------------------------------------------
   // Acknowledge from the core domain
@@ -78,8 +80,9 @@ module axi_slave (
   assign s_axi_awready = awready & core_rst_cfg_n;
   assign s_axi_wready  = awready & core_rst_cfg_n;
 
-  assign read_fire  = s_axi_arready & s_axi_arvalid;
-  assign write_fire = s_axi_awready & s_axi_awvalid & s_axi_wvalid;
+  assign read_fire     = s_axi_arready & s_axi_arvalid;
+  assign write_fire    = s_axi_awready & s_axi_awvalid & s_axi_wvalid;
+  assign write_waiting = s_axi_awvalid & s_axi_wvalid;
 
   // --------------------------------------------------------------------------
   // Transaction state
@@ -90,6 +93,7 @@ module axi_slave (
       state        <= IDLE;
       arready      <= 1'b0;
       awready      <= 1'b0;
+      write_turn   <= 1'b0;
       xfer_req     <= 1'b0;
       s_axi_rvalid <= 1'b0;
       s_axi_rresp  <= RESP_OKAY;
@@ -99,13 +103,14 @@ module axi_slave (
     end else begin
       case (state)
 
-        // Reads first, and nothing new until the last acknowledge has fallen
+        // A waiting read and a waiting write take turns, and nothing new
+        // starts until the last acknowledge has fallen
         IDLE: begin
           if (core_rst_cfg_n && !ack_sync) begin
-            if (s_axi_arvalid) begin
+            if (s_axi_arvalid && !(write_turn && write_waiting)) begin
               arready <= 1'b1;
               state   <= TAKE_READ;
-            end else if (s_axi_awvalid && s_axi_wvalid) begin
+            end else if (write_waiting) begin
               awready <= 1'b1;
               state   <= TAKE_WRITE;
             end
@@ -115,8 +120,9 @@ module axi_slave (
         TAKE_READ: begin
           arready <= 1'b0;
           if (read_fire) begin
-            xfer_req <= 1'b1;
-            state    <= WAIT_ACK;
+            xfer_req   <= 1'b1;
+            write_turn <= 1'b1;
+            state      <= WAIT_ACK;
           end else begin
             state <= IDLE;
           end
@@ -126,6 +132,7 @@ module axi_slave (
         TAKE_WRITE: begin
           awready <= 1'b0;
           if (write_fire) begin
+            write_turn <= 1'b0;
             if (s_axi_wstrb == 4'hF) begin
               xfer_req <= 1'b1;
               state    <= WAIT_ACK;
