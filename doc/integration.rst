@@ -386,7 +386,9 @@ the lane data inputs.
 ``core_rst_n``, ``cfg_rst_n`` and the 16 ``rx_rst_n_N`` are independent and
 may be asserted at any time without a clock. Each is released through a
 two-stage synchronizer of its own domain. No sequencing between the resets is
-required. A lane reset is asserted at once, also while its ``rx_clk_N`` is
+required, and no reset has a minimum width in cycles: a pulse shorter than a
+cycle of any clock, or one given while the clocks are stopped, takes full
+effect. A lane reset is asserted at once, also while its ``rx_clk_N`` is
 stopped, and released on the second ``rx_clk_N`` edge after the pin. After a
 core reset the block initializes its gains in 512 core cycles before any port
 joins the lockstep (specification, section 3.1). The behaviour of each reset

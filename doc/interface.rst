@@ -613,7 +613,8 @@ sample has written.
 =====================
 
 The slave handles one transaction at a time. A write is taken when both its
-address and its data are valid, and a waiting read goes first when both wait.
+address and its data are valid. A read and a write that wait together take
+turns, in the order that section 6 gives.
 ``READY`` signals never depend combinationally on ``VALID``. A response is held
 until the master takes it. Accesses to the partition memories, the histogram
 and the beam map take a variable number of cycles, because they wait for
@@ -625,9 +626,16 @@ and 4, or writes a read-only word. Register addresses 0x0030 to 0x0FFF, the
 histogram window above 0x83FC and the map window above 0x91FC are outside.
 A write with a strobe other than 4'hF ends with SLVERR in the ``cfg_clk``
 domain and never reaches the core. Only bits [15:0] of a write are carried to
-the core, and no writable field lies above them. While the core domain is in
-reset, the slave accepts nothing, and a transaction already accepted ends with
-SLVERR. Until ``init_done`` is set, accesses to the partition memories wait.
+the core, and no writable field lies above them. Until ``init_done`` is set,
+accesses to the partition memories wait.
+
+While the slave sees a core reset, which it does for a pulse of any width, it
+accepts nothing and ends a transaction already accepted with SLVERR. A
+transaction whose acknowledge from the core reached the slave first ends as if
+it had been answered just before the reset (specification, section 3.1). A
+cfg reset drops a transaction in progress without a response. A write cut by
+it lands whole or not at all, and a memory access that its resource has not
+yet granted is dropped (specification, section 3.2).
 
 6 Access ordering
 =================
@@ -642,6 +650,11 @@ which gives the outcome or states that the order is free.
    * - Resource
      - Requests that meet
      - Outcome
+   * - AXI4-Lite slave
+     - A waiting read and a waiting write
+     - They take turns. The channel that was not taken last goes first, and a
+       read after a cfg reset, so each waits for at most one transaction of
+       the other beyond the one in progress.
    * - Memory-access bus of one partition
      - AGC engine and host
      - An engine request already in the holding register goes first. A

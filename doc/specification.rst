@@ -127,8 +127,10 @@ asserted asynchronously in its own domain and released through a two-stage
 reset synchronizer of that domain. A reset reaches any other domain only
 through two synchronous stages and clears state there synchronously, so no
 reset pin of a ``core_clk`` register is ever driven by a lane or ``cfg``
-reset. In ``test_mode`` the reset synchronizers pass their input straight
-through.
+reset. In front of its two ``cfg_clk`` stages the core reset is caught by a
+reset synchronizer of the ``cfg`` domain, so that a pulse of any width
+reaches the cfg side (section 3.1). In ``test_mode`` the reset synchronizers
+that drive reset pins pass their input straight through.
 
 3.1 Core reset
 --------------
@@ -147,21 +149,44 @@ engine and host accesses to the partition memories also wait for
 
 Memory contents other than the gains are not cleared. The page-valid flags,
 the histogram first-touch flags and the identity beam map make sure that no
-stale word is used. The cfg side sees the core reset through a synchronizer
-and, while it is low, answers every accepted AXI4-Lite transaction with SLVERR
-and accepts no new one.
+stale word is used.
+
+The cfg side catches a core reset of any width, also one given while
+``cfg_clk`` is stopped, in its own reset synchronizer, which holds it until
+the second ``cfg_clk`` edge after the pin rises, and takes it through two more
+``cfg_clk`` stages. The AXI4-Lite slave therefore sees the reset from the
+second ``cfg_clk`` edge after the pin falls until the fourth after it rises.
+In that time it accepts no transaction and ends every accepted one with
+SLVERR. A transaction whose acknowledge from the core reached the slave first
+ends as if it had been answered just before the reset. After its own reset
+the register block takes no request until it has seen the slave's view of the
+reset fall and rise again with no request up, so the core never carries out a
+transaction that the slave ends with SLVERR. Whatever the core wrote for such
+a transaction before the reset is cleared by the reset, apart from beam-map
+words, which a core reset leaves stale in any case.
 
 3.2 Configuration reset
 -----------------------
 
 A ``cfg_rst_n`` reset clears the AXI4-Lite slave and drops any transaction in
-progress without a response. The core side sees the reset through a
-synchronizer and drops its pending request and response, so a transaction
-that spans the reset never completes later with stale data. A write that has
-reached its register or its memory bus when the core sees the reset may still
-land, and the host reads the word back to know whether it did. Registers,
-memories, lanes and beams are not affected. The first transaction after
-release is accepted normally.
+progress without a response. The request to the core falls at once, while the
+address, data and direction of the last request are held, so the core takes
+either the whole request or none of it. The core side sees the reset through
+a synchronizer, which can miss a pulse shorter than a core cycle, and in every
+case as the fall of the request. It then drops its pending request and
+response, so a transaction that spans the reset never completes later with
+stale data.
+
+A host access that the memory-access arbiter or the histogram has not yet
+granted is dropped, also one that waits for ``init_done``, behind the
+engine's lock or for a histogram swap. An access already granted runs to its
+done pulse, and its result is dropped. The beam map takes a host access at
+the edge after it is raised, so a map access always runs to its done pulse. A
+write that has reached its register, its memory bus or the beam map when the
+core sees the reset may therefore still land, whole, and the host reads the
+word back to know whether it did. The reset itself does not affect registers,
+memories, lanes or beams. The first transaction after release is accepted
+normally.
 
 3.3 Lane reset
 --------------
