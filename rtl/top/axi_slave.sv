@@ -61,8 +61,11 @@ module axi_slave (
   // Acknowledge from the core domain
   // --------------------------------------------------------------------------
 
+  // Held high through a cfg reset, so that IDLE starts nothing until the
+  // core's last acknowledge is seen to fall and no stale one answers a new
+  // request
   sync_cell #(
-    .RESET_VALUE (1'b0)
+    .RESET_VALUE (1'b1)
   ) u_ack_sync (
     .clk   (clk),
     .rst_n (rst_n),
