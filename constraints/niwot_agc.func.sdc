@@ -98,6 +98,15 @@ set_max_delay 6.0 -ignore_clock_latency -from $response_fields -to $response_tak
 # Held data and synchronized acknowledge need no hold check; the bound above stays.
 set_false_path -hold -from $response_fields -to $response_takers
 
+set reset_view  [get_cells u_core_rst_cfg_sync?stage2*]
+set reset_echo  [get_cells u_csr?u_echo_sync?stage1*]
+
+# The cfg side's view of the core reset returns to core_clk through a
+# synchronizer and is bounded like the request.
+set_max_delay 6.0 -ignore_clock_latency -from $reset_view -to $reset_echo
+# A synchronized level needs no hold check; the bound above stays.
+set_false_path -hold -from $reset_view -to $reset_echo
+
 # ----------------------------------------------------------------------------
 # Asynchronous inputs
 # ----------------------------------------------------------------------------
