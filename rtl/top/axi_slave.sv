@@ -54,13 +54,18 @@ module axi_slave (
   logic awready;
   logic read_fire;
   logic write_fire;
+  logic write_waiting;
+  logic write_turn;
 
   // --------------------------------------------------------------------------
   // Acknowledge from the core domain
   // --------------------------------------------------------------------------
 
+  // Held high through a cfg reset, so that IDLE starts nothing until the
+  // core's last acknowledge is seen to fall and no stale one answers a new
+  // request
   sync_cell #(
-    .RESET_VALUE (1'b0)
+    .RESET_VALUE (1'b1)
   ) u_ack_sync (
     .clk   (clk),
     .rst_n (rst_n),
@@ -78,8 +83,9 @@ module axi_slave (
   assign s_axi_awready = awready & core_rst_cfg_n;
   assign s_axi_wready  = awready & core_rst_cfg_n;
 
-  assign read_fire  = s_axi_arready & s_axi_arvalid;
-  assign write_fire = s_axi_awready & s_axi_awvalid & s_axi_wvalid;
+  assign read_fire     = s_axi_arready & s_axi_arvalid;
+  assign write_fire    = s_axi_awready & s_axi_awvalid & s_axi_wvalid;
+  assign write_waiting = s_axi_awvalid & s_axi_wvalid;
 
   // --------------------------------------------------------------------------
   // Transaction state
@@ -90,10 +96,8 @@ module axi_slave (
       state        <= IDLE;
       arready      <= 1'b0;
       awready      <= 1'b0;
+      write_turn   <= 1'b0;
       xfer_req     <= 1'b0;
-      xfer_we      <= 1'b0;
-      xfer_addr    <= '0;
-      xfer_wdata   <= '0;
       s_axi_rvalid <= 1'b0;
       s_axi_rresp  <= RESP_OKAY;
       s_axi_rdata  <= '0;
@@ -102,13 +106,14 @@ module axi_slave (
     end else begin
       case (state)
 
-        // Reads first, and nothing new until the last acknowledge has fallen
+        // A waiting read and a waiting write take turns, and nothing new
+        // starts until the last acknowledge has fallen
         IDLE: begin
           if (core_rst_cfg_n && !ack_sync) begin
-            if (s_axi_arvalid) begin
+            if (s_axi_arvalid && !(write_turn && write_waiting)) begin
               arready <= 1'b1;
               state   <= TAKE_READ;
-            end else if (s_axi_awvalid && s_axi_wvalid) begin
+            end else if (write_waiting) begin
               awready <= 1'b1;
               state   <= TAKE_WRITE;
             end
@@ -118,10 +123,9 @@ module axi_slave (
         TAKE_READ: begin
           arready <= 1'b0;
           if (read_fire) begin
-            xfer_req  <= 1'b1;
-            xfer_we   <= 1'b0;
-            xfer_addr <= s_axi_araddr;
-            state     <= WAIT_ACK;
+            xfer_req   <= 1'b1;
+            write_turn <= 1'b1;
+            state      <= WAIT_ACK;
           end else begin
             state <= IDLE;
           end
@@ -131,12 +135,10 @@ module axi_slave (
         TAKE_WRITE: begin
           awready <= 1'b0;
           if (write_fire) begin
+            write_turn <= 1'b0;
             if (s_axi_wstrb == 4'hF) begin
-              xfer_req   <= 1'b1;
-              xfer_we    <= 1'b1;
-              xfer_addr  <= s_axi_awaddr;
-              xfer_wdata <= s_axi_wdata[15:0];
-              state      <= WAIT_ACK;
+              xfer_req <= 1'b1;
+              state    <= WAIT_ACK;
             end else begin
               s_axi_bvalid <= 1'b1;
               s_axi_bresp  <= RESP_SLVERR;
@@ -147,18 +149,19 @@ module axi_slave (
           end
         end
 
-        // Core reset ends the wait with an error
+        // A core reset seen before or with the acknowledge ends the wait
+        // with an error
         WAIT_ACK: begin
           if (ack_sync || !core_rst_cfg_n) begin
             xfer_req <= 1'b0;
             state    <= RESPOND;
             if (xfer_we) begin
               s_axi_bvalid <= 1'b1;
-              s_axi_bresp  <= (ack_sync && !xfer_error) ? RESP_OKAY : RESP_SLVERR;
+              s_axi_bresp  <= (ack_sync && core_rst_cfg_n && !xfer_error) ? RESP_OKAY : RESP_SLVERR;
             end else begin
               s_axi_rvalid <= 1'b1;
-              s_axi_rresp  <= (ack_sync && !xfer_error) ? RESP_OKAY : RESP_SLVERR;
-              s_axi_rdata  <= ack_sync ? xfer_rdata : '0;
+              s_axi_rresp  <= (ack_sync && core_rst_cfg_n && !xfer_error) ? RESP_OKAY : RESP_SLVERR;
+              s_axi_rdata  <= (ack_sync && core_rst_cfg_n) ? xfer_rdata : '0;
             end
           end
         end
@@ -179,6 +182,24 @@ module axi_slave (
         end
 
       endcase
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Request fields
+  // --------------------------------------------------------------------------
+
+  // No reset here. The core may still take the fields for two core edges
+  // after a cfg reset has withdrawn the request, so they keep the last one.
+  always_ff @(posedge clk) begin
+    if (state == TAKE_READ && read_fire) begin
+      xfer_we   <= 1'b0;
+      xfer_addr <= s_axi_araddr;
+    end
+    if (state == TAKE_WRITE && write_fire && s_axi_wstrb == 4'hF) begin
+      xfer_we    <= 1'b1;
+      xfer_addr  <= s_axi_awaddr;
+      xfer_wdata <= s_axi_wdata[15:0];
     end
   end
 

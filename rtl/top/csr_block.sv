@@ -2,10 +2,13 @@
 // csr_block.sv : register map and memory windows on core_clk
 // ============================================================================
 
-module csr_block (
+module csr_block
+  import niwot_pkg::*;
+(
   input  logic             clk,
   input  logic             rst_n,
   input  logic             cfg_rst_core_n,
+  input  logic             core_rst_cfg_n,
 
   // Handshake from the cfg domain
   input  logic             xfer_req,
@@ -84,11 +87,18 @@ module csr_block (
   localparam logic [3:0] REG_FSYNC_STAMP  = 4'hA;
   localparam logic [3:0] REG_WINDOW_STAMP = 4'hB;
 
-  typedef enum logic [1:0] {
+  // Launch to done pulse of the slowest access that can be granted at the
+  // edge its request is withdrawn, a partition read through the arbiter
+  localparam int CANCEL_CYCLES = MEM_RD_LATENCY + 2;
+
+  typedef enum logic [2:0] {
     IDLE,
     DECODE,
     ACCESS,
-    RESPOND
+    RESPOND,
+    CANCEL,
+    WAIT_SEEN,
+    WAIT_CLEAR
   } state_t;
 
   typedef enum logic [2:0] {
@@ -104,7 +114,8 @@ module csr_block (
   state_t      state;
   logic        request_sync;
   logic        request_live;
-  logic        discard;
+  logic        core_rst_echo_n;
+  logic [$clog2(CANCEL_CYCLES+1)-1:0] cancel_count;
 
   logic [15:0] command_addr;
   logic        command_we;
@@ -148,6 +159,17 @@ module csr_block (
 
   // A request that falls before it is acknowledged was withdrawn by a cfg reset
   assign request_live = request_sync & cfg_rst_core_n;
+
+  // The cfg side's view of the core reset, brought back. It comes out of a
+  // core reset high, so only a low that the cfg side really shows counts.
+  sync_cell #(
+    .RESET_VALUE (1'b1)
+  ) u_echo_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (core_rst_cfg_n),
+    .q     (core_rst_echo_n)
+  );
 
   // --------------------------------------------------------------------------
   // Address decode
@@ -269,8 +291,8 @@ module csr_block (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state            <= IDLE;
-      discard          <= 1'b0;
+      state            <= WAIT_SEEN;
+      cancel_count     <= '0;
       command_addr     <= '0;
       command_we       <= 1'b0;
       command_wdata    <= '0;
@@ -291,6 +313,22 @@ module csr_block (
     end else begin
       case (state)
 
+        // After a core reset nothing is taken until the cfg side has shown
+        // that it saw the reset and has released it with no request up. A
+        // request accepted before the cfg side saw the reset ends there with
+        // SLVERR, so the core must never take it.
+        WAIT_SEEN: begin
+          if (!core_rst_echo_n) begin
+            state <= WAIT_CLEAR;
+          end
+        end
+
+        WAIT_CLEAR: begin
+          if (core_rst_echo_n && !request_sync) begin
+            state <= IDLE;
+          end
+        end
+
         // Request data is held by the cfg side while its request is up
         IDLE: begin
           if (request_live) begin
@@ -302,7 +340,6 @@ module csr_block (
         end
 
         DECODE: begin
-          discard <= 1'b0;
           if (!request_live) begin
             state <= IDLE;
           end else begin
@@ -344,22 +381,35 @@ module csr_block (
           end
         end
 
-        // A memory access in flight always runs to its done pulse. If the
-        // request was withdrawn meanwhile, the result is dropped.
+        // A request withdrawn before its done pulse is cancelled
         ACCESS: begin
-          if (!request_live) begin
-            discard <= 1'b1;
-          end
-          if (access_done) begin
+          if (access_done || !request_live) begin
             csr_req          <= 1'b0;
             map_req_held     <= 1'b0;
             hist_rd_req_held <= 1'b0;
-            if (discard || !request_live) begin
-              state <= IDLE;
-            end else begin
+          end
+          if (access_done) begin
+            if (request_live) begin
               xfer_ack <= 1'b1;
               state    <= RESPOND;
+            end else begin
+              state <= IDLE;
             end
+          end else if (!request_live) begin
+            cancel_count <= ($bits(cancel_count))'(CANCEL_CYCLES);
+            state        <= CANCEL;
+          end
+        end
+
+        // A withdrawn request is dropped at once. The arbiter or the
+        // histogram may have granted it at that same edge, so its done pulse
+        // is awaited for as long as such an access takes and its result is
+        // dropped. The beam map takes a request at the first edge, so a map
+        // access always runs to its done pulse.
+        CANCEL: begin
+          cancel_count <= cancel_count - 1'b1;
+          if (access_done || (target != TARGET_MAP && cancel_count == '0)) begin
+            state <= IDLE;
           end
         end
 
@@ -392,7 +442,7 @@ module csr_block (
   logic access_answer;
 
   assign decode_answer = (state == DECODE) && request_live && (target == TARGET_REGISTER || target == TARGET_NONE);
-  assign access_answer = (state == ACCESS) && access_done && !discard && request_live;
+  assign access_answer = (state == ACCESS) && access_done && request_live;
 
   always_ff @(posedge clk) begin
     if (decode_answer) begin
@@ -516,6 +566,14 @@ module csr_block (
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
+
+  // The request fields cross without synchronizers and are taken in IDLE at
+  // the first edge that sees a live request, so they must not have moved
+  // since the edge before
+  a_request_fields_held : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    (state == IDLE && request_live) |-> $stable({xfer_we, xfer_addr, xfer_wdata})
+  );
 
   // The response crosses into cfg_clk without synchronizers, so it must hold
   // while the acknowledge is up
