@@ -337,6 +337,26 @@ without macros.
      - not finished (whole fill)
      - 32,584
      - 561,003
+   * - R27
+     - 3690e01 (trial, eight threads, AMD EPYC machine)
+     - agc_port, routed, sign-off but record, Metal5 straps
+     - +0.153
+     - 0
+     - +0.057
+     - 0
+     - 0
+     - 20,287 (global route)
+     - 369,263
+   * - R27
+     - 3690e01 (trial, four threads, AMD EPYC machine)
+     - niwot_agc, routed, ECO, sign-off without the function checks and drc
+     - +0.063
+     - 0
+     - +0.078
+     - 0
+     - not run
+     - 32,493 (global route)
+     - 559,635
 
 2 Records
 =========
@@ -370,6 +390,7 @@ they were made.
 - `R24 The top's strip from its data flow <r24_top_strip.rst>`_
 - `R25 Leaf clock buffers of the top's tree <r25_leaf_buffers.rst>`_
 - `R26 Shift-mode timing views of the partition <r26_shift_views.rst>`_
+- `R27 Metal5 straps in the partition's grid <r27_partition_metal5.rst>`_
 
 3 RTL freeze
 ============
