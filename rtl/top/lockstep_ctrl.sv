@@ -86,10 +86,11 @@ module lockstep_ctrl
     end
   end
 
-  // Position of this read, a restart begins a new window
+  // Position of this read. A restart begins a new window on the page of the
+  // cut one, because the engine may still be reading the other page.
   assign read_slot   = restart ? 7'd0 : slot_count;
   assign read_first  = restart || (frame_count == 6'd0);
-  assign read_page   = restart ? !lock_page : page_count;
+  assign read_page   = page_count;
   assign window_next = read_next && (read_slot == 7'd0) && read_first;
 
   // --------------------------------------------------------------------------
@@ -105,7 +106,6 @@ module lockstep_ctrl
       slot_count <= read_slot + 7'd1;
       if (restart) begin
         frame_count <= '0;
-        page_count  <= read_page;
       end else if (slot_count == 7'(SLOTS - 1)) begin
         frame_count <= frame_count + 6'd1;
         if (frame_count == 6'(FRAMES_PER_WINDOW - 1)) begin
