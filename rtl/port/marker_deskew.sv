@@ -122,12 +122,17 @@ module marker_deskew #(
   // every lane). A running lane also delivers a word every rx cycle, so at
   // least one more word becomes visible before E0 even when a synchronizer
   // resolves late. A read therefore needs as many words as reads in flight.
-  // A lane that stops without a reset then runs empty and its port
-  // re-aligns, instead of stalling every port.
+  // The top also reads without eb_ready after three cycles with no read.
+  // When neither pre_read nor e0_read holds a read, the two reads not yet
+  // seen here are therefore both counted.
   logic             ready_last;
+  logic             read_unseen;
   logic [1:0]       ready_count;
 
-  assign ready_count = {1'b0, pre_read} + {1'b0, eb_ready} + {1'b0, ready_last};
+  assign read_unseen = !pre_read && !e0_read;
+  assign ready_count = {1'b0, pre_read}
+                     + {1'b0, eb_ready || read_unseen}
+                     + {1'b0, ready_last || read_unseen};
 
   for (genvar n = 0; n < 4; n++) begin : g_lane
     assign lane_valid[n]    = head_fill[n] != '0;

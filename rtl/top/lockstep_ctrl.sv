@@ -45,12 +45,22 @@ module lockstep_ctrl
   logic       active;
   logic       all_ready;
 
+  // After three cycles without a read none is in flight, so every running
+  // lane has a word at E0 and every running port counts as ready. A lane
+  // whose clock stopped then meets the read empty and its port leaves, also
+  // where the ready outputs of several such ports alternate.
+  logic       read_delay_1;
+  logic       read_delay_2;
+  logic       read_stalled;
+
+  assign read_stalled = !lock_read && !read_delay_1 && !read_delay_2;
+
   assign running   = eb_run | lock_join | join_delay_1 | join_delay_2;
   assign waiting   = port_enable & eb_wait & ~running;
   assign joinable  = waiting & eb_join;
   assign blocked   = waiting & ~eb_join;
   assign active    = |running;
-  assign all_ready = &(eb_ready | ~running);
+  assign all_ready = &(eb_ready | ~running | {4{read_stalled}});
 
   // --------------------------------------------------------------------------
   // Read and join rule
@@ -124,6 +134,8 @@ module lockstep_ctrl
       lock_wfirst  <= 1'b0;
       join_delay_1 <= '0;
       join_delay_2 <= '0;
+      read_delay_1 <= 1'b0;
+      read_delay_2 <= 1'b0;
       window_start <= 1'b0;
       window_count <= '0;
     end else begin
@@ -131,6 +143,8 @@ module lockstep_ctrl
       lock_join    <= join_next;
       join_delay_1 <= lock_join;
       join_delay_2 <= join_delay_1;
+      read_delay_1 <= lock_read;
+      read_delay_2 <= read_delay_1;
       window_start <= window_next;
       if (read_next) begin
         lock_slot   <= read_slot;
