@@ -283,10 +283,11 @@ module marker_deskew #(
   // Checks
   // --------------------------------------------------------------------------
 
-  // Common read of a running port never finds a lane empty
-  a_run_read_not_empty : assert property (
+  // A read that finds a lane empty, as after its rx_clk stopped, takes the
+  // port out as a marker disagreement
+  a_empty_read_leaves : assert property (
     @(posedge clk) disable iff (!rst_n)
-    run_read |-> (&lane_valid)
+    (run_read && !(&lane_valid)) |-> (marker_error && !(|next_run))
   );
 
   // Lost write in a running port is flagged

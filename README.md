@@ -211,9 +211,6 @@ The integration notes (`doc/integration.rst`) describe the hand-off views.
   neither the bounds' two-frame case nor spreads between 6 and 10 words were
   run. The configuration and lane resets ran with one seed in the bench and
   12 more outside it.
-- The assertion `read_latency` of `memory_port` fails falsely on a core
-  reset shorter than about five cycles that cuts a read in flight, since it
-  looks five cycles back across the reset. The bench's resets are longer.
 - The 400 µm strip is not yet signed off as a whole. Its build (record R24,
   with the shift views and the leaf buffers) passed every sign-off check
   but `clocks`, whose slew at 32 clock pins read 193 ps against 150 ps on
