@@ -337,6 +337,12 @@ a running lane delivers a word every ``rx_clk_N`` cycle, so at least one more
 word becomes visible before E0. A port is ready when all four lanes are ready
 and none is in reset.
 
+After three cycles without a common read no read is in flight, and the top
+then counts every running port as ready, whatever its ready output. A
+partition sees a read two cycles after the top issues it. When its input
+register of the common read has held no read for two cycles, it therefore
+counts the two reads it cannot see yet, and the count is 2.
+
 The other thresholds are given in the following table, with their reasons.
 
 .. list-table::
@@ -401,8 +407,10 @@ frame start. When no port runs, the slot and frame counters restart with the
 next join at slot 0 of a new window.
 
 A lane whose ``rx_clk_N`` stops without a reset runs empty within a few
-cycles, because the ready count falls to 0 after skipped reads, and its port
-leaves the lockstep with a marker disagreement instead of stalling every port.
+cycles. Outside a hold at a frame start, the top issues a common read at the
+latest after three cycles without one (section 5.2). That read finds the lane
+empty, and the port leaves the lockstep with a marker disagreement instead of
+stalling every port. This holds for any number of ports with a stopped lane.
 The port then waits and can never become joinable, so it holds the common read
 at every frame start until a running port reports ``eb_full``. The running
 ports keep their samples but lose their margin for drift. The host avoids this
@@ -429,7 +437,9 @@ joins with the first read of a window therefore has a valid page, and the next
 pass uses it. A page that is not valid is skipped by the engine and the
 histogram, so a window in which a port joins after its first read changes no
 gain of that port and adds no count. A window cut short by a restart
-(section 5.4) leaves no valid page.
+(section 5.4) leaves no valid page. The restarted window writes the page of the
+cut window, so the finished page of the previous window stays intact for a
+pass that is still reading it.
 
 5.6 Restart and rejoin times
 ----------------------------
