@@ -2993,7 +2993,7 @@ module niwot_agc_tb;
       port_ppm[p] = 200.0;
     end
     set_skew();
-    run_cycles = 36000;
+    run_cycles = 52000;
     load_case();
     start_up();
     wait_init_done();
@@ -3157,6 +3157,84 @@ module niwot_agc_tb;
     check(restart <= 830, "short_core_reset_restart_time");
     wait_cycles(300);
     check(mismatches == 0 && misaligned == 0, "short_core_reset_output_equals_model");
+
+    restart_in_pass();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Restart of every port inside an engine pass
+  // --------------------------------------------------------------------------
+
+  // Every sample is I = 300, Q = 200, so every window sum gives P = 183, and
+  // with AGC_TARGET 183 a pass leaves every gain at 4096, also the pass that
+  // a restart of the lockstep cuts. The pass of window 1 is the only one
+  // counted into the bank made readable after it.
+  task automatic restart_in_pass();
+    logic [31:0] data;
+    logic [31:0] command;
+    int          ok;
+    int          pair [5] = '{0, 32, 64, 96, 127};
+
+    @(posedge bench_clk);
+    #1;
+    core_assert("restart_in_pass");
+    case_name = "flat";
+    load_case();
+    core_release("restart_in_pass", 8, -1);
+    agc_on = 1'b1;
+    reg_write(16'h0014, 32'd183);
+    reg_write(16'h0018, 32'd5000);
+    wait_init_done();
+    wait_all_running(3000, "restart_in_pass_ports_join");
+
+    // Every lane reset for 4 cycles, 300 cycles into the pass
+    wait_window(1);
+    wait_cycles(300);
+    for (int p = 0; p < 4; p++) begin
+      port_may_drop[p] = 1'b1;
+    end
+    @(posedge bench_clk);
+    #1;
+    for (int lane = 0; lane < 16; lane++) begin
+      rx_rst_n[lane] = 1'b0;
+    end
+    wait_cycles(4);
+    for (int lane = 0; lane < 16; lane++) begin
+      rx_rst_n[lane] = 1'b1;
+    end
+    wait_all_running(3000, "restart_in_pass_ports_rejoin");
+    for (int p = 0; p < 4; p++) begin
+      port_may_drop[p] = 1'b0;
+    end
+
+    // Histogram of the cut pass, swapped once the pass has ended
+    reg_write(16'h0008, 32'h2);
+    command = 32'h2;
+    for (int n = 0; n < 2000 && command[1]; n++) begin
+      reg_read(16'h0008, command);
+    end
+    reg_read(16'h8000 + 16'(4 * 183), data);
+    $display("NOTE restart_in_pass: bin 183 holds %0d counts of the cut pass", data);
+    check(!command[1] && data === 32'd1024, "restart_in_pass_bin_183_counts_every_sub_channel");
+
+    // Gains of pairs before and after the pass's position at the restart
+    ok = 0;
+    for (int p = 0; p < 4; p++) begin
+      for (int n = 0; n < 5; n++) begin
+        for (int h = 0; h < 2; h++) begin
+          reg_read(16'h4000 + 16'(4 * (256 * p + 2 * pair[n] + h)), data);
+          if (data === 32'd4096) begin
+            ok++;
+          end else begin
+            $display("NOTE restart_in_pass: gain of port %0d sub-channel %0d reads %0d after the cut pass", p,
+                     2 * pair[n] + h, data);
+          end
+        end
+      end
+    end
+    check(ok == 40, "restart_in_pass_gains_stay_4096");
+    wait_cycles(300);
+    check(mismatches == 0 && misaligned == 0, "restart_in_pass_output_equals_model");
   endtask
 
   // --------------------------------------------------------------------------

@@ -253,6 +253,57 @@ def build_case(name, frames, rng, host_ports, start_gains=None):
 GAIN_UNITY = model.GAIN_UNITY
 
 
+# ----------------------------------------------------------------------------
+# Flat case
+# ----------------------------------------------------------------------------
+
+# Every sample is I = 300, Q = 200, so every window sum is 8,320,000 and
+# P = 183. Under AGC_TARGET 183 a correct pass leaves every gain at unity,
+# and AGC_STEP 5000 makes any pass over a wrong sum show in the gain.
+FLAT_SAMPLE = (300, 200)
+FLAT_TARGET = 183
+FLAT_STEP = 5000
+
+
+def build_flat_case(name):
+    frames = [[[FLAT_SAMPLE] * model.SUBS for _ in range(PERIOD)] for _ in range(model.PORTS)]
+    block = model.Block()
+    block.axi_write(model.REG_CONTROL, 0xF1)
+    block.axi_write(model.REG_AGC_TARGET, FLAT_TARGET)
+    block.axi_write(model.REG_AGC_STEP, FLAT_STEP)
+    results = [block.run_window(window_samples(frames)) for _ in range(PASSES)]
+    for n, result in enumerate(results):
+        if (result.gain_new != GAIN_UNITY).any() or (result.hold_new != 0).any() or result.overload.any():
+            raise SystemExit(f"{name}: pass {n} moves a gain")
+        if (result.log_power != FLAT_TARGET).any():
+            raise SystemExit(f"{name}: log-power other than {FLAT_TARGET}")
+
+    # Every table is the unity table, and frames are alike, so any stream
+    # index of a joining port gives the same words
+    words = pair_words(results[0], False)
+    stim = []
+    for port in range(model.PORTS):
+        for frame in range(PERIOD):
+            for k in range(model.PAIRS):
+                even = frames[port][frame][2 * k]
+                odd = frames[port][frame][2 * k + 1]
+                stim.append(model.pack_pair(even[0], even[1], odd[0], odd[1]))
+    hist = []
+    for port in range(model.PORTS):
+        counts = [0] * 256
+        for sub in range(model.SUBS):
+            counts[int(results[0].log_power[port, sub])] += 1
+        hist.extend(counts)
+    acc = [int(results[0].power[port, sub]) for port in range(model.PORTS) for sub in range(model.SUBS)] * 3
+
+    write_hex(f"{name}_stim.hex", stim, 12)
+    write_hex(f"{name}_exp.hex", words * TABLES, 12)
+    write_hex(f"{name}_gain.hex", [GAIN_UNITY] * (TABLES * model.PORTS * model.SUBS), 4)
+    write_hex(f"{name}_hist.hex", hist, 8)
+    write_hex(f"{name}_acc.hex", acc, 8)
+    write_hex(f"{name}_hold.hex", [0] * (2 * TABLES * model.PORTS * model.SUBS), 4)
+
+
 def write_hex(file_name, words, digits):
     with open(os.path.join(HERE, file_name), "w") as handle:
         handle.write(HEADER)
@@ -274,6 +325,7 @@ def main():
     # saturate, so that overloads load the hold-off counts
     start = [list(host[1]) if port == 1 else [GAIN_UNITY] * model.SUBS for port in range(model.PORTS)]
     build_case("holdoff", mixed, rng, host_ports=(), start_gains=start)
+    build_flat_case("flat")
 
 
 if __name__ == "__main__":
