@@ -302,6 +302,12 @@ module niwot_agc_tb;
   bit     lane_junk [16];
   bit     lane_window;
 
+  // A lane clock makes no rising edge at or after its stop time. It starts
+  // again on a new phase once the stop time is moved past the present.
+  localparam real NO_STOP = 1.0e15;
+
+  real    lane_stop_time [16];
+
   // Lane index at the core reset release of start_up, from which the write
   // pointers count over their 2 x 24 states
   localparam int EB_STATES = 48;
@@ -356,6 +362,12 @@ module niwot_agc_tb;
         // times low; the average frequency stays exact, the jitter is 0.5 ns
         rise_time = real'($rtoi(edge_time + 0.5));
         #(rise_time - $realtime);
+        if (rise_time >= lane_stop_time[lane]) begin
+          wait (lane_stop_time[lane] > $realtime);
+          edge_time = $realtime + lane_phase[lane];
+          rise_time = real'($rtoi(edge_time + 0.5));
+          #(rise_time - $realtime);
+        end
         rx_clk[lane] = 1'b1;
 
         // Data changes with the falling edge, 4 ns after the rise, or at
@@ -507,6 +519,7 @@ module niwot_agc_tb;
   int     port_drops [4];
   longint port_first_join_cycle [4];
   longint port_join_cycle [4];
+  longint port_drop_cycle [4];
   longint init_low_cycle;
 
   longint out_frames;
@@ -766,6 +779,7 @@ module niwot_agc_tb;
             port_slipped[p] = 1'b0;
             port_state[p] = PORT_IDLE;
             port_drops[p]++;
+            port_drop_cycle[p] = cyc;
             $display("NOTE cyc=%0d port %0d left lockstep at slot pair %0d", cyc, p, slot);
           end else if (port_slipped[p]) begin
             slip_words++;
@@ -1545,6 +1559,7 @@ module niwot_agc_tb;
       port_drops[p] = 0;
       port_first_join_cycle[p] = -1;
       port_join_cycle[p] = -1;
+      port_drop_cycle[p] = -1;
       port_passes[p] = 0;
     end
     for (int lane = 0; lane < 16; lane++) begin
@@ -1552,6 +1567,7 @@ module niwot_agc_tb;
       lane_slip[lane] = 0;
       lane_change_time[lane] = 0.0;
       lane_junk[lane] = 1'b0;
+      lane_stop_time[lane] = NO_STOP;
     end
     release_cycle = 0;
     mismatch_mark = 0;
@@ -2106,6 +2122,129 @@ module niwot_agc_tb;
     check(mismatches == 0 && port_drops[1] == 0 && port_drops[2] == 1 && port_drops[3] == 0,
           "c3_other_ports_bit_exact");
     check_backlog("c3_no_lost_sample");
+
+    // Lane clocks of ports 1 and 3 stop without a reset, 1.4 ns apart, with
+    // every port at one rate. Ports 1 and 3 first drift 3 words apart, the
+    // other way, which brings lanes 7 and 13 to one fill, so that they run
+    // empty together. Port 0 drifts 3 words back, which takes back its lead
+    // from the offsets above and lets the stopped ports rejoin.
+    port_ppm[0] = -3000.0;
+    port_ppm[1] = -3000.0;
+    port_ppm[3] = 3000.0;
+    wait_cycles(1100);
+    for (int p = 0; p < 4; p++) begin
+      port_ppm[p] = 0.0;
+    end
+    wait_cycles(PAIR_STOP_DELAY);
+    stop_lanes("two_lane_stops", 7, PAIR_STOP_NS, 13, PAIR_STOP_NS + 1.4);
+    restart_lanes(7, 13);
+
+    // One lane clock stops, the last case of the run
+    stop_lanes("one_lane_stop", 10, 2.5, -1, 0.0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Lane clock stops
+  // --------------------------------------------------------------------------
+
+  // A stopped lane holds at most 24 words, which the reads take in about
+  // 27 cycles, and zero samples reach the pins about 12 cycles after the
+  // read that finds it empty
+  localparam int STOP_LEAVE_MAX = 48;
+
+  // At this stop time lanes 7 and 13 run empty within a cycle of each other,
+  // where two ports whose ready outputs take turns can stall the common
+  // read. The value comes from a sweep of the stop time at the end of this
+  // run.
+  localparam int  PAIR_STOP_DELAY = 300;
+  localparam real PAIR_STOP_NS    = 0.0;
+
+  // Up to two lanes stop, at their own offsets from a core edge. Their ports
+  // must leave at once by a marker disagreement, and the other ports must
+  // keep their samples through the holds at the next two frame starts.
+  task automatic stop_lanes(string name, int lane_a, real at_a, int lane_b, real at_b);
+    int          drops_before [4];
+    logic [3:0]  stopped;
+    longint      stop_cycle;
+    longint      leave;
+    bit          ok;
+    logic [31:0] data;
+
+    stopped = 4'(1 << (lane_a / 4));
+    if (lane_b >= 0) stopped |= 4'(1 << (lane_b / 4));
+    reg_write(16'h0010, 32'hFFFF);
+    drops_before = port_drops;
+    for (int p = 0; p < 4; p++) begin
+      port_may_drop[p] = 1'b1;
+    end
+    @(posedge bench_clk);
+    stop_cycle = cyc;
+    lane_stop_time[lane_a] = $realtime + at_a;
+    if (lane_b >= 0) lane_stop_time[lane_b] = $realtime + at_b;
+    $display("NOTE cyc=%0d %s: lane %0d stops at %0.1f ns, lane %0d at %0.1f ns", cyc, name, lane_a,
+             lane_stop_time[lane_a], lane_b, lane_b >= 0 ? lane_stop_time[lane_b] : 0.0);
+
+    // Stopped ports leave
+    leave = 0;
+    for (int p = 0; p < 4; p++) begin
+      if (stopped[p]) begin
+        while (port_drops[p] == drops_before[p] && cyc < stop_cycle + 4 * STOP_LEAVE_MAX) @(posedge bench_clk);
+        if (port_drops[p] != drops_before[p] && port_drop_cycle[p] - stop_cycle > leave) begin
+          leave = port_drop_cycle[p] - stop_cycle;
+        end
+      end
+    end
+    ok = 1'b1;
+    for (int p = 0; p < 4; p++) begin
+      if (stopped[p] && port_drops[p] != drops_before[p] + 1) ok = 1'b0;
+    end
+    $display("NOTE %s: ports %b left after %0d cycles", name, stopped, leave);
+    check(ok && leave <= STOP_LEAVE_MAX, {name, "_stopped_ports_leave"});
+
+    // Running ports through two frame starts
+    wait_cycles(2 * 144 + 20);
+    ok = 1'b1;
+    for (int p = 0; p < 4; p++) begin
+      if (!stopped[p] && (port_drops[p] != drops_before[p] || port_state[p] != PORT_RUN)) ok = 1'b0;
+    end
+    check(ok, {name, "_running_ports_run_on"});
+    traffic_check(name);
+    reg_read(16'h0010, data);
+    $display("NOTE %s: EVENTS %h", name, data[15:0]);
+    check(data[7:0] === {stopped, 4'h0} && data[15:12] === stopped, {name, "_events_misalign_and_left"});
+  endtask
+
+  // Stopped lanes are held in reset while their clocks start again, each on
+  // the stream of another lane of its port, and their ports rejoin
+  task automatic restart_lanes(int lane_a, int lane_b);
+    int     lanes [2];
+    int     joins_before [4];
+    longint release_cycle;
+    bit     ok;
+
+    lanes = '{lane_a, lane_b};
+    joins_before = port_joins;
+    foreach (lanes[n]) rx_rst_n[lanes[n]] = 1'b0;
+    wait_cycles(4);
+    foreach (lanes[n]) begin
+      lane_index[lanes[n]] = lane_index[lanes[n] ^ 1];
+      lane_stop_time[lanes[n]] = NO_STOP;
+    end
+    wait_cycles(8);
+    foreach (lanes[n]) rx_rst_n[lanes[n]] = 1'b1;
+    release_cycle = cyc;
+    while (!(port_joins[lane_a / 4] > joins_before[lane_a / 4] && port_joins[lane_b / 4] > joins_before[lane_b / 4]) &&
+           cyc < release_cycle + 2 * LANE_REJOIN_MAX) begin
+      @(posedge bench_clk);
+    end
+    ok = port_state[lane_a / 4] == PORT_RUN && port_state[lane_b / 4] == PORT_RUN;
+    check(ok, "stopped_lanes_restart_and_rejoin");
+    for (int p = 0; p < 4; p++) begin
+      port_may_drop[p] = 1'b0;
+    end
+    wait_cycles(200);
+    traffic_check("stopped_lanes_restart");
+    reg_write(16'h0010, 32'hFFFF);
   endtask
 
   // --------------------------------------------------------------------------
