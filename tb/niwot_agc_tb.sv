@@ -1921,6 +1921,128 @@ module niwot_agc_tb;
     check(mismatches == 0, "core_reset_output_equals_model");
     check(misaligned == 0, "core_reset_beams_aligned");
     check_backlog("core_reset_no_lost_sample");
+
+    short_core_resets();
+    core_resets_cut_gain_read();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Core reset pulses across accepted transactions
+  // --------------------------------------------------------------------------
+
+  // A write of 0x22 or a read of AGC_TARGET, which holds 0x11, is accepted,
+  // and 0 to 5 core cycles later core_rst_n falls for 2, 4 or 5 ns. A pulse
+  // starts 3.5 ns after a core edge, so the 4 and 5 ns pulses span the next
+  // edge and half of them span a cfg edge. Every such transaction must end
+  // with SLVERR and leave AGC_TARGET at its reset value.
+  localparam real PULSE_START_NS = 3.5;
+
+  task automatic short_core_resets();
+    real         width [3] = '{2.0, 4.0, 5.0};
+    logic [31:0] data;
+    logic [1:0]  resp;
+    bit          done;
+    real         accept_time;
+    real         pulse_time;
+    real         answer_time;
+    int          bad [2];
+    string       what;
+
+    // Lanes have drifted apart since the last release, so the ports may not
+    // all rejoin, and none is needed here
+    bad = '{0, 0};
+    for (int p = 0; p < 4; p++) begin
+      port_may_drop[p] = 1'b1;
+    end
+    @(posedge bench_clk);
+    #1;
+    core_rst_n = 1'b0;
+    wait_cycles(8);
+    @(posedge host_clk);
+    #1;
+    core_rst_n = 1'b1;
+    monitor_reset();
+
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int w = 0; w < 3; w++) begin
+        for (int phase = 0; phase < 6; phase++) begin
+          reg_write(16'h0014, 32'h11);
+          fork
+            begin
+              if (kind == 0) axi_write(16'h0014, 32'h22, 4'hF, resp, done);
+              else axi_read(16'h0014, data, resp, done);
+              answer_time = $realtime;
+            end
+            begin
+              if (kind == 0) begin
+                while (!(s_axi_awvalid && s_axi_awready && s_axi_wvalid)) @(posedge host_clk);
+              end else begin
+                while (!(s_axi_arvalid && s_axi_arready)) @(posedge host_clk);
+              end
+              accept_time = $realtime;
+              #(real'(phase) * core_period + PULSE_START_NS);
+              pulse_time = $realtime;
+              core_rst_n = 1'b0;
+              #(width[w]);
+              core_rst_n = 1'b1;
+            end
+          join
+          wait_cycles(12);
+          monitor_reset();
+          for (int p = 0; p < 4; p++) begin
+            port_may_drop[p] = 1'b1;
+          end
+          reg_read(16'h0014, data);
+          what = kind == 0 ? "write" : "read";
+          if (!done || answer_time < pulse_time || resp !== SLVERR || data !== 32'hC0) begin
+            bad[kind]++;
+            $display("NOTE pulse of %0.0f ns %0d cycles after a %s: answered %b %0.1f ns after the pulse, AGC_TARGET %h",
+                     width[w], phase, what, resp, answer_time - pulse_time, data);
+          end
+        end
+      end
+    end
+    check(bad[0] == 0, "core_pulse_write_ends_slverr_without_effect");
+    check(bad[1] == 0, "core_pulse_read_ends_slverr");
+    reg_expect(16'h0004, 32'hF0, "CONTROL after the core reset pulses");
+  endtask
+
+  // A core reset of 1 to 4 cycles cuts a host read of a gain word between
+  // its bus request and its data. The read must end with SLVERR, and the
+  // block's own checks must hold across the reset. With the engine idle the
+  // request reaches the partition 6 core edges after the AR handshake, and
+  // the reset falls 1 ns after that edge.
+  localparam int READ_CUT_DELAY = 6;
+
+  task automatic core_resets_cut_gain_read();
+    logic [31:0] data;
+    logic [1:0]  resp;
+    bit          done;
+    int          ok;
+
+    ok = 0;
+    for (int low_cycles = 1; low_cycles <= 4; low_cycles++) begin
+      wait_init_done();
+      fork
+        axi_read(16'h4000 + 16'(4 * (256 * (low_cycles - 1) + 3)), data, resp, done);
+        begin
+          while (!(s_axi_arvalid && s_axi_arready)) @(posedge host_clk);
+          wait_cycles(READ_CUT_DELAY);
+          #1;
+          core_rst_n = 1'b0;
+          wait_cycles(low_cycles);
+          #1;
+          core_rst_n = 1'b1;
+        end
+      join
+      $display("NOTE core reset of %0d cycles across a gain read: answered %b", low_cycles, resp);
+      if (done && resp === SLVERR) ok++;
+      monitor_reset();
+      for (int p = 0; p < 4; p++) begin
+        port_may_drop[p] = 1'b1;
+      end
+    end
+    check(ok == 4, "short_core_reset_cuts_gain_read");
   endtask
 
   // --------------------------------------------------------------------------
