@@ -2141,6 +2141,132 @@ module niwot_agc_tb;
     check_backlog("cfg_reset_no_lost_sample");
     check(port_joins[0] == 1 && port_joins[1] == 1 && port_joins[2] == 1 && port_joins[3] == 1 && mismatches == 0,
           "lane_words_at_window_ends_taken");
+
+    cfg_reset_while_request_crosses();
+    cfg_reset_drops_waiting_write();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // cfg resets across the request crossing
+  // --------------------------------------------------------------------------
+
+  // A gain write of 0x1000 to 0x4004 is cut by a cfg reset that falls in the
+  // middle of the first to fifth core cycle after the request rises. The
+  // second case falls after the core's request synchronizer shows the
+  // request and before the core takes the request fields, where the block's
+  // own check of the held fields applies. Clearing bit 14 or bit 2 of the
+  // address would turn the write into one of CONTROL or of the gain at
+  // 0x4000, so those are read back with the other writable registers.
+  task automatic cfg_reset_while_request_crosses();
+    logic [15:0] address [8] = '{16'h0004, 16'h0008, 16'h0014, 16'h0018, 16'h001C, 16'h4000, 16'h4004, 16'h4008};
+    logic [31:0] first_value [8];
+    logic [31:0] data;
+    logic [1:0]  resp;
+    bit          done;
+    real         first_edge;
+    int          kept;
+    int          drops_before [4];
+    int          joins_before [4];
+    bit          ports_kept;
+
+    foreach (address[n]) reg_read(address[n], first_value[n]);
+    drops_before = port_drops;
+    joins_before = port_joins;
+    for (int edge_index = 1; edge_index <= 5; edge_index++) begin
+      fork
+        axi_write(16'h4004, 32'h1000, 4'hF, resp, done);
+        begin
+          while (!(s_axi_awvalid && s_axi_awready && s_axi_wvalid)) @(posedge host_clk);
+          first_edge = cfg_lead > 0.0 ? cfg_lead : core_period;
+          #(first_edge + (real'(edge_index) - 0.5) * core_period);
+          cfg_rst_n = 1'b0;
+          axi_abort = 1'b1;
+        end
+      join
+      wait_cycles(4);
+      @(posedge host_clk);
+      #1;
+      axi_abort = 1'b0;
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid = 1'b0;
+      s_axi_bready = 1'b0;
+      cfg_rst_n = 1'b1;
+      wait_cycles(8);
+    end
+    kept = 0;
+    foreach (address[n]) begin
+      reg_read(address[n], data);
+      if (data === first_value[n] || (address[n] == 16'h4004 && data === 32'h1000)) begin
+        kept++;
+      end else begin
+        $display("NOTE %h read %h before the cut writes and %h after", address[n], first_value[n], data);
+      end
+    end
+    ports_kept = 1'b1;
+    for (int p = 0; p < 4; p++) begin
+      if (port_drops[p] != drops_before[p] || port_joins[p] != joins_before[p] || port_state[p] != PORT_RUN) begin
+        ports_kept = 1'b0;
+      end
+    end
+    check(kept == 8 && ports_kept, "cfg_reset_cut_request_changes_no_other_register");
+  endtask
+
+  // A gain write to port 1, sub-channel 10, is taken at once after a core
+  // reset of 4 cycles and waits for init_done. A cfg reset 100 core cycles
+  // after the release drops it, so the gain must read 4096 after init_done.
+  task automatic cfg_reset_drops_waiting_write();
+    logic [31:0] data;
+    logic [1:0]  resp;
+    bit          done;
+    bit          taken;
+    longint      release_cycle;
+
+    for (int p = 0; p < 4; p++) begin
+      port_may_drop[p] = 1'b1;
+    end
+    @(posedge bench_clk);
+    #1;
+    core_rst_n = 1'b0;
+    wait_cycles(4);
+    @(posedge host_clk);
+    #1;
+    core_rst_n = 1'b1;
+    release_cycle = cyc;
+    monitor_reset();
+    for (int p = 0; p < 4; p++) begin
+      port_may_drop[p] = 1'b1;
+    end
+
+    taken = 1'b0;
+    axi_immediate = 1'b1;
+    fork
+      axi_write(16'h4428, 32'd7777, 4'hF, resp, done);
+      begin
+        #2;
+        axi_immediate = 1'b0;
+      end
+      begin
+        while (!(s_axi_awvalid && s_axi_awready && s_axi_wvalid)) @(posedge host_clk);
+        taken = 1'b1;
+        while (cyc < release_cycle + 100) @(posedge bench_clk);
+        #1;
+        cfg_rst_n = 1'b0;
+        axi_abort = 1'b1;
+      end
+    join
+    wait_cycles(4);
+    #1;
+    axi_abort = 1'b0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    cfg_rst_n = 1'b1;
+    check(taken && !done, "cfg_reset_waiting_write_taken_and_cut");
+    reg_expect(16'h0000, 32'h4E414743, "ID after the cut waiting write");
+    wait_init_done();
+    reg_read(16'h4428, data);
+    $display("NOTE gain of port 1 sub-channel 10 reads %0d after init_done", data);
+    check(data === 32'd4096, "cfg_reset_waiting_write_never_lands");
   endtask
 
   task automatic gain_reset_sub(int port, int sub);
