@@ -3048,7 +3048,7 @@ module niwot_agc_tb;
     port_ppm[0] = -80.0;
     port_ppm[2] = 80.0;
     set_skew();
-    run_cycles = 40000;
+    run_cycles = 42000;
     load_case();
     start_up();
 
@@ -3314,6 +3314,55 @@ module niwot_agc_tb;
     check(mismatches == 0, "axi_output_equals_model");
     check(misaligned == 0, "axi_beams_aligned");
     check_backlog("axi_no_lost_sample");
+
+    read_stream_against_write();
+  endtask
+
+  // A write of AGC_TARGET waits while a stream of reads of AGC_STEP keeps a
+  // read waiting at every decision, each raising ARVALID in the cycle after
+  // the previous read's R handshake. The stream ends once the write is taken.
+  localparam int STREAM_READS = 120;
+
+  task automatic read_stream_against_write();
+    logic [31:0] data;
+    logic [1:0]  read_resp;
+    logic [1:0]  write_resp;
+    bit          read_done;
+    bit          write_done;
+    bit          write_taken;
+    int          reads;
+    int          reads_before;
+    int          read_errors;
+    longint      start;
+
+    write_taken = 1'b0;
+    reads = 0;
+    reads_before = -1;
+    read_errors = 0;
+    start = cyc;
+    fork
+      axi_write(16'h0014, 32'h5A, 4'hF, write_resp, write_done);
+      begin
+        while (!(s_axi_awvalid && s_axi_awready && s_axi_wvalid)) @(posedge host_clk);
+        reads_before = reads;
+        write_taken = 1'b1;
+        $display("NOTE cyc=%0d write taken after %0d reads of the stream, %0d cycles after it was raised", cyc,
+                 reads, cyc - start);
+      end
+      begin
+        while (!write_taken && reads < STREAM_READS) begin
+          axi_read(16'h0018, data, read_resp, read_done);
+          if (!read_done || read_resp !== OKAY || data !== 32'd64) read_errors++;
+          reads++;
+          axi_immediate = 1'b1;
+        end
+        axi_immediate = 1'b0;
+      end
+    join
+    check(read_errors == 0 && write_done && write_resp === OKAY, "read_stream_and_write_answered");
+    check(reads_before >= 0 && reads_before <= 1, "write_waits_at_most_one_read");
+    reg_expect(16'h0014, 32'h5A, "AGC_TARGET after the read stream");
+    reg_write(16'h0014, 32'hC0);
   endtask
 
   // --------------------------------------------------------------------------
