@@ -525,6 +525,7 @@ module niwot_agc_tb;
   longint out_frames;
   int     out_slot;
   bit     out_started;
+  bit     out_stopped;
   longint out_valid_count;
   real    out_valid_first_time;
   real    out_valid_last_time;
@@ -560,6 +561,7 @@ module niwot_agc_tb;
     end
     init_low_cycle = cyc;
     out_started = 1'b0;
+    out_stopped = 1'b0;
     out_frames = 0;
     out_slot = 127;
     map_identity();
@@ -688,7 +690,11 @@ module niwot_agc_tb;
       slot = 0;
     end else begin
       if (!out_started) begin
-        fail("output before the first frame flag");
+        // The last reads before every port left carry zero samples
+        if (!(out_stopped && beam_data[0] === 48'd0 && beam_data[1] === 48'd0 && beam_data[2] === 48'd0 &&
+              beam_data[3] === 48'd0)) begin
+          fail("output before the first frame flag");
+        end
         return;
       end
       if (out_slot == 127) begin
@@ -701,6 +707,7 @@ module niwot_agc_tb;
     if (slot == 0) begin
       if (!out_started) begin
         out_started = 1'b1;
+        out_stopped = 1'b0;
         out_frames = 0;
       end else begin
         out_frames++;
@@ -872,6 +879,7 @@ module niwot_agc_tb;
     if (monitor_on && out_started && port_state[0] == PORT_IDLE && port_state[1] == PORT_IDLE &&
         port_state[2] == PORT_IDLE && port_state[3] == PORT_IDLE) begin
       out_started = 1'b0;
+      out_stopped = 1'b1;
       for (int p = 0; p < 4; p++) begin
         for (int s = 0; s < 256; s++) begin
           if (gain_deadline_window[p][s] >= 0) begin
@@ -1542,6 +1550,7 @@ module niwot_agc_tb;
     out_valid_last_time = 0.0;
     out_windows = 0;
     out_started = 1'b0;
+    out_stopped = 1'b0;
     out_slot = 127;
     out_frames = 0;
     fsync_edge = 0;
@@ -3605,9 +3614,15 @@ module niwot_agc_tb;
   // with AGC_TARGET 183 a pass leaves every gain at 4096, also the pass that
   // a restart of the lockstep cuts. The pass of window 1 is the only one
   // counted into the bank made readable after it.
+  function automatic bit no_port_running();
+    return port_state[0] == PORT_IDLE && port_state[1] == PORT_IDLE && port_state[2] == PORT_IDLE &&
+           port_state[3] == PORT_IDLE;
+  endfunction
+
   task automatic restart_in_pass();
     logic [31:0] data;
     logic [31:0] command;
+    longint      restart_cycle;
     int          ok;
     int          pair [5] = '{0, 32, 64, 96, 127};
 
@@ -3638,6 +3653,9 @@ module niwot_agc_tb;
     for (int lane = 0; lane < 16; lane++) begin
       rx_rst_n[lane] = 1'b1;
     end
+    restart_cycle = cyc;
+    while (!no_port_running() && cyc < restart_cycle + 100) @(posedge bench_clk);
+    check(no_port_running(), "restart_in_pass_every_port_leaves");
     wait_all_running(3000, "restart_in_pass_ports_rejoin");
     for (int p = 0; p < 4; p++) begin
       port_may_drop[p] = 1'b0;
