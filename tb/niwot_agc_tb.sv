@@ -3327,9 +3327,11 @@ module niwot_agc_tb;
     read_stream_against_write();
   endtask
 
-  // A write of AGC_TARGET waits while a stream of reads of AGC_STEP keeps a
-  // read waiting at every decision, each raising ARVALID in the cycle after
-  // the previous read's R handshake. The stream ends once the write is taken.
+  // A stream of reads of AGC_STEP keeps a read waiting at every decision,
+  // each raising ARVALID in the cycle after the previous read's R
+  // handshake. A write of AGC_TARGET is raised after the second read and
+  // held; the stream ends once the write is taken. Counted from the raise,
+  // the slave may accept one read before the write.
   localparam int STREAM_READS = 120;
 
   task automatic read_stream_against_write();
@@ -3340,24 +3342,18 @@ module niwot_agc_tb;
     bit          write_done;
     bit          write_taken;
     int          reads;
-    int          reads_before;
+    int          accepted;
+    int          accepted_before;
     int          read_errors;
     longint      start;
 
     write_taken = 1'b0;
     reads = 0;
-    reads_before = -1;
+    accepted = 0;
+    accepted_before = 0;
     read_errors = 0;
     start = cyc;
     fork
-      axi_write(16'h0014, 32'h5A, 4'hF, write_resp, write_done);
-      begin
-        while (!(s_axi_awvalid && s_axi_awready && s_axi_wvalid)) @(posedge host_clk);
-        reads_before = reads;
-        write_taken = 1'b1;
-        $display("NOTE cyc=%0d write taken after %0d reads of the stream, %0d cycles after it was raised", cyc,
-                 reads, cyc - start);
-      end
       begin
         while (!write_taken && reads < STREAM_READS) begin
           axi_read(16'h0018, data, read_resp, read_done);
@@ -3367,9 +3363,29 @@ module niwot_agc_tb;
         end
         axi_immediate = 1'b0;
       end
+      begin
+        while (!write_taken) begin
+          @(posedge host_clk);
+          if (s_axi_arvalid && s_axi_arready) accepted++;
+        end
+      end
+      begin
+        wait (reads == 2);
+        accepted_before = accepted;
+        start = cyc;
+        axi_write(16'h0014, 32'h5A, 4'hF, write_resp, write_done);
+      end
+      begin
+        wait (reads == 2);
+        #0.1;
+        while (!(s_axi_awvalid && s_axi_awready && s_axi_wvalid)) @(posedge host_clk);
+        write_taken = 1'b1;
+        $display("NOTE cyc=%0d write taken after %0d reads accepted since it was raised %0d cycles before", cyc,
+                 accepted - accepted_before, cyc - start);
+      end
     join
     check(read_errors == 0 && write_done && write_resp === OKAY, "read_stream_and_write_answered");
-    check(reads_before >= 0 && reads_before <= 1, "write_waits_at_most_one_read");
+    check(accepted - accepted_before <= 1, "write_waits_at_most_one_read");
     reg_expect(16'h0014, 32'h5A, "AGC_TARGET after the read stream");
     reg_write(16'h0014, 32'hC0);
   endtask
