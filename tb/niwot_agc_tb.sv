@@ -302,6 +302,12 @@ module niwot_agc_tb;
   bit     lane_junk [16];
   bit     lane_window;
 
+  // A lane clock makes no rising edge at or after its stop time. It starts
+  // again on a new phase once the stop time is moved past the present.
+  localparam real NO_STOP = 1.0e15;
+
+  real    lane_stop_time [16];
+
   // Lane index at the core reset release of start_up, from which the write
   // pointers count over their 2 x 24 states
   localparam int EB_STATES = 48;
@@ -356,6 +362,12 @@ module niwot_agc_tb;
         // times low; the average frequency stays exact, the jitter is 0.5 ns
         rise_time = real'($rtoi(edge_time + 0.5));
         #(rise_time - $realtime);
+        if (rise_time >= lane_stop_time[lane]) begin
+          wait (lane_stop_time[lane] > $realtime);
+          edge_time = $realtime + lane_phase[lane];
+          rise_time = real'($rtoi(edge_time + 0.5));
+          #(rise_time - $realtime);
+        end
         rx_clk[lane] = 1'b1;
 
         // Data changes with the falling edge, 4 ns after the rise, or at
@@ -507,11 +519,13 @@ module niwot_agc_tb;
   int     port_drops [4];
   longint port_first_join_cycle [4];
   longint port_join_cycle [4];
+  longint port_drop_cycle [4];
   longint init_low_cycle;
 
   longint out_frames;
   int     out_slot;
   bit     out_started;
+  bit     out_stopped;
   longint out_valid_count;
   real    out_valid_first_time;
   real    out_valid_last_time;
@@ -547,6 +561,7 @@ module niwot_agc_tb;
     end
     init_low_cycle = cyc;
     out_started = 1'b0;
+    out_stopped = 1'b0;
     out_frames = 0;
     out_slot = 127;
     map_identity();
@@ -675,7 +690,11 @@ module niwot_agc_tb;
       slot = 0;
     end else begin
       if (!out_started) begin
-        fail("output before the first frame flag");
+        // The last reads before every port left carry zero samples
+        if (!(out_stopped && beam_data[0] === 48'd0 && beam_data[1] === 48'd0 && beam_data[2] === 48'd0 &&
+              beam_data[3] === 48'd0)) begin
+          fail("output before the first frame flag");
+        end
         return;
       end
       if (out_slot == 127) begin
@@ -688,6 +707,7 @@ module niwot_agc_tb;
     if (slot == 0) begin
       if (!out_started) begin
         out_started = 1'b1;
+        out_stopped = 1'b0;
         out_frames = 0;
       end else begin
         out_frames++;
@@ -766,6 +786,7 @@ module niwot_agc_tb;
             port_slipped[p] = 1'b0;
             port_state[p] = PORT_IDLE;
             port_drops[p]++;
+            port_drop_cycle[p] = cyc;
             $display("NOTE cyc=%0d port %0d left lockstep at slot pair %0d", cyc, p, slot);
           end else if (port_slipped[p]) begin
             slip_words++;
@@ -858,6 +879,7 @@ module niwot_agc_tb;
     if (monitor_on && out_started && port_state[0] == PORT_IDLE && port_state[1] == PORT_IDLE &&
         port_state[2] == PORT_IDLE && port_state[3] == PORT_IDLE) begin
       out_started = 1'b0;
+      out_stopped = 1'b1;
       for (int p = 0; p < 4; p++) begin
         for (int s = 0; s < 256; s++) begin
           if (gain_deadline_window[p][s] >= 0) begin
@@ -1528,6 +1550,7 @@ module niwot_agc_tb;
     out_valid_last_time = 0.0;
     out_windows = 0;
     out_started = 1'b0;
+    out_stopped = 1'b0;
     out_slot = 127;
     out_frames = 0;
     fsync_edge = 0;
@@ -1545,6 +1568,7 @@ module niwot_agc_tb;
       port_drops[p] = 0;
       port_first_join_cycle[p] = -1;
       port_join_cycle[p] = -1;
+      port_drop_cycle[p] = -1;
       port_passes[p] = 0;
     end
     for (int lane = 0; lane < 16; lane++) begin
@@ -1552,6 +1576,7 @@ module niwot_agc_tb;
       lane_slip[lane] = 0;
       lane_change_time[lane] = 0.0;
       lane_junk[lane] = 1'b0;
+      lane_stop_time[lane] = NO_STOP;
     end
     release_cycle = 0;
     mismatch_mark = 0;
@@ -1905,6 +1930,128 @@ module niwot_agc_tb;
     check(mismatches == 0, "core_reset_output_equals_model");
     check(misaligned == 0, "core_reset_beams_aligned");
     check_backlog("core_reset_no_lost_sample");
+
+    short_core_resets();
+    core_resets_cut_gain_read();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Core reset pulses across accepted transactions
+  // --------------------------------------------------------------------------
+
+  // A write of 0x22 or a read of AGC_TARGET, which holds 0x11, is accepted,
+  // and 0 to 5 core cycles later core_rst_n falls for 2, 4 or 5 ns. A pulse
+  // starts 3.5 ns after a core edge, so the 4 and 5 ns pulses span the next
+  // edge and half of them span a cfg edge. Every such transaction must end
+  // with SLVERR and leave AGC_TARGET at its reset value.
+  localparam real PULSE_START_NS = 3.5;
+
+  task automatic short_core_resets();
+    real         width [3] = '{2.0, 4.0, 5.0};
+    logic [31:0] data;
+    logic [1:0]  resp;
+    bit          done;
+    real         accept_time;
+    real         pulse_time;
+    real         answer_time;
+    int          bad [2];
+    string       what;
+
+    // Lanes have drifted apart since the last release, so the ports may not
+    // all rejoin, and none is needed here
+    bad = '{0, 0};
+    for (int p = 0; p < 4; p++) begin
+      port_may_drop[p] = 1'b1;
+    end
+    @(posedge bench_clk);
+    #1;
+    core_rst_n = 1'b0;
+    wait_cycles(8);
+    @(posedge host_clk);
+    #1;
+    core_rst_n = 1'b1;
+    monitor_reset();
+
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int w = 0; w < 3; w++) begin
+        for (int phase = 0; phase < 6; phase++) begin
+          reg_write(16'h0014, 32'h11);
+          fork
+            begin
+              if (kind == 0) axi_write(16'h0014, 32'h22, 4'hF, resp, done);
+              else axi_read(16'h0014, data, resp, done);
+              answer_time = $realtime;
+            end
+            begin
+              if (kind == 0) begin
+                while (!(s_axi_awvalid && s_axi_awready && s_axi_wvalid)) @(posedge host_clk);
+              end else begin
+                while (!(s_axi_arvalid && s_axi_arready)) @(posedge host_clk);
+              end
+              accept_time = $realtime;
+              #(real'(phase) * core_period + PULSE_START_NS);
+              pulse_time = $realtime;
+              core_rst_n = 1'b0;
+              #(width[w]);
+              core_rst_n = 1'b1;
+            end
+          join
+          wait_cycles(12);
+          monitor_reset();
+          for (int p = 0; p < 4; p++) begin
+            port_may_drop[p] = 1'b1;
+          end
+          reg_read(16'h0014, data);
+          what = kind == 0 ? "write" : "read";
+          if (!done || answer_time < pulse_time || resp !== SLVERR || data !== 32'hC0) begin
+            bad[kind]++;
+            $display("NOTE pulse of %0.0f ns %0d cycles after a %s: answered %b %0.1f ns after the pulse, AGC_TARGET %h",
+                     width[w], phase, what, resp, answer_time - pulse_time, data);
+          end
+        end
+      end
+    end
+    check(bad[0] == 0, "core_pulse_write_ends_slverr_without_effect");
+    check(bad[1] == 0, "core_pulse_read_ends_slverr");
+    reg_expect(16'h0004, 32'hF0, "CONTROL after the core reset pulses");
+  endtask
+
+  // A core reset of 1 to 4 cycles cuts a host read of a gain word between
+  // its bus request and its data. The read must end with SLVERR, and the
+  // block's own checks must hold across the reset. With the engine idle the
+  // request reaches the partition 6 core edges after the AR handshake, and
+  // the reset falls 1 ns after that edge.
+  localparam int READ_CUT_DELAY = 6;
+
+  task automatic core_resets_cut_gain_read();
+    logic [31:0] data;
+    logic [1:0]  resp;
+    bit          done;
+    int          ok;
+
+    ok = 0;
+    for (int low_cycles = 1; low_cycles <= 4; low_cycles++) begin
+      wait_init_done();
+      fork
+        axi_read(16'h4000 + 16'(4 * (256 * (low_cycles - 1) + 3)), data, resp, done);
+        begin
+          while (!(s_axi_arvalid && s_axi_arready)) @(posedge host_clk);
+          wait_cycles(READ_CUT_DELAY);
+          #1;
+          core_rst_n = 1'b0;
+          wait_cycles(low_cycles);
+          #1;
+          core_rst_n = 1'b1;
+        end
+      join
+      $display("NOTE core reset of %0d cycles across a gain read: answered %b", low_cycles, resp);
+      if (done && resp === SLVERR) ok++;
+      monitor_reset();
+      for (int p = 0; p < 4; p++) begin
+        port_may_drop[p] = 1'b1;
+      end
+    end
+    check(ok == 4, "short_core_reset_cuts_gain_read");
   endtask
 
   // --------------------------------------------------------------------------
@@ -2003,6 +2150,132 @@ module niwot_agc_tb;
     check_backlog("cfg_reset_no_lost_sample");
     check(port_joins[0] == 1 && port_joins[1] == 1 && port_joins[2] == 1 && port_joins[3] == 1 && mismatches == 0,
           "lane_words_at_window_ends_taken");
+
+    cfg_reset_while_request_crosses();
+    cfg_reset_drops_waiting_write();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // cfg resets across the request crossing
+  // --------------------------------------------------------------------------
+
+  // A gain write of 0x1000 to 0x4004 is cut by a cfg reset that falls in the
+  // middle of the first to fifth core cycle after the request rises. The
+  // second case falls after the core's request synchronizer shows the
+  // request and before the core takes the request fields, where the block's
+  // own check of the held fields applies. Clearing bit 14 or bit 2 of the
+  // address would turn the write into one of CONTROL or of the gain at
+  // 0x4000, so those are read back with the other writable registers.
+  task automatic cfg_reset_while_request_crosses();
+    logic [15:0] address [8] = '{16'h0004, 16'h0008, 16'h0014, 16'h0018, 16'h001C, 16'h4000, 16'h4004, 16'h4008};
+    logic [31:0] first_value [8];
+    logic [31:0] data;
+    logic [1:0]  resp;
+    bit          done;
+    real         first_edge;
+    int          kept;
+    int          drops_before [4];
+    int          joins_before [4];
+    bit          ports_kept;
+
+    foreach (address[n]) reg_read(address[n], first_value[n]);
+    drops_before = port_drops;
+    joins_before = port_joins;
+    for (int edge_index = 1; edge_index <= 5; edge_index++) begin
+      fork
+        axi_write(16'h4004, 32'h1000, 4'hF, resp, done);
+        begin
+          while (!(s_axi_awvalid && s_axi_awready && s_axi_wvalid)) @(posedge host_clk);
+          first_edge = cfg_lead > 0.0 ? cfg_lead : core_period;
+          #(first_edge + (real'(edge_index) - 0.5) * core_period);
+          cfg_rst_n = 1'b0;
+          axi_abort = 1'b1;
+        end
+      join
+      wait_cycles(4);
+      @(posedge host_clk);
+      #1;
+      axi_abort = 1'b0;
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid = 1'b0;
+      s_axi_bready = 1'b0;
+      cfg_rst_n = 1'b1;
+      wait_cycles(8);
+    end
+    kept = 0;
+    foreach (address[n]) begin
+      reg_read(address[n], data);
+      if (data === first_value[n] || (address[n] == 16'h4004 && data === 32'h1000)) begin
+        kept++;
+      end else begin
+        $display("NOTE %h read %h before the cut writes and %h after", address[n], first_value[n], data);
+      end
+    end
+    ports_kept = 1'b1;
+    for (int p = 0; p < 4; p++) begin
+      if (port_drops[p] != drops_before[p] || port_joins[p] != joins_before[p] || port_state[p] != PORT_RUN) begin
+        ports_kept = 1'b0;
+      end
+    end
+    check(kept == 8 && ports_kept, "cfg_reset_cut_request_changes_no_other_register");
+  endtask
+
+  // A gain write to port 1, sub-channel 10, is taken at once after a core
+  // reset of 4 cycles and waits for init_done. A cfg reset 100 core cycles
+  // after the release drops it, so the gain must read 4096 after init_done.
+  task automatic cfg_reset_drops_waiting_write();
+    logic [31:0] data;
+    logic [1:0]  resp;
+    bit          done;
+    bit          taken;
+    longint      release_cycle;
+
+    for (int p = 0; p < 4; p++) begin
+      port_may_drop[p] = 1'b1;
+    end
+    @(posedge bench_clk);
+    #1;
+    core_rst_n = 1'b0;
+    wait_cycles(4);
+    @(posedge host_clk);
+    #1;
+    core_rst_n = 1'b1;
+    release_cycle = cyc;
+    monitor_reset();
+    for (int p = 0; p < 4; p++) begin
+      port_may_drop[p] = 1'b1;
+    end
+
+    taken = 1'b0;
+    axi_immediate = 1'b1;
+    fork
+      axi_write(16'h4428, 32'd7777, 4'hF, resp, done);
+      begin
+        #2;
+        axi_immediate = 1'b0;
+      end
+      begin
+        while (!(s_axi_awvalid && s_axi_awready && s_axi_wvalid)) @(posedge host_clk);
+        taken = 1'b1;
+        while (cyc < release_cycle + 100) @(posedge bench_clk);
+        #1;
+        cfg_rst_n = 1'b0;
+        axi_abort = 1'b1;
+      end
+    join
+    wait_cycles(4);
+    #1;
+    axi_abort = 1'b0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    cfg_rst_n = 1'b1;
+    check(taken && !done, "cfg_reset_waiting_write_taken_and_cut");
+    reg_expect(16'h0000, 32'h4E414743, "ID after the cut waiting write");
+    wait_init_done();
+    reg_read(16'h4428, data);
+    $display("NOTE gain of port 1 sub-channel 10 reads %0d after init_done", data);
+    check(data === 32'd4096, "cfg_reset_waiting_write_never_lands");
   endtask
 
   task automatic gain_reset_sub(int port, int sub);
@@ -2106,6 +2379,129 @@ module niwot_agc_tb;
     check(mismatches == 0 && port_drops[1] == 0 && port_drops[2] == 1 && port_drops[3] == 0,
           "c3_other_ports_bit_exact");
     check_backlog("c3_no_lost_sample");
+
+    // Lane clocks of ports 1 and 3 stop without a reset, 1.4 ns apart, with
+    // every port at one rate. Ports 1 and 3 first drift 3 words apart, the
+    // other way, which brings lanes 7 and 13 to one fill, so that they run
+    // empty together. Port 0 drifts 3 words back, which takes back its lead
+    // from the offsets above and lets the stopped ports rejoin.
+    port_ppm[0] = -3000.0;
+    port_ppm[1] = -3000.0;
+    port_ppm[3] = 3000.0;
+    wait_cycles(1100);
+    for (int p = 0; p < 4; p++) begin
+      port_ppm[p] = 0.0;
+    end
+    wait_cycles(PAIR_STOP_DELAY);
+    stop_lanes("two_lane_stops", 7, PAIR_STOP_NS, 13, PAIR_STOP_NS + 1.4);
+    restart_lanes(7, 13);
+
+    // One lane clock stops, the last case of the run
+    stop_lanes("one_lane_stop", 10, 2.5, -1, 0.0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Lane clock stops
+  // --------------------------------------------------------------------------
+
+  // A stopped lane holds at most 24 words, which the reads take in about
+  // 27 cycles, and zero samples reach the pins about 12 cycles after the
+  // read that finds it empty
+  localparam int STOP_LEAVE_MAX = 48;
+
+  // At this stop time lanes 7 and 13 run empty within a cycle of each other,
+  // where two ports whose ready outputs take turns can stall the common
+  // read. The value comes from a sweep of the stop time at the end of this
+  // run.
+  localparam int  PAIR_STOP_DELAY = 300;
+  localparam real PAIR_STOP_NS    = 0.0;
+
+  // Up to two lanes stop, at their own offsets from a core edge. Their ports
+  // must leave at once by a marker disagreement, and the other ports must
+  // keep their samples through the holds at the next two frame starts.
+  task automatic stop_lanes(string name, int lane_a, real at_a, int lane_b, real at_b);
+    int          drops_before [4];
+    logic [3:0]  stopped;
+    longint      stop_cycle;
+    longint      leave;
+    bit          ok;
+    logic [31:0] data;
+
+    stopped = 4'(1 << (lane_a / 4));
+    if (lane_b >= 0) stopped |= 4'(1 << (lane_b / 4));
+    reg_write(16'h0010, 32'hFFFF);
+    drops_before = port_drops;
+    for (int p = 0; p < 4; p++) begin
+      port_may_drop[p] = 1'b1;
+    end
+    @(posedge bench_clk);
+    stop_cycle = cyc;
+    lane_stop_time[lane_a] = $realtime + at_a;
+    if (lane_b >= 0) lane_stop_time[lane_b] = $realtime + at_b;
+    $display("NOTE cyc=%0d %s: lane %0d stops at %0.1f ns, lane %0d at %0.1f ns", cyc, name, lane_a,
+             lane_stop_time[lane_a], lane_b, lane_b >= 0 ? lane_stop_time[lane_b] : 0.0);
+
+    // Stopped ports leave
+    leave = 0;
+    for (int p = 0; p < 4; p++) begin
+      if (stopped[p]) begin
+        while (port_drops[p] == drops_before[p] && cyc < stop_cycle + 4 * STOP_LEAVE_MAX) @(posedge bench_clk);
+        if (port_drops[p] != drops_before[p] && port_drop_cycle[p] - stop_cycle > leave) begin
+          leave = port_drop_cycle[p] - stop_cycle;
+        end
+      end
+    end
+    ok = 1'b1;
+    for (int p = 0; p < 4; p++) begin
+      if (stopped[p] && port_drops[p] != drops_before[p] + 1) ok = 1'b0;
+    end
+    $display("NOTE %s: ports %b left after %0d cycles", name, stopped, leave);
+    check(ok && leave <= STOP_LEAVE_MAX, {name, "_stopped_ports_leave"});
+
+    // Running ports through two frame starts
+    wait_cycles(2 * 144 + 20);
+    ok = 1'b1;
+    for (int p = 0; p < 4; p++) begin
+      if (!stopped[p] && (port_drops[p] != drops_before[p] || port_state[p] != PORT_RUN)) ok = 1'b0;
+    end
+    check(ok, {name, "_running_ports_run_on"});
+    traffic_check(name);
+    reg_read(16'h0010, data);
+    $display("NOTE %s: EVENTS %h", name, data[15:0]);
+    check(data[7:0] === {stopped, 4'h0} && data[15:12] === stopped, {name, "_events_misalign_and_left"});
+  endtask
+
+  // Stopped lanes are held in reset while their clocks start again, each on
+  // the stream of another lane of its port, and their ports rejoin
+  task automatic restart_lanes(int lane_a, int lane_b);
+    int     lanes [2];
+    int     joins_before [4];
+    longint release_cycle;
+    bit     ok;
+
+    lanes = '{lane_a, lane_b};
+    joins_before = port_joins;
+    foreach (lanes[n]) rx_rst_n[lanes[n]] = 1'b0;
+    wait_cycles(4);
+    foreach (lanes[n]) begin
+      lane_index[lanes[n]] = lane_index[lanes[n] ^ 1];
+      lane_stop_time[lanes[n]] = NO_STOP;
+    end
+    wait_cycles(8);
+    foreach (lanes[n]) rx_rst_n[lanes[n]] = 1'b1;
+    release_cycle = cyc;
+    while (!(port_joins[lane_a / 4] > joins_before[lane_a / 4] && port_joins[lane_b / 4] > joins_before[lane_b / 4]) &&
+           cyc < release_cycle + 2 * LANE_REJOIN_MAX) begin
+      @(posedge bench_clk);
+    end
+    ok = port_state[lane_a / 4] == PORT_RUN && port_state[lane_b / 4] == PORT_RUN;
+    check(ok, "stopped_lanes_restart_and_rejoin");
+    for (int p = 0; p < 4; p++) begin
+      port_may_drop[p] = 1'b0;
+    end
+    wait_cycles(200);
+    traffic_check("stopped_lanes_restart");
+    reg_write(16'h0010, 32'hFFFF);
   endtask
 
   // --------------------------------------------------------------------------
@@ -2661,7 +3057,7 @@ module niwot_agc_tb;
     port_ppm[0] = -80.0;
     port_ppm[2] = 80.0;
     set_skew();
-    run_cycles = 40000;
+    run_cycles = 42000;
     load_case();
     start_up();
 
@@ -2927,6 +3323,71 @@ module niwot_agc_tb;
     check(mismatches == 0, "axi_output_equals_model");
     check(misaligned == 0, "axi_beams_aligned");
     check_backlog("axi_no_lost_sample");
+
+    read_stream_against_write();
+  endtask
+
+  // A stream of reads of AGC_STEP keeps a read waiting at every decision,
+  // each raising ARVALID in the cycle after the previous read's R
+  // handshake. A write of AGC_TARGET is raised after the second read and
+  // held; the stream ends once the write is taken. Counted from the raise,
+  // the slave may accept one read before the write.
+  localparam int STREAM_READS = 120;
+
+  task automatic read_stream_against_write();
+    logic [31:0] data;
+    logic [1:0]  read_resp;
+    logic [1:0]  write_resp;
+    bit          read_done;
+    bit          write_done;
+    bit          write_taken;
+    int          reads;
+    int          accepted;
+    int          accepted_before;
+    int          read_errors;
+    longint      start;
+
+    write_taken = 1'b0;
+    reads = 0;
+    accepted = 0;
+    accepted_before = 0;
+    read_errors = 0;
+    start = cyc;
+    fork
+      begin
+        while (!write_taken && reads < STREAM_READS) begin
+          axi_read(16'h0018, data, read_resp, read_done);
+          if (!read_done || read_resp !== OKAY || data !== 32'd64) read_errors++;
+          reads++;
+          axi_immediate = 1'b1;
+        end
+        axi_immediate = 1'b0;
+      end
+      begin
+        while (!write_taken) begin
+          @(posedge host_clk);
+          if (s_axi_arvalid && s_axi_arready) accepted++;
+        end
+      end
+      begin
+        wait (reads == 2);
+        accepted_before = accepted;
+        start = cyc;
+        axi_write(16'h0014, 32'h5A, 4'hF, write_resp, write_done);
+      end
+      begin
+        wait (reads == 2);
+        #0.1;
+        while (!(s_axi_awvalid && s_axi_awready && s_axi_wvalid)) @(posedge host_clk);
+        write_taken = 1'b1;
+        $display("NOTE cyc=%0d write taken after %0d reads accepted since it was raised %0d cycles before", cyc,
+                 accepted - accepted_before, cyc - start);
+      end
+    join
+    check(read_errors == 0 && write_done && write_resp === OKAY, "read_stream_and_write_answered");
+    check(accepted - accepted_before <= 1, "write_waits_at_most_one_read");
+    reg_expect(16'h0014, 32'h5A, "AGC_TARGET after the read stream");
+    reg_write(16'h0014, 32'hC0);
   endtask
 
   // --------------------------------------------------------------------------
@@ -2993,7 +3454,7 @@ module niwot_agc_tb;
       port_ppm[p] = 200.0;
     end
     set_skew();
-    run_cycles = 36000;
+    run_cycles = 52000;
     load_case();
     start_up();
     wait_init_done();
@@ -3157,6 +3618,93 @@ module niwot_agc_tb;
     check(restart <= 830, "short_core_reset_restart_time");
     wait_cycles(300);
     check(mismatches == 0 && misaligned == 0, "short_core_reset_output_equals_model");
+
+    restart_in_pass();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Restart of every port inside an engine pass
+  // --------------------------------------------------------------------------
+
+  // Every sample is I = 300, Q = 200, so every window sum gives P = 183, and
+  // with AGC_TARGET 183 a pass leaves every gain at 4096, also the pass that
+  // a restart of the lockstep cuts. The pass of window 1 is the only one
+  // counted into the bank made readable after it.
+  function automatic bit no_port_running();
+    return port_state[0] == PORT_IDLE && port_state[1] == PORT_IDLE && port_state[2] == PORT_IDLE &&
+           port_state[3] == PORT_IDLE;
+  endfunction
+
+  task automatic restart_in_pass();
+    logic [31:0] data;
+    logic [31:0] command;
+    longint      restart_cycle;
+    int          ok;
+    int          pair [5] = '{0, 32, 64, 96, 127};
+
+    @(posedge bench_clk);
+    #1;
+    core_assert("restart_in_pass");
+    case_name = "flat";
+    load_case();
+    core_release("restart_in_pass", 8, -1);
+    agc_on = 1'b1;
+    reg_write(16'h0014, 32'd183);
+    reg_write(16'h0018, 32'd5000);
+    wait_init_done();
+    wait_all_running(3000, "restart_in_pass_ports_join");
+
+    // Every lane reset for 4 cycles, 300 cycles into the pass
+    wait_window(1);
+    wait_cycles(300);
+    for (int p = 0; p < 4; p++) begin
+      port_may_drop[p] = 1'b1;
+    end
+    @(posedge bench_clk);
+    #1;
+    for (int lane = 0; lane < 16; lane++) begin
+      rx_rst_n[lane] = 1'b0;
+    end
+    wait_cycles(4);
+    for (int lane = 0; lane < 16; lane++) begin
+      rx_rst_n[lane] = 1'b1;
+    end
+    restart_cycle = cyc;
+    while (!no_port_running() && cyc < restart_cycle + 100) @(posedge bench_clk);
+    check(no_port_running(), "restart_in_pass_every_port_leaves");
+    wait_all_running(3000, "restart_in_pass_ports_rejoin");
+    for (int p = 0; p < 4; p++) begin
+      port_may_drop[p] = 1'b0;
+    end
+
+    // Histogram of the cut pass, swapped once the pass has ended
+    reg_write(16'h0008, 32'h2);
+    command = 32'h2;
+    for (int n = 0; n < 2000 && command[1]; n++) begin
+      reg_read(16'h0008, command);
+    end
+    reg_read(16'h8000 + 16'(4 * 183), data);
+    $display("NOTE restart_in_pass: bin 183 holds %0d counts of the cut pass", data);
+    check(!command[1] && data === 32'd1024, "restart_in_pass_bin_183_counts_every_sub_channel");
+
+    // Gains of pairs before and after the pass's position at the restart
+    ok = 0;
+    for (int p = 0; p < 4; p++) begin
+      for (int n = 0; n < 5; n++) begin
+        for (int h = 0; h < 2; h++) begin
+          reg_read(16'h4000 + 16'(4 * (256 * p + 2 * pair[n] + h)), data);
+          if (data === 32'd4096) begin
+            ok++;
+          end else begin
+            $display("NOTE restart_in_pass: gain of port %0d sub-channel %0d reads %0d after the cut pass", p,
+                     2 * pair[n] + h, data);
+          end
+        end
+      end
+    end
+    check(ok == 40, "restart_in_pass_gains_stay_4096");
+    wait_cycles(300);
+    check(mismatches == 0 && misaligned == 0, "restart_in_pass_output_equals_model");
   endtask
 
   // --------------------------------------------------------------------------
