@@ -615,6 +615,92 @@ table.
        tree stage (20 leaves on that placement).
      - Sign-off's ``clocks`` check on the build taken again from the tree
        stage: 124.2 ps, 13 of 13 items (R24).
+   * - C33
+     - All 16 lane resets for 4 cycles, 300 cycles into an engine pass,
+       with every window sum at 8,320,000 (P = 183, D = 0). The restarted
+       window took the other page parity, which is the finished page that
+       the pass was still reading, so the gains that the pass updated after
+       the restart read 9096 or 8192 where 4096 stays.
+     - high
+     - A restarted window writes the page of the cut window
+       (specification, section 5.5).
+     - Bench run ``agc_host``, checks ``restart_in_pass_*`` (R28).
+   * - C34
+     - ``rx_clk_7`` stops and ``rx_clk_13`` 1.4 ns later, without reset.
+       With the stopped lanes empty and no read in flight, each port's
+       ready output was high one cycle in three, out of phase, so the
+       common read stopped, ports 0 and 2 overflowed and ``EVENTS`` read
+       0xF00F.
+     - high
+     - After three cycles without a common read every running port counts
+       as ready, and a partition counts the two reads it cannot see yet,
+       so the read finds the stopped lanes empty and their ports leave
+       (specification, sections 5.2 and 5.4).
+     - Bench run ``lane_reset``, checks ``two_lane_stops_*`` and
+       ``one_lane_stop_*`` (R28).
+   * - C35
+     - A core reset of 2, 4 or 5 ns, 0 to 5 core cycles after a write of
+       ``AGC_TARGET`` was accepted. The cfg side sampled the reset pin on
+       ``cfg_clk`` and missed short pulses, and the core took the still
+       raised request again after its release, so writes ended OKAY or
+       landed behind SLVERR.
+     - high
+     - The cfg side catches the core reset in a reset synchronizer of its
+       own, and after a core reset the register block takes no request
+       until it has seen the cfg side's view of the reset fall and rise
+       with no request up (specification, section 3.1).
+     - Bench run ``core_reset``, checks ``core_pulse_*`` (R28).
+   * - C36
+     - A cfg reset while a gain write waits for ``init_done``. The core
+       held its request until the done pulse, so the write landed after
+       the host had lost it.
+     - medium
+     - A withdrawn request that its resource has not granted is dropped
+       (specification, section 3.2).
+     - Bench run ``cfg_reset``, checks ``cfg_reset_waiting_write_*``
+       (R28).
+   * - C37
+     - A cfg reset between the core edge that first shows a request and
+       the next one. The slave cleared the request fields at once, and
+       the core could take some bits cleared and others not, turning a
+       gain write into a write of ``CONTROL``.
+     - high
+     - The fields have no reset and change only when a request is raised,
+       so the core takes a cut request whole or not at all. The
+       acknowledge synchronizer resets high, so that no acknowledge still
+       up answers a new request.
+     - Assertion ``a_request_fields_held`` and bench run ``cfg_reset``,
+       check ``cfg_reset_cut_request_changes_no_other_register`` (R28).
+   * - C38
+     - A write of ``AGC_TARGET`` held while 120 reads follow each other.
+       The slave always took a waiting read first, and the write waited
+       2,411 core cycles.
+     - medium
+     - A waiting read and a waiting write take turns (interface, sections
+       5 and 6).
+     - Bench run ``axi``, checks ``write_waits_at_most_one_read`` and
+       ``read_stream_and_write_answered`` (R28).
+   * - C39
+     - A lane clock that stops without reset, and a core reset of 1 to 4
+       cycles that cuts a gain read in flight. The assertions
+       ``a_run_read_not_empty`` and ``read_latency`` fired on these legal
+       inputs.
+     - low
+     - A read that finds a lane empty must take its port out
+       (``a_empty_read_leaves``), and every read answer must have its
+       request (``read_latency``).
+     - Bench runs ``lane_reset`` and ``core_reset``, checks
+       ``one_lane_stop_*`` and ``short_core_reset_cuts_gain_read`` (R28).
+   * - C40
+     - The partition's grid had Metal5 straps only over the memories,
+       against the requirements' grid on Metal5 and TopMetal1, and no
+       check held the grid layers.
+     - low
+     - Metal5 straps over the logic, in pairs every 75.6 µm inside the
+       rows (specification, section 11.4), and the floorplan targets check
+       counts the straps of both layers.
+     - R27: static IR drop 0.318% (VSS), and the check seen to fail with
+       the straps removed.
 
 
 4 Review of the strip plan
