@@ -391,6 +391,7 @@ they were made.
 - `R25 Leaf clock buffers of the top's tree <r25_leaf_buffers.rst>`_
 - `R26 Shift-mode timing views of the partition <r26_shift_views.rst>`_
 - `R27 Metal5 straps in the partition's grid <r27_partition_metal5.rst>`_
+- `R28 Bench tests of the functional repairs <r28_functional_repairs.rst>`_
 
 3 RTL freeze
 ============
