@@ -24,6 +24,19 @@ the lane's write side is in reset (the bench run `reset_repeat`, design
 review C23). Two assertions of the host handshake's held-data rule were
 added to the RTL (design review S1).
 
+After release 1.1, seven faults were mended, each with a bench test that
+fails on release 1.1's RTL and passes now (record R28, design review C33 to
+C39): a restart during an engine pass writes the page of the cut window; a
+port whose lane clock stops leaves by a marker disagreement also when
+several such ports alternate their ready outputs; a core reset of any width
+reaches the cfg side, and the core never carries out a transaction that the
+slave ends with SLVERR; a cfg reset drops a memory access that is not yet
+granted and leaves the request fields as they are; a waiting read and a
+waiting write take turns; and two assertions that fired on legal input now
+check only what holds. The partition's grid has Metal5 straps over the logic
+(R27, C40). The ECO is the flow's own stage (`flow/eco.tcl`), run in every
+build, and no ECO script or metal patch stands outside the flow.
+
 **Release 1.1 signs off both levels.** Its release run R20 (`make signoff`
 on a clean clone of commit 7123497, build folder empty, 1 hour 32 minutes at six
 threads on 15 cores) gives:
@@ -224,6 +237,19 @@ The integration notes (`doc/integration.rst`) describe the hand-off views.
   top's cells (561,003 µm²) and power (54.8 mW of its own, 262.07 mW for
   the block) stand near R23's. One placement was made at each height
   (design review F5).
+- After a restart, if the last running port leaves right after a read of
+  slot 0, the next restart can read slot 0 again in the following cycle,
+  and only the first of those reads holds off a host or engine write of gain
+  word 0 of that partition. Such a write in that cycle would meet the read,
+  which the assertion `gain_port_collision` flags. This was found by reading
+  the RTL; no run has shown it, and it is not mended.
+- The bench's twelve runs take about 44 s of simulation on an idle machine
+  (R28), over the 40 s that sign-off asks of all runs together. The
+  functional repairs' scenarios and what they leave out are listed in
+  record R28.
+- The core side sees a cfg reset through a synchronizer that can miss a
+  pulse shorter than a core cycle; it then sees the reset only as the fall
+  of the request (specification, section 3.2).
 - The top's rows are filled only near cells, and density rules were not
   checked at either level; the chip's fill must cover the empty stretches.
 - The scan link check recognizes lock-up latches, partition scan pins and
