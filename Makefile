@@ -96,9 +96,10 @@ $(BUILD)/%/cts.odb: $(BUILD)/%/tree.odb flow/cts_repair.tcl flow/clocks.tcl flow
 $(BUILD)/%/hold.odb: $(BUILD)/%/cts.odb flow/hold.tcl $(FLOW_COMMON) flow/%.tcl $$(SHIFT_SDC_$$*) $$(SHIFT_BLOCKS_$$*)
 	$(call run_openroad,$*,flow/hold.tcl,$(BUILD)/$*/hold.log,SHIFT_SDC_FILE=$(SHIFT_SDC_$*))
 
-# A level with partitions repairs shift-mode hold again at global route, in
-# a session of its own: one session cannot hold both modes' partition views
-ROUTE_SHIFT_agc_port  :=
+# Each level repairs shift-mode hold again at global route, in a session of
+# its own: one session cannot hold both modes' partition views, and the
+# partition's hold stage alone left a shift-mode miss at the fast corner
+ROUTE_SHIFT_agc_port  := flow/route_shift.tcl $(SHIFT_SDC_agc_port)
 ROUTE_SHIFT_niwot_agc := flow/route_shift.tcl $(SHIFT_SDC_niwot_agc) $(SHIFT_BLOCKS_niwot_agc)
 
 $(BUILD)/%/route.odb: $(BUILD)/%/hold.odb flow/route.tcl flow/clocks.tcl flow/timing_report.tcl $(FLOW_COMMON) flow/%.tcl $$(SDC_$$*) $$(ROUTE_SHIFT_$$*)
