@@ -166,6 +166,8 @@ renews its row of `runs/signoff.csv`; the partition's sign-off runs beside
 the top's flow and the top's beside the own checks, the scan check and
 shift simulation on the routed netlists, the pin order and the hand-off
 views).
+`make signoff` needs `HOME` set, to an empty folder if need be: Magic, which
+sign-off's lvs runs, stops with a segmentation fault where `HOME` is unset.
 The integration notes (`doc/integration.rst`) describe the hand-off views.
 
 ## Layout
