@@ -357,6 +357,26 @@ without macros.
      - not run
      - 32,493 (global route)
      - 559,635
+   * - R29
+     - c8e3321 (full rebuild, seven threads)
+     - agc_port, routed, sign-off FAIL on one shift hold path
+     - +0.051
+     - 0
+     - -0.025
+     - 0
+     - 0
+     - 20,300 (global route)
+     - 369,323
+   * - R29
+     - c8e3321 (full rebuild, seven threads)
+     - niwot_agc, routed, ECO, sign-off OPEN (levels)
+     - +0.050
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - 32,746 (global route)
+     - 561,684
 
 2 Records
 =========
@@ -392,6 +412,7 @@ they were made.
 - `R26 Shift-mode timing views of the partition <r26_shift_views.rst>`_
 - `R27 Metal5 straps in the partition's grid <r27_partition_metal5.rst>`_
 - `R28 Bench tests of the functional repairs <r28_functional_repairs.rst>`_
+- `R29 Full rebuild with the functional repairs <r29_full_rebuild.rst>`_
 
 3 RTL freeze
 ============
