@@ -94,24 +94,33 @@ release run. What has landed so far:
 The releases, their commits, runs and changes are listed in the release
 notes, Niwot-AGC releases (`doc/releases.rst`); no statement here rests
 on a git tag.
-`signoff/pending` is empty. The run wrote both rows of `runs/signoff.csv`.
+**The current build is not signed off.** The full rebuild R29 (`make
+signoff` on commit c8e3321, with the functional repairs and release 1.2's
+flow so far) gives the top SIGNOFF OPEN, 29 checks passed and `levels`
+open, setup +0.050 ns and hold +0.049 ns. The partition gives SIGNOFF FAIL,
+28 checks passed and `slack` failed on one path: shift-mode hold at the fast
+corner, -0.025 ns, from `g_lane[3].u_eb.wr_drop` into its drop
+synchronizer. Flat timing fails on the same path (79 of 80), and every
+other own check passed. The three rows of `signoff/pending` give these
+misses; R29 wrote both rows of `runs/signoff.csv`.
 
 ## Targets and results
 
 Each figure names the run that made it; runs are described in `runs/`.
-R20 is the release run of release 1.1, on commit 7123497.
+R20 is the release run of release 1.1, on commit 7123497, and R29 the full
+rebuild of commit c8e3321, which is not signed off.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Beam throughput (`bench_beam_msps`) | at least 249.9 | 249.98 | sign-off bench, R20 |
-| Latency, elastic-buffer read to pin (`bench_latency_cycles`) | at most 10, equal on all ports | 9, equal | sign-off bench, R20 |
+| Beam throughput (`bench_beam_msps`) | at least 249.9 | 249.98 | sign-off bench, R29 |
+| Latency, elastic-buffer read to pin (`bench_latency_cycles`) | at most 10, equal on all ports | 9, equal | sign-off bench, R29 |
 | Restart after a core reset, rejoin after a lane reset (specification 5.6) | at most 830 and 320 core cycles | 554 to 629, 21 to 154 | bench runs `core_reset_repeat`, `reset_repeat`, R20 |
-| RTL coverage, lines and branches | at least 90% each | 99.4% and 98.9% (partition); 98.9% and 98.3% (top) | signoff coverage, R20 |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 and 16 (partition); 26 and 17 (top) | signoff mutants, R20 |
-| Partition, sign-off setup and hold, both modes, three corners | at least 0 | +0.127 ns, +0.049 ns: SIGNOFF PASS | R20, 7123497 |
-| Top, sign-off setup and hold, both modes, three corners | at least 0 | +0.040 ns, +0.050 ns: SIGNOFF PASS | R20, 7123497 |
-| Static IR drop | at most 1.5% | 0.31% (partition); 0.242% VDD and 0.226% VSS (top) | sign-off ir, R20 |
-| Power, workload at the typical corner | no limit | 51.5 mW (partition); 262.8 mW (block) | sign-off power, R20 |
+| RTL coverage, lines and branches | at least 90% each | 99.4% and 98.9% (partition); 99.4% and 98.9% (top) | signoff coverage, R29 |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 and 16 (partition); 26 and 18 (top) | signoff mutants, R29 |
+| Partition, sign-off setup and hold, both modes, three corners | at least 0 | +0.051 ns, -0.025 ns (shift, fast): SIGNOFF FAIL, pending | R29, c8e3321 |
+| Top, sign-off setup and hold, both modes, three corners | at least 0 | +0.050 ns, +0.049 ns: SIGNOFF OPEN (`levels`) | R29, c8e3321 |
+| Static IR drop | at most 1.5% | 0.259% VDD and 0.274% VSS (partition, with Metal5 straps); 0.324% VDD and 0.258% VSS (top) | sign-off ir, R29 |
+| Power, workload at the typical corner | no limit | 51.6 mW (partition); 261.4 mW (block) | sign-off power, R29 |
 | Partition die area (goal) | at most 1,170,000 um2 | 1,164,562 um2 | R20 |
 | Gray pointer buses (requirement 6) | skew at most 1.0 ns, latest bit at most 6.0 ns | 0.388 ns, 2.524 ns (slow); 0.142 ns, 1.045 ns (fast) | checks/gray_skew on R20 |
 | core_clk insertion, register clock pins | at most 5.1 ns | 4.072 ns (top registers), 4.075 to 4.124 ns (through each partition) | checks/clock_targets on R20 |
@@ -119,13 +128,13 @@ R20 is the release run of release 1.1, on commit 7123497.
 | rx_clk insertion and skew | at most 1.5 ns and 0.5 ns | 1.250 to 1.305 ns from the block pin; skew 0.406 to 0.428 ns | checks/clock_targets on R20 |
 | Lane capture insertion (plan) | below about 0.9 ns | 0.782 to 0.811 ns | checks/clock_targets on R20 |
 | scan_clk spread in shift mode | at most 1.0 ns within a level, 1.5 ns across the block | not read in R20; on release 1.1's build 0.709 ns (partition), 0.498 ns (top, tree stage), 1.072 ns (block) | checks/clock_targets on a rebuild of 3b9608d |
-| Flat timing, both modes, slow and fast | no miss | 80 of 80; func setup +0.040 ns, func hold +0.050 ns (fast), shift hold +0.116 ns slow, +0.021 ns fast | checks/flat_timing on R20 |
+| Flat timing, both modes, slow and fast | no miss | 79 of 80: shift hold at the fast corner -0.025 ns, 4 endpoints (pending); 80 of 80 in R20 | checks/flat_timing on R29 |
 | Scan links behind the hold false paths | only scan-data loads | 30 of 30 (partition), 91 of 91 (top) | checks/scan_links on R20 |
 | Scan shift through every chain | every chain | 16 of 16 chains (routed netlists) | make scan-sim, R20 |
 | Pin order of both routed levels | every edge in table order | 6 of 6 | make pin-order, R20 |
-| Top drc time | inside its time-out on a machine at half the speed | 1,183 s, slowest deck 870 s, time-out 360 minutes a deck | sign-off drc, R20 |
-| Partition size | about 16,000 cells | 15,055 at synthesis, 20,232 placed | R20 |
-| Top size | about 12,000 cells (plan) | 19,546 at synthesis, 31,418 placed; the block 79,766 at synthesis against about 76,000 | R20 |
+| Top drc time | inside its time-out on a machine at half the speed | 1,318 s, time-out 360 minutes a deck | sign-off drc, R29 |
+| Partition size | about 16,000 cells | 15,046 at synthesis, 20,335 placed | R29 |
+| Top size | about 12,000 cells (plan) | 19,793 at synthesis, 32,756 placed; the block 74,851 at synthesis by sign-off's count against about 76,000 | R29 |
 | Elastic-buffer depth | 16 to 24 words | 24 (23 loses a word) | R01 |
 
 ## Use
