@@ -134,7 +134,7 @@ rebuild of commit c8e3321, which is not signed off.
 | Pin order of both routed levels | every edge in table order | 6 of 6 | make pin-order, R20 |
 | Top drc time | inside its time-out on a machine at half the speed | 1,318 s, time-out 360 minutes a deck | sign-off drc, R29 |
 | Partition size | about 16,000 cells | 15,046 at synthesis, 20,335 placed | R29 |
-| Top size | about 12,000 cells (plan) | 19,793 at synthesis, 32,756 placed; the block 74,851 at synthesis by sign-off's count against about 76,000 | R29 |
+| Top size | about 12,000 cells (plan) | 19,793 at synthesis, 32,756 placed; the block 79,977 at synthesis (four partitions and the top) against about 76,000 | R29 |
 | Elastic-buffer depth | 16 to 24 words | 24 (23 loses a word) | R01 |
 
 ## Use
@@ -235,14 +235,9 @@ The integration notes (`doc/integration.rst`) describe the hand-off views.
   neither the bounds' two-frame case nor spreads between 6 and 10 words were
   run. The configuration and lane resets ran with one seed in the bench and
   12 more outside it.
-- The 400 µm strip is not yet signed off as a whole. Its build (record R24,
-  with the shift views and the leaf buffers) passed every sign-off check
-  but `clocks`, whose slew at 32 clock pins read 193 ps against 150 ps on
-  four long `sg13g2_buf_4` leaves. The tree stage now gives such leaves
-  `sg13g2_buf_8` (design review C32). Taken again from the tree stage, the
-  build passed `clocks` (124.2 ps), `slack` and `electrical`, but its
-  ECO's first reading lay 0.267 ns below global route's, and the other
-  checks were not run on it.
+- The 400 µm strip passed every check of the top's sign-off in R29 but
+  `levels`, which waits on the partition, with clock slew 110.9 ps (design
+  review C32).
 - The strip's plan took the die from 8.74 to 7.74 mm², but not the cells:
   the spread logic needs about 1,000 repeaters at the route stage, and the
   top's cells (561,003 µm²) and power (54.8 mW of its own, 262.07 mW for
