@@ -8,7 +8,7 @@ OPENROAD    ?= openroad
 BUILD       ?= build
 
 DESIGNS := agc_port niwot_agc
-STAGES  := synth floorplan macros pins pdn place tree cts hold route detail_route eco final gds
+STAGES  := synth floorplan macros pins pdn place tree cts hold route detail_route eco eco_hold final gds
 CORNERS := slow typ fast
 
 export NUM_THREADS
@@ -114,7 +114,16 @@ $(BUILD)/%/eco.odb: $(BUILD)/%/detail_route.odb flow/extract.tcl flow/eco.tcl fl
 	$(call run_openroad,$*,flow/extract.tcl,$(BUILD)/$*/eco_extract.log,EXTRACT_STAGE=detail_route)
 	$(call run_openroad,$*,flow/eco.tcl,$(BUILD)/$*/eco.log)
 
-$(BUILD)/%/final.odb: $(BUILD)/%/eco.odb flow/final.tcl flow/fill_trim.tcl flow/clocks.tcl flow/timing_report.tcl $(FLOW_COMMON) flow/%.tcl $$(SDC_$$*)
+# Shift-mode hold on the routed database at the fast corner, timed with its
+# own extraction; the result is extracted and checked again the same way,
+# and the check fails on any miss
+$(BUILD)/%/eco_hold.odb: $(BUILD)/%/eco.odb flow/extract.tcl flow/eco_hold.tcl $(FLOW_COMMON) flow/%.tcl $$(SDC_$$*) $$(SHIFT_SDC_$$*) $$(SHIFT_BLOCKS_$$*)
+	$(call run_openroad,$*,flow/extract.tcl,$(BUILD)/$*/eco_hold_extract.log,EXTRACT_STAGE=eco)
+	$(call run_openroad,$*,flow/eco_hold.tcl,$(BUILD)/$*/eco_hold.log,ECO_HOLD_MODE=repair SHIFT_SDC_FILE=$(SHIFT_SDC_$*))
+	$(call run_openroad,$*,flow/extract.tcl,$(BUILD)/$*/eco_hold_check_extract.log,EXTRACT_STAGE=eco_hold)
+	$(call run_openroad,$*,flow/eco_hold.tcl,$(BUILD)/$*/eco_hold_check.log,ECO_HOLD_MODE=check ECO_HOLD_STAGE=eco_hold SHIFT_SDC_FILE=$(SHIFT_SDC_$*))
+
+$(BUILD)/%/final.odb: $(BUILD)/%/eco_hold.odb flow/final.tcl flow/fill_trim.tcl flow/clocks.tcl flow/timing_report.tcl $(FLOW_COMMON) flow/%.tcl $$(SDC_$$*)
 	$(call run_openroad,$*,flow/final.tcl,$(BUILD)/$*/final.log)
 
 # The kit's cell and memory layouts, and the routed partition at the top
@@ -184,6 +193,7 @@ STAGE_FILE_hold         := hold.odb
 STAGE_FILE_route        := route.odb
 STAGE_FILE_detail_route := detail_route.odb
 STAGE_FILE_eco          := eco.odb
+STAGE_FILE_eco_hold     := eco_hold.odb
 STAGE_FILE_final        := final.odb
 STAGE_FILE_gds          := final.gds
 

@@ -4,7 +4,7 @@
 
 source flow/common.tcl
 source flow/clocks.tcl
-open_checkpoint_corners eco
+open_checkpoint_corners eco_hold
 
 set block [ord::get_db_block]
 

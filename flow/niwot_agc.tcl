@@ -213,6 +213,11 @@ set eco_setup_margin   0.03
 # under the memories' 0.595 ns limit at the slow corner
 set eco_memory_slew_ns 0.58
 set eco_repeater_cell  sg13g2_buf_8
+# Shift-mode hold margin of the repair on the routed database (eco_hold.tcl),
+# at the fast corner with the flow's extraction, which read R29's partition
+# miss as sign-off did; flat timing read hold inside a partition up to 6 ps
+# worse than the partition alone
+set eco_shift_hold_margin 0.03
 set antenna_cell     sg13g2_antennanp
 set fill_cells       {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # Fill is taken out of row stretches with no cell within a 10 um window

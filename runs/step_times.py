@@ -10,7 +10,8 @@ import sys
 from pathlib import Path
 
 STAGES = ["synth", "floorplan", "macros", "pins", "pdn", "place", "cts", "cts_repair", "hold",
-          "route", "detail_route", "eco_extract", "eco", "final", "gds",
+          "route", "detail_route", "eco_extract", "eco", "eco_hold_extract", "eco_hold",
+          "eco_hold_check_extract", "eco_hold_check", "final", "gds",
           "timing_model_slow", "timing_model_typ", "timing_model_fast", "abstract"]
 
 
