@@ -701,6 +701,23 @@ table.
        counts the straps of both layers.
      - R27: static IR drop 0.318% (VSS), and the check seen to fail with
        the straps removed.
+   * - C41
+     - Shift-mode hold is repaired at the tree stage and again at global
+       route, both on estimated wires. On the routed partition of R29 one
+       path (``g_lane[3].u_eb.wr_drop`` into its drop synchronizer) missed
+       by 0.025 ns at the fast corner. Global route's estimate read it at
+       +0.153 ns: the capture register's ``core_clk`` arrival came out
+       0.22 ns later once routed and extracted, the launch side's lane
+       clock only 0.10 ns later.
+     - medium
+     - A stage on the routed database at both levels (``eco_hold``) times
+       shift mode at the fast corner alone with the flow's own extraction,
+       which read that path at -0.0253 ns as sign-off did, and pads every
+       endpoint under 0.03 ns with hold buffers (the top's lane data ports
+       only for an outright miss, C30); it then extracts the result again
+       and fails on any miss.
+     - The stage's check fails on R29's partition database and passes after
+       its repair (+0.0626 ns, one delay cell); full rebuild R30.
 
 
 4 Review of the strip plan
