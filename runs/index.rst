@@ -377,6 +377,26 @@ without macros.
      - 0
      - 32,746 (global route)
      - 561,684
+   * - R30
+     - 9ab9075 (full rebuild, seven threads)
+     - agc_port, routed, ECO, shift hold ECO, sign-off PASS
+     - +0.051
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 20,300 (global route)
+     - 369,339
+   * - R30
+     - 9ab9075 (full rebuild, seven threads)
+     - niwot_agc, routed, ECO, shift hold ECO, sign-off PASS
+     - +0.050
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - 32,746 (global route)
+     - 561,684
 
 2 Records
 =========
@@ -413,6 +433,7 @@ they were made.
 - `R27 Metal5 straps in the partition's grid <r27_partition_metal5.rst>`_
 - `R28 Bench tests of the functional repairs <r28_functional_repairs.rst>`_
 - `R29 Full rebuild with the functional repairs <r29_full_rebuild.rst>`_
+- `R30 Full rebuild with the shift-mode hold ECO stage <r30_full_rebuild.rst>`_
 
 3 RTL freeze
 ============

@@ -4,19 +4,19 @@ agc_port,bench_cycles,30019
 agc_port,bench_latency_cycles,9
 agc_port,bench_s3_host_write_cycles_max,36
 agc_port,bench_s3_host_write_cycles_min,21
-agc_port,cell_area_um2,369323
+agc_port,cell_area_um2,369339
 agc_port,core_area_um2,1.09885e+06
 agc_port,die_area_um2,1.16456e+06
 agc_port,excepted_endpoints,402
 agc_port,exceptions,20
-agc_port,hold_slack_ns,-0.025305
+agc_port,hold_slack_ns,0.051201
 agc_port,max_delays_ns,6
 agc_port,period_ns,7.142
-agc_port,power_mw,51.6421
-agc_port,setup_slack_ns,0.05115
+agc_port,power_mw,51.6422
+agc_port,setup_slack_ns,0.051144
 agc_port,synth_cells,15046
 agc_port,timed_endpoints,14962
-agc_port,wire_length_um,1.08136e+06
+agc_port,wire_length_um,1.08138e+06
 niwot_agc,bench_beam_msps,249.984
 niwot_agc,bench_cycles,30019
 niwot_agc,bench_latency_cycles,9

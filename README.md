@@ -9,7 +9,7 @@ downlink beams. It is built in IHP SG13G2 at 140 MHz as four hardened port
 partitions (`agc_port`, placed four times) and a top (`niwot_agc`), with 19
 SRAM macros of the kit.
 
-![Top level after routing: four partitions along the south edge, the shared engines and their memories in the strip to the north](runs/niwot_agc_routed.png)
+![Top level after routing (R30): four partitions along the south edge, the shared engines in the strip to the north, their memories at the strip's east end](runs/niwot_agc_routed.png)
 
 ## Status
 
@@ -34,8 +34,11 @@ slave ends with SLVERR; a cfg reset drops a memory access that is not yet
 granted and leaves the request fields as they are; a waiting read and a
 waiting write take turns; and two assertions that fired on legal input now
 check only what holds. The partition's grid has Metal5 straps over the logic
-(R27, C40). The ECO is the flow's own stage (`flow/eco.tcl`), run in every
-build, and no ECO script or metal patch stands outside the flow.
+(R27, C40). The ECOs are the flow's own stages, run in every build: `eco`
+(`flow/eco.tcl`) sizes for the last setup and memory-slew misses, and
+`eco_hold` (`flow/eco_hold.tcl`) pads shift-mode hold at the fast corner
+on the routed and extracted database (C41). No ECO script or metal patch
+stands outside the flow.
 
 **Release 1.1 signs off both levels.** Its release run R20 (`make signoff`
 on a clean clone of commit 7123497, build folder empty, 1 hour 32 minutes at six
@@ -94,47 +97,57 @@ release run. What has landed so far:
 The releases, their commits, runs and changes are listed in the release
 notes, Niwot-AGC releases (`doc/releases.rst`); no statement here rests
 on a git tag.
-**The current build is not signed off.** The full rebuild R29 (`make
-signoff` on commit c8e3321, with the functional repairs and release 1.2's
-flow so far) gives the top SIGNOFF OPEN, 29 checks passed and `levels`
-open, setup +0.050 ns and hold +0.049 ns. The partition gives SIGNOFF FAIL,
-28 checks passed and `slack` failed on one path: shift-mode hold at the fast
-corner, -0.025 ns, from `g_lane[3].u_eb.wr_drop` into its drop
-synchronizer. Flat timing fails on the same path (79 of 80), and every
-other own check passed. The three rows of `signoff/pending` give these
-misses; R29 wrote both rows of `runs/signoff.csv`.
+**The current build signs off both levels.** The full rebuild R30 (`make
+signoff` on a clean clone of commit 9ab9075, build folder empty, with the
+functional repairs and release 1.2's flow so far; 1 hour 21 minutes at seven
+threads on 15 cores) gives:
+
+- **Partition (`agc_port`): SIGNOFF PASS**, 29 checks, setup +0.051 ns and
+  hold +0.051 ns over both modes and three corners. Its `eco_hold` stage
+  padded the one path that missed shift-mode hold in R29 (-0.025 ns, from
+  `g_lane[3].u_eb.wr_drop` into its drop synchronizer) with one delay
+  cell.
+- **Top (`niwot_agc`): SIGNOFF PASS**, 30 checks, setup +0.050 ns and
+  hold +0.049 ns; its drc took 1,263 s.
+- The project's own checks pass whole: flat timing 80 of 80, clock targets
+  48 of 48, Gray buses 17 of 17 at each corner, four-state simulation 21 of
+  21, floorplan targets 21 of 21, scan links 30 of 30 and 91 of 91, scan
+  shift through 16 of 16 chains and the pin order of both levels. Every
+  hand-off view was built.
+
+`signoff/pending` is empty. R30 wrote both rows of `runs/signoff.csv`.
 
 ## Targets and results
 
 Each figure names the run that made it; runs are described in `runs/`.
-R20 is the release run of release 1.1, on commit 7123497, and R29 the full
-rebuild of commit c8e3321, which is not signed off.
+R20 is the release run of release 1.1, on commit 7123497, and R30 the full
+rebuild of commit 9ab9075, which signs off both levels.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Beam throughput (`bench_beam_msps`) | at least 249.9 | 249.98 | sign-off bench, R29 |
-| Latency, elastic-buffer read to pin (`bench_latency_cycles`) | at most 10, equal on all ports | 9, equal | sign-off bench, R29 |
-| Restart after a core reset, rejoin after a lane reset (specification 5.6) | at most 830 and 320 core cycles | 554 to 629, 21 to 154 | bench runs `core_reset_repeat`, `reset_repeat`, R20 |
-| RTL coverage, lines and branches | at least 90% each | 99.4% and 98.9% (partition); 99.4% and 98.9% (top) | signoff coverage, R29 |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 and 16 (partition); 26 and 18 (top) | signoff mutants, R29 |
-| Partition, sign-off setup and hold, both modes, three corners | at least 0 | +0.051 ns, -0.025 ns (shift, fast): SIGNOFF FAIL, pending | R29, c8e3321 |
-| Top, sign-off setup and hold, both modes, three corners | at least 0 | +0.050 ns, +0.049 ns: SIGNOFF OPEN (`levels`) | R29, c8e3321 |
-| Static IR drop | at most 1.5% | 0.259% VDD and 0.274% VSS (partition, with Metal5 straps); 0.324% VDD and 0.258% VSS (top) | sign-off ir, R29 |
-| Power, workload at the typical corner | no limit | 51.6 mW (partition); 261.4 mW (block) | sign-off power, R29 |
-| Partition die area (goal) | at most 1,170,000 um2 | 1,164,562 um2 | R20 |
-| Gray pointer buses (requirement 6) | skew at most 1.0 ns, latest bit at most 6.0 ns | 0.388 ns, 2.524 ns (slow); 0.142 ns, 1.045 ns (fast) | checks/gray_skew on R20 |
-| core_clk insertion, register clock pins | at most 5.1 ns | 4.072 ns (top registers), 4.075 to 4.124 ns (through each partition) | checks/clock_targets on R20 |
-| core_clk skew | at most 0.6 ns in a partition, 0.8 ns across the block | 0.206 ns, 0.556 ns | checks/clock_targets on R20 |
-| rx_clk insertion and skew | at most 1.5 ns and 0.5 ns | 1.250 to 1.305 ns from the block pin; skew 0.406 to 0.428 ns | checks/clock_targets on R20 |
-| Lane capture insertion (plan) | below about 0.9 ns | 0.782 to 0.811 ns | checks/clock_targets on R20 |
-| scan_clk spread in shift mode | at most 1.0 ns within a level, 1.5 ns across the block | not read in R20; on release 1.1's build 0.709 ns (partition), 0.498 ns (top, tree stage), 1.072 ns (block) | checks/clock_targets on a rebuild of 3b9608d |
-| Flat timing, both modes, slow and fast | no miss | 79 of 80: shift hold at the fast corner -0.025 ns, 4 endpoints (pending); 80 of 80 in R20 | checks/flat_timing on R29 |
-| Scan links behind the hold false paths | only scan-data loads | 30 of 30 (partition), 91 of 91 (top) | checks/scan_links on R20 |
-| Scan shift through every chain | every chain | 16 of 16 chains (routed netlists) | make scan-sim, R20 |
-| Pin order of both routed levels | every edge in table order | 6 of 6 | make pin-order, R20 |
-| Top drc time | inside its time-out on a machine at half the speed | 1,318 s, time-out 360 minutes a deck | sign-off drc, R29 |
-| Partition size | about 16,000 cells | 15,046 at synthesis, 20,335 placed | R29 |
-| Top size | about 12,000 cells (plan) | 19,793 at synthesis, 32,756 placed; the block 79,977 at synthesis (four partitions and the top) against about 76,000 | R29 |
+| Beam throughput (`bench_beam_msps`) | at least 249.9 | 249.98 | sign-off bench, R30 |
+| Latency, elastic-buffer read to pin (`bench_latency_cycles`) | at most 10, equal on all ports | 9, equal | sign-off bench, R30 |
+| Restart after a core reset, rejoin after a lane reset (specification 5.6) | at most 830 and 320 core cycles | 554 to 629, 21 to 154 (R20); within both bounds in R30, whose bench logs give no cycle counts | bench runs `core_reset_repeat`, `reset_repeat`, R20 and R30 |
+| RTL coverage, lines and branches | at least 90% each | 99.4% and 98.9% (partition); 99.4% and 98.9% (top) | signoff coverage, R30 |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 and 16 (partition); 26 and 18 (top) | signoff mutants, R30 |
+| Partition, sign-off setup and hold, both modes, three corners | at least 0 | +0.051 ns, +0.051 ns: SIGNOFF PASS | R30, 9ab9075 |
+| Top, sign-off setup and hold, both modes, three corners | at least 0 | +0.050 ns, +0.049 ns: SIGNOFF PASS | R30, 9ab9075 |
+| Static IR drop | at most 1.5% | 0.259% VDD and 0.274% VSS (partition, with Metal5 straps); 0.324% VDD and 0.258% VSS (top) | sign-off ir, R30 |
+| Power, workload at the typical corner | no limit | 51.6 mW (partition); 261.4 mW (block) | sign-off power, R30 |
+| Partition die area (goal) | at most 1,170,000 um2 | 1,164,562 um2 | R30 |
+| Gray pointer buses (requirement 6) | skew at most 1.0 ns, latest bit at most 6.0 ns | 0.326 ns, 2.321 ns (slow); 0.155 ns, 0.963 ns (fast) | checks/gray_skew on R30 |
+| core_clk insertion, register clock pins | at most 5.1 ns | 4.096 ns (top registers), 4.092 to 4.266 ns (through each partition) | checks/clock_targets on R30 |
+| core_clk skew | at most 0.6 ns in a partition, 0.8 ns across the block | 0.326 ns, 0.607 ns | checks/clock_targets on R30 |
+| rx_clk insertion and skew | at most 1.5 ns and 0.5 ns | 1.269 to 1.333 ns from the block pin; skew 0.416 to 0.433 ns | checks/clock_targets on R30 |
+| Lane capture insertion (plan) | below about 0.9 ns | 0.776 to 0.829 ns | checks/clock_targets on R30 |
+| scan_clk spread in shift mode | at most 1.0 ns within a level, 1.5 ns across the block | 0.873 ns (partition), 0.483 ns (top), 1.254 ns (block) | checks/clock_targets on R30 |
+| Flat timing, both modes, slow and fast | no miss | 80 of 80; worst setup +0.026 ns (func, slow), worst hold +0.029 ns (shift, fast) | checks/flat_timing on R30 |
+| Scan links behind the hold false paths | only scan-data loads | 30 of 30 (partition), 91 of 91 (top) | checks/scan_links on R30 |
+| Scan shift through every chain | every chain | 16 of 16 chains (routed netlists) | make scan-sim, R30 |
+| Pin order of both routed levels | every edge in table order | 6 of 6 | make pin-order, R30 |
+| Top drc time | inside its time-out on a machine at half the speed | 1,263 s, time-out 360 minutes a deck | sign-off drc, R30 |
+| Partition size | about 16,000 cells | 15,046 at synthesis, 20,336 placed | R30 |
+| Top size | about 12,000 cells (plan) | 19,793 at synthesis, 32,756 placed; the block 79,977 at synthesis (four partitions and the top) against about 76,000 | R30 |
 | Elastic-buffer depth | 16 to 24 words | 24 (23 loses a word) | R01 |
 
 ## Use
@@ -153,14 +166,16 @@ It runs the model's self-test, `signoff run --only lock,design,bench,coverage,mu
 at both levels, the partition flow through global placement with its checks
 (unconstrained endpoints, unmatched SDC objects, illegal macros, unconnected
 supplies), the floorplan and scan targets, and `signoff run --early` at both
-levels. It took 721 s on 15 cores (`.ci/run` on a clean clone of commit
-7123497, beside a release build). CI installs `make`, `time`, Python 3 and
+levels. It took 822 s on 15 cores (`.ci/run` on a clean clone of commit
+9ab9075, beside the full rebuild R30). CI installs `make`, `time`, Python 3 and
 NumPy where they are missing.
 
 Other targets: `make agc_port niwot_agc` (each level to GDS, the partition
 with its abstract and timing views), each stage by name (`make niwot_agc-route`,
-`make agc_port-eco`, ...; the ECO stage mends the last setup and memory-slew
-misses on the routed database by sizing), `make own-checks` (the project's
+`make agc_port-eco`, `make agc_port-eco_hold`, ...; the `eco` stage mends the
+last setup and memory-slew misses on the routed database by sizing, and
+`eco_hold` pads shift-mode hold at the fast corner on the routed database
+and fails on any miss left), `make own-checks` (the project's
 checks beside sign-off: Gray pointer skew, four-state simulation, flat timing,
 clock targets, floorplan targets and the scan links behind the hold false
 paths, with `make check-scan-links-selftest` showing that check fail on
@@ -198,8 +213,9 @@ The integration notes (`doc/integration.rst`) describe the hand-off views.
 
 - The release run R20 is the only build of release 1.1's flow from a clean
   checkout on its final commit. R19, on the commit before, differed in the
-  top's lane reset delay cells alone.
-- `make handoff` built every view of both levels in R20; the views were read
+  top's lane reset delay cells alone. Release 1.2 has had no release run;
+  R30 is the one full rebuild of its flow so far.
+- `make handoff` built every view of both levels in R20 and R30; the views were read
   back only by the tools that wrote them, and no chip-level run has used
   them.
 - The top's sign-off reads one partition view for each corner, the
@@ -208,14 +224,22 @@ The integration notes (`doc/integration.rst`) describe the hand-off views.
   registers are therefore timed in shift mode by the flow's repairs, which
   read the partition's shift views, and by flat timing, never by sign-off
   (design review C30).
-- The lane data inputs hold the block's thinnest margin, shift-mode hold
-  +0.009 ns at the fast corner in flat timing on the trial of commit
-  16fb1ac, from `rx_data_1` into `u_port0`'s lane capture registers. They
-  take no hold margin, since the repair pads with a delay cell of 0.65 ns
-  at the slow corner against their 0.2 ns budget. The partition's shift
-  views read the same path at +0.038 ns on the same extraction, global
-  route's estimate at +0.087 ns and the tree stage's at +0.109 ns. A pad
-  within the budget (one small buffer) is not yet in the flow.
+- The lane data inputs hold the top's thinnest shift-mode hold margin:
+  +0.022 ns at the fast corner over the partition's shift views in R30's
+  `eco_hold` stage, where flat timing reads no path of the block under
+  +0.029 ns. On the trial of commit 16fb1ac flat timing read them at
+  +0.009 ns, from `rx_data_1` into `u_port0`'s lane capture registers,
+  the partition's shift views +0.038 ns on the same extraction, global
+  route's estimate +0.087 ns and the tree stage's +0.109 ns. They take no
+  hold margin, since the repair pads with a delay cell of 0.65 ns at the
+  slow corner against their 0.2 ns budget; a pad within the budget (one
+  small buffer) is not yet in the flow.
+- The `eco_hold` stage times shift mode at the fast corner alone.
+  Functional hold, and shift-mode hold at the typical and slow corners,
+  are not repaired after routing, and the functional setup of the cells it
+  adds is judged only by the final stage's report and by sign-off. Its
+  extraction matched sign-off's on the one path that R29 missed
+  (-0.0253 ns); no other path was compared.
 - The shift-mode repair after global route estimates wires from the routes
   saved in the database, which do not reproduce the route stage's own
   estimate. On the partition of a build of commit 0c2b9b5 they read hold
@@ -223,21 +247,22 @@ The integration notes (`doc/integration.rst`) describe the hand-off views.
   of the trial of commit 16fb1ac they read `core_clk` setup at least
   0.23 ns better and every lane's setup alike. The repair may therefore add
   a few more cells than it needs.
-- Mutants that survive the bench: four at the top and three in its control
-  logic, one in the partition and four in its control logic. Record R20
-  gives each with an argument, none of them a proof; three have neither a
-  test nor an argument (top control 105, partition control 94 and 96).
-  Top control 105 reports an overflow that meets the first cycle of a lane
-  reset, which the interface (section 3) leaves unreported, and no test
-  catches it. Both levels pass the bars.
+- Mutants that survive the bench in R30: four at the top (5, 11, 16, 33)
+  and two in its control logic (106, 107), one in the partition (29) and
+  four in its control logic (94, 96, 99, 106), numbered as sign-off drew
+  them in that run. Both levels pass the bars. No argument was written for
+  R30's survivors. Record R20 gives each of R20's survivors with an
+  argument, none of them a proof; three of those had neither a test nor an
+  argument (top control 105, partition control 94 and 96), and R20's top
+  control 105 reports an overflow that meets the first cycle of a lane
+  reset, which the interface (section 3) leaves unreported.
 - The repeated-reset runs hold the lane spread at 6 words and restarted
   every port well inside the bounds of the specification (section 5.6), so
   neither the bounds' two-frame case nor spreads between 6 and 10 words were
   run. The configuration and lane resets ran with one seed in the bench and
   12 more outside it.
-- The 400 µm strip passed every check of the top's sign-off in R29 but
-  `levels`, which waits on the partition, with clock slew 110.9 ps (design
-  review C32).
+- The 400 µm strip passed every check of the top's sign-off in R30, with
+  clock slew 110.9 ps (design review C32).
 - The strip's plan took the die from 8.74 to 7.74 mm², but not the cells:
   the spread logic needs about 1,000 repeaters at the route stage, and the
   top's cells (561,003 µm²) and power (54.8 mW of its own, 262.07 mW for
