@@ -103,10 +103,8 @@ functional repairs and release 1.2's flow so far; 1 hour 21 minutes at seven
 threads on 15 cores) gives:
 
 - **Partition (`agc_port`): SIGNOFF PASS**, 29 checks, setup +0.051 ns and
-  hold +0.051 ns over both modes and three corners. Its `eco_hold` stage
-  padded the one path that missed shift-mode hold in R29 (-0.025 ns, from
-  `g_lane[3].u_eb.wr_drop` into its drop synchronizer) with one delay
-  cell.
+  hold +0.051 ns over both modes and three corners; its `eco_hold` stage
+  added one delay cell (record R30).
 - **Top (`niwot_agc`): SIGNOFF PASS**, 30 checks, setup +0.050 ns and
   hold +0.049 ns; its drc took 1,263 s.
 - The project's own checks pass whole: flat timing 80 of 80, clock targets
