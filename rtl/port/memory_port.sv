@@ -79,7 +79,6 @@ module memory_port
   logic [1:0]  issue_wmask;
   logic [31:0] issue_wdata;
   logic        hold;
-  logic        held;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -88,7 +87,6 @@ module memory_port
       issue_addr  <= '0;
       issue_wmask <= '0;
       issue_wdata <= '0;
-      held        <= 1'b0;
     end else begin
       if (!hold) begin
         issue_req   <= in_req & ~in_acc;
@@ -97,7 +95,6 @@ module memory_port
         issue_wmask <= in_wmask;
         issue_wdata <= in_wdata;
       end
-      held <= hold;
     end
   end
 
@@ -105,14 +102,15 @@ module memory_port
   // Gain memories, port B
   // --------------------------------------------------------------------------
 
-  // Port A reads {0, pre_slot} at the coming edge, so a write to that address waits one cycle.
-  // The next edge reads another slot, and the top sends nothing in the cycle after a write.
+  // Port A reads {0, pre_slot} at the coming edge, so a write to that address waits.
+  // A restart can read slot 0 again at the next edge, so the wait is one or two
+  // cycles, and the top sends nothing in the two cycles after a write.
   logic gain_write;
   logic gain_read;
 
   assign gain_write = issue_req & issue_we;
   assign gain_read  = issue_req & ~issue_we;
-  assign hold       = gain_write & ~held & pre_read & (issue_addr == {1'b0, pre_slot});
+  assign hold       = gain_write & pre_read & (issue_addr == {1'b0, pre_slot});
 
   for (genvar k = 0; k < 2; k++) begin : g_gain
     assign gain_b_en[k]    = gain_read | (gain_write & issue_wmask[k] & ~hold);
@@ -207,6 +205,12 @@ module memory_port
   held_write_alone : assert property (
     @(posedge clk) disable iff (!rst_n)
     !(hold && in_req)
+  );
+
+  // Two reads of one word in a row only as a restart of slot 0
+  held_two_cycles_at_most : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !(hold && $past(hold) && $past(hold, 2))
   );
 
   acc_write_never : assert property (

@@ -59,6 +59,7 @@ module mem_arbiter
   logic [3:0]                  port_rvalid;
   logic [3:0][63:0]            port_rdata;
   logic [3:0]                  bus_free;
+  logic [3:0]                  write_last;
   logic [3:0]                  held_valid;
   logic [3:0]                  held_we;
   logic [3:0]                  held_acc;
@@ -118,9 +119,18 @@ module mem_arbiter
   // Per-bus arbitration
   // --------------------------------------------------------------------------
 
-  // A write is followed by one idle cycle, so the partition can hold it for
-  // a colliding port A read without meeting another request.
-  assign bus_free = ~(mem_req & mem_we);
+  // A write is followed by two idle cycles, so the partition can hold it for
+  // the colliding port A reads of a restart without meeting another request.
+  // The initialization writes come every other cycle, before any port may run.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_last <= '0;
+    end else begin
+      write_last <= mem_req & mem_we;
+    end
+  end
+
+  assign bus_free = ~(mem_req & mem_we) & ~write_last;
 
   assign csr_open = csr_req && !csr_busy && !csr_done;
 
@@ -270,10 +280,13 @@ module mem_arbiter
     @(posedge clk) disable iff (!rst_n) !(csr_read_line[MEM_RD_LATENCY] && !mem_rvalid[csr_port])
   );
 
-  // Nothing is launched while a write is on the same bus
+  // Nothing is launched while a write is on the same bus, nor in the cycle after
   for (genvar p = 0; p < PORTS; p++) begin : g_check
     write_gap : assert property (
       @(posedge clk) disable iff (!rst_n) !(mem_req[p] && mem_we[p] && (init_launch || held_launch[p] || csr_launch[p]))
+    );
+    write_gap_second : assert property (
+      @(posedge clk) disable iff (!rst_n) !(write_last[p] && (held_launch[p] || csr_launch[p]))
     );
   end
 
