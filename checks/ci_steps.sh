@@ -31,8 +31,9 @@ step() {
   fi
 }
 
-# Function: model, bench, coverage and mutants at both levels
+# Function: model, partition bench, and bench, coverage and mutants at both levels
 step model python3 model/test_model.py
+step bench-agc_port make port-bench BUILD="$BUILD"
 step signoff-niwot_agc signoff run signoff/niwot_agc.toml -j "$JOBS" \
   --only lock,design,bench,coverage,mutants --out "$BUILD/signoff/ci-niwot_agc"
 step signoff-agc_port signoff run signoff/agc_port.toml -j "$JOBS" \

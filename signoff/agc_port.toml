@@ -10,6 +10,13 @@ name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 
+# The partition's own bench drives the restart cases at its ports
+[[extra_bench]]
+top       = "agc_port_tb"
+files     = ["tb/agc_port_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+case=restart"]
+
 [files]
 synth = "build/agc_port/synth.v"
 odb   = "build/agc_port/final.odb"
