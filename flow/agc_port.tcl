@@ -191,6 +191,11 @@ set eco_setup_margin   0.03
 # under the memories' 0.595 ns limit at the slow corner
 set eco_memory_slew_ns 0.58
 set eco_repeater_cell  sg13g2_buf_8
+# Lane skew above which the ECO sizes a capture leaf buffer down, and the
+# capture insertion it must stay under, each 0.03 ns inside the specification's
+# 0.5 ns and the plan's 0.9 ns
+set eco_lane_skew          0.47
+set eco_capture_insertion  0.87
 # Shift-mode hold margin of the repair on the routed database (eco_hold.tcl),
 # at the fast corner with the flow's extraction, which read R29's partition
 # miss as sign-off did; flat timing read hold inside a partition up to 6 ps

@@ -157,6 +157,90 @@ for {set pass 0} {$pass < 3} {incr pass} {
   }
 }
 
+# Lane capture window: a lane's capture registers clock early, no later than
+# capture_latency_max at the tree stage, and its other registers as the tree
+# gives them. After routing the gated registers of one lane came out 0.08 ns
+# later than the tree stage estimated and one capture leaf 0.07 ns earlier,
+# 0.512 ns of lane skew against 0.5 ns (R31). The leaf buffer of the earliest
+# capture register is sized down a step at a time while the lane's skew is
+# over its margin, and kept only while the capture registers stay under
+# theirs.
+proc late_arrival {pin clock} {
+  set vertex [lindex [$pin vertices] 0]
+  set late ""
+  foreach edge {rise fall} {
+    set paths [$vertex path_iterator $edge max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      set fields [split [$path tag]]
+      if {[lindex $fields 3] eq $clock && [lindex $fields 4] eq "^"} {
+        set time [expr {[$path arrival] * 1e9}]
+        if {$late eq "" || $time > $late} {
+          set late $time
+        }
+      }
+    }
+    $paths finish
+  }
+  return $late
+}
+
+proc capture_insertion {pins clock} {
+  find_timing_paths -path_delay max -group_path_count 1
+  set latest 0.0
+  foreach pin $pins {
+    set late [late_arrival [get_pins $pin] $clock]
+    if {$late eq ""} {
+      error "lane capture window: no arrival at $pin"
+    }
+    set latest [expr {max($latest, $late)}]
+  }
+  return $latest
+}
+
+set capture_sized 0
+if {[info exists capture_leaf_buffers]} {
+  foreach {label clock ports} $port_register_groups {
+    if {![string match rx_clk_* $clock]} {
+      continue
+    }
+    set capture [port_registers $ports]
+    for {set step 0} {$step < [llength $capture_leaf_buffers]} {incr step} {
+      find_timing_paths -path_delay max -group_path_count 1
+      set times [dict get [register_arrivals slow] $clock]
+      set earliest ""
+      dict for {pin time} $times {
+        if {$pin in $capture && ($earliest eq "" || $time < [dict get $times $earliest])} {
+          set earliest $pin
+        }
+      }
+      set skew [expr {[tcl::mathfunc::max {*}[dict values $times]] - [tcl::mathfunc::min {*}[dict values $times]]}]
+      puts [format "ECO lane %s: skew %.3f ns, capture insertion %.3f ns" $clock $skew [capture_insertion $capture $clock]]
+      if {$skew <= $eco_lane_skew || $earliest eq ""} {
+        break
+      }
+      set leaf [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $earliest]] \
+                  -filter "direction==output"]]
+      set master [get_property $leaf ref_name]
+      set index [lsearch -exact $capture_leaf_buffers $master]
+      if {![string match ${label}_leaf_buffer_* [get_full_name $leaf]] || $index < 0
+          || $index + 1 >= [llength $capture_leaf_buffers]} {
+        break
+      }
+      set smaller [lindex $capture_leaf_buffers [expr {$index + 1}]]
+      replace_cell $leaf [lindex [get_lib_cells */$smaller] 0]
+      read_corner_spefs $build_dir/detail_route
+      if {[capture_insertion $capture $clock] > $eco_capture_insertion} {
+        replace_cell $leaf [lindex [get_lib_cells */$master] 0]
+        read_corner_spefs $build_dir/detail_route
+        break
+      }
+      puts "ECO lane $clock: [get_full_name $leaf] $master -> $smaller"
+      incr capture_sized
+    }
+  }
+}
+
 detailed_placement
 check_placement
 
@@ -248,6 +332,7 @@ write_slew_summary $report $slew_before before_
 report_line $report resized_cells       $resized
 report_line $report slew_sized_cells    $slew_sized
 report_line $report repeaters_sized     $repeaters_sized
+report_line $report capture_leaf_sized  $capture_sized
 report_line $report added_cells         $created
 report_line $report rerouted_nets       $changed
 report_line $report antenna_rounds      $round
