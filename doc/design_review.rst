@@ -74,7 +74,7 @@ one.
        a sample is scaled by an undefined gain.
      - medium
      - The partition compares against port A's address at the same edge and
-       holds any port B write for one cycle.
+       holds a port B write while they match (specification, section 7.6).
      - Assertion that the two gain memory ports never meet on one address in
        one cycle. Directed run writing the gain of the slot being read.
    * - DR7
@@ -718,6 +718,20 @@ table.
        and fails on any miss.
      - The stage's check fails on R29's partition database and passes after
        its repair (+0.0626 ns, one delay cell); full rebuild R30.
+   * - C42
+     - A host write of gain word 0 meets a read of slot 0 and, in the next
+       cycle, a restart that reads slot 0 again with a joining port. The
+       partition held the write for one read only, so it went to port B at
+       the same edge as the restart's port A read of word 0
+       (``gain_port_collision`` on both halves), and the joining port's
+       first sample was scaled by an undefined gain.
+     - medium
+     - The write waits while port A reads its word, two cycles at most,
+       since only a restart reads a slot twice in a row. The arbiter
+       leaves two idle cycles after every write, so the held write never
+       meets the next request (specification, section 7.6).
+     - Assertions ``held_two_cycles_at_most`` and ``write_gap_second``,
+       and the partition testbench's restart cases (R31).
 
 
 4 Review of the strip plan

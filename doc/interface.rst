@@ -659,7 +659,8 @@ which gives the outcome or states that the order is free.
      - AGC engine and host
      - An engine request already in the holding register goes first. A
        waiting host request then claims the bus ahead of the engine's next
-       request. One request per cycle, never one in the cycle after a write.
+       request. One request per cycle, never one in the two cycles after a
+       write.
    * - Gains and hold-off counts of one partition
      - Engine read, update and write of a pair, and a host write
      - A host write that claims the bus before the engine's gain read of the
@@ -669,8 +670,10 @@ which gives the outcome or states that the order is free.
        and their order against the engine's write is free.
    * - One gain word
      - Port B write and the sample read on port A at the same edge
-     - The write is held one cycle. The sample uses the old gain, and every
-       later sample the new one.
+     - The write waits while port A reads its word. This is one cycle, or
+       two when a restart reads slot 0 in the cycle after a read of slot 0.
+       The samples read meanwhile use the old gain, and every later sample
+       the new one.
    * - Gain of a sub-channel in a window
      - Engine or host write and the samples of that window
      - The order is free. Samples before the write use the old gain, all

@@ -674,8 +674,8 @@ one, at a cycle that depends on the free cycles of that window and on host
 accesses. A sample of that window is therefore scaled by either the old or the
 new gain of its sub-channel. Once the samples of a sub-channel use the new
 gain, they keep it. The sticky overload bit of such a window follows the gain
-that each sample actually used. In the testbench a pass takes about 22 core
-cycles per slot pair, 2,816 cycles in all, well inside the limit of
+that each sample actually used. In the testbench a pass takes about 23.5 core
+cycles per slot pair, about 3,000 cycles in all, well inside the limit of
 section 12.2.
 
 7.6 Memory-access arbiter
@@ -705,8 +705,11 @@ The arbiter of each bus works by the following rules.
   keep the five-cycle bus latency. No accumulator read is launched in the
   cycle of ``window_start`` or the 8 cycles that follow it, to keep it away
   from the last sample writes of the finished page.
-- No request follows a write in the next cycle, so a gain write held for a
-  colliding sample read never meets another request.
+- No request follows a write in the next two cycles. A gain write waits
+  while gain port A reads its word at the same edge, which a restart can
+  make two edges in a row (section 5.4), so the held write never meets
+  another request. The initialization writes of section 3.1 come every
+  other cycle, because no common read comes before ``init_done``.
 
 The initialization of the gain memories after a core reset is given in
 section 3.1.

@@ -33,7 +33,11 @@ reaches the cfg side, and the core never carries out a transaction that the
 slave ends with SLVERR; a cfg reset drops a memory access that is not yet
 granted and leaves the request fields as they are; a waiting read and a
 waiting write take turns; and two assertions that fired on legal input now
-check only what holds. The partition's grid has Metal5 straps over the logic
+check only what holds. A gain write now waits while port A reads its word,
+also through a restart that reads slot 0 in the cycle after a read of slot
+0, and the arbiter leaves two idle cycles after every write (design review
+C42, record R31). The partition testbench's restart cases fail on the
+earlier RTL and pass now. The partition's grid has Metal5 straps over the logic
 (R27, C40). The ECOs are the flow's own stages, run in every build: `eco`
 (`flow/eco.tcl`) sizes for the last setup and memory-slew misses, and
 `eco_hold` (`flow/eco_hold.tcl`) pads shift-mode hold at the fast corner
@@ -160,8 +164,9 @@ The test command, which CI runs through `.ci/run`, is:
 
     make test
 
-It runs the model's self-test, `signoff run --only lock,design,bench,coverage,mutants`
-at both levels, the partition flow through global placement with its checks
+It runs the model's self-test, the partition testbench (`make port-bench`),
+`signoff run --only lock,design,bench,coverage,mutants` at both levels (the
+partition's coverage and mutants run the partition testbench too), the partition flow through global placement with its checks
 (unconstrained endpoints, unmatched SDC objects, illegal macros, unconnected
 supplies), the floorplan and scan targets, and `signoff run --early` at both
 levels. It took 822 s on 15 cores (`.ci/run` on a clean clone of commit
@@ -197,7 +202,7 @@ The integration notes (`doc/integration.rst`) describe the hand-off views.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file: `port/` the partition, `top/` the top, `wrap/` SRAM, clock-gate, clock-mux and synchronizer wrappers |
-| `tb/` | self-checking top-level testbench |
+| `tb/` | self-checking top-level testbench, and the partition testbench of the restart cases at the partition ports (`make port-bench`) |
 | `model/` | Python reference model and its self-test |
 | `tests/` | generated bench vectors (`cases/`, with their generator) and the scan shift simulation (`scan/`) |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
@@ -266,12 +271,17 @@ The integration notes (`doc/integration.rst`) describe the hand-off views.
   top's cells (561,003 µm²) and power (54.8 mW of its own, 262.07 mW for
   the block) stand near R23's. One placement was made at each height
   (design review F5).
-- After a restart, if the last running port leaves right after a read of
-  slot 0, the next restart can read slot 0 again in the following cycle,
-  and only the first of those reads holds off a host or engine write of gain
-  word 0 of that partition. Such a write in that cycle would meet the read,
-  which the assertion `gain_port_collision` flags. This was found by reading
-  the RTL; no run has shown it, and it is not mended.
+- The restart that reads slot 0 in the cycle after a read of slot 0 is
+  arranged only at the partition ports, by the partition testbench, with
+  one port, no frequency offset and 0 to 2 words of lane skew. No
+  top-level run times a lane reset, a port enable and a host write to the
+  one cycle it needs. In simulation the memory model gives a read that
+  meets a write of its word the old data, so only the assertion
+  `gain_port_collision` shows the fault, and the testbench's sample checks
+  pass on the earlier RTL too. The bound of two held cycles rests on the
+  lockstep rule that a joining port counts as running for three cycles,
+  which the assertion `held_two_cycles_at_most` checks in every partition
+  in every run; no formal proof was made.
 - The bench's twelve runs take about 44 s of simulation on an idle machine
   (R28), over the 40 s that sign-off asks of all runs together. The
   functional repairs' scenarios and what they leave out are listed in
