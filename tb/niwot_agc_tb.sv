@@ -3421,7 +3421,12 @@ module niwot_agc_tb;
   endfunction
 
   task automatic run_agc_host();
-    localparam int READ_SPAN = 2048;
+    localparam int  READ_SPAN   = 2048;
+    localparam int  LEAD_STEPS  = 12;
+    // A write that is not held reaches the partition bus 10 to 17 core cycles
+    // after it starts, through the AXI channels, the request synchronizer and
+    // the register block
+    localparam real WRITE_REACH = 14.0;
     logic [31:0] data;
     int          ok;
     int          sub;
@@ -3431,13 +3436,11 @@ module niwot_agc_tb;
     longint      window_cycle;
     longint      latency_max;
     longint      latency_min;
-    longint      seen [128];
-    real         sum_a;
-    real         sum_t;
-    real         sum_at;
-    real         sum_aa;
-    real         pace;
-    real         start;
+    longint      issue_cycle;
+    real         seen;
+    real         pace [4];
+    real         start [4];
+    real         lead;
     int          host_writes;
     int          host_subs [96];
     int          host_reads;
@@ -3505,51 +3508,49 @@ module niwot_agc_tb;
     $display("NOTE %0d of 1024 sub-channels switched to the gain of pass 1", switched);
     check(switched == 1024, "dr5_1024_updates_in_pass1");
 
-    // Pace of the engine from the earliest switch of each pair at the pins.
-    // A pair shows its new gain up to one frame after the engine writes it.
-    sum_a = 0.0;
-    sum_t = 0.0;
-    sum_at = 0.0;
-    sum_aa = 0.0;
-    for (int a = 0; a < 128; a++) begin
-      seen[a] = gain_switch_cycle[0][2 * a];
-      for (int p = 0; p < 4; p++) begin
-        for (int h = 0; h < 2; h++) begin
-          if (gain_switch_cycle[p][2 * a + h] < seen[a]) seen[a] = gain_switch_cycle[p][2 * a + h];
+    // Engine timing of each port from the earliest switch of each pair at the
+    // pins. A pair shows its new gain up to one frame after the engine writes
+    // it, so the pair nearest to the fitted line marks the write time.
+    for (int p = 0; p < 4; p++) begin
+      pace[p] = port_pace(p, window_cycle, 128);
+      start[p] = 1.0e9;
+      for (int a = 0; a < 128; a++) begin
+        seen = real'(gain_switch_cycle[p][2 * a]);
+        if (gain_switch_cycle[p][2 * a + 1] < gain_switch_cycle[p][2 * a]) begin
+          seen = real'(gain_switch_cycle[p][2 * a + 1]);
         end
+        seen = seen - real'(window_cycle) - pace[p] * real'(a);
+        if (seen < start[p]) start[p] = seen;
       end
-      seen[a] = seen[a] - window_cycle;
-      sum_a += real'(a);
-      sum_t += real'(seen[a]);
-      sum_at += real'(a) * real'(seen[a]);
-      sum_aa += real'(a) * real'(a);
+      start[p] = start[p] - 8.0;
+      $display("NOTE port %0d engine pace %0.2f cycles per pair, first write %0.0f cycles after the window at the pins",
+               p, pace[p], start[p]);
     end
-    pace = (128.0 * sum_at - sum_a * sum_t) / (128.0 * sum_aa - sum_a * sum_a);
-    start = 1.0e9;
-    for (int a = 0; a < 128; a++) begin
-      if (real'(seen[a]) - pace * real'(a) < start) start = real'(seen[a]) - pace * real'(a);
-    end
-    start = start - 8.0;
-    $display("NOTE engine pace %0.2f cycles per pair, first write %0.0f cycles after the window at the pins", pace,
-             start);
 
-    // Pass 2: host gain writes aimed at the pair the engine is updating; the
-    // lead sweeps the unknown time a write takes to land
+    // Pass 2: host gain writes into the engine's read-update-write of the
+    // pair they address, where only the lock keeps the host value. Each write
+    // reaches the bus ahead of the engine's write of its pair by a lead that
+    // steps through the pair period on every port. Writes start at a set
+    // cycle, not back to back, since a write held to the end of one update
+    // would fix the arrival phase of the next.
     wait_window(2);
     window_cycle = out_window_cycle[2];
     latency_max = 0;
     latency_min = 1000000;
     host_writes = 0;
     while (host_writes < 96) begin
-      pair = int'((real'(cyc - window_cycle) - start + 4.0 * real'(host_writes % 9)) / pace);
+      port = host_writes % 4;
+      lead = pace[port] * real'((5 * (host_writes / 4)) % LEAD_STEPS) / real'(LEAD_STEPS) + WRITE_REACH;
+      pair = int'($ceil((real'(cyc - window_cycle) - start[port] + lead) / pace[port]));
+      if (pair < 0) begin
+        pair = 0;
+      end
       if (pair > 127) begin
         break;
       end
-      if (pair < 0) begin
-        @(posedge bench_clk);
-        continue;
-      end
-      port = host_writes % 4;
+      issue_cycle = window_cycle + longint'(start[port] + pace[port] * real'(pair) - lead);
+      while (cyc < issue_cycle) @(posedge bench_clk);
+
       sub = 2 * pair + (host_writes / 4) % 2;
       if (gain_pinned[port][sub]) begin
         sub = sub ^ 1;
@@ -3576,6 +3577,7 @@ module niwot_agc_tb;
       reg_read(16'h4000 + 16'(4 * host_subs[n]), data);
       if (data === 32'(table_gain(TABLE_PLAN, host_subs[n] / 256, host_subs[n] % 256))) ok++;
     end
+    $display("NOTE %0d of %0d host gain writes read back", ok, host_writes);
     check(host_writes > 0 && ok == host_writes, "s3_host_gain_write_wins");
     reg_read(16'h4000 + 16'(4 * (256 * 2 + 77)), data);
     $display("NOTE port 2 sub-channel 77 gain %0d after %0d passes", data, port_passes[2]);
