@@ -731,7 +731,19 @@ table.
        leaves two idle cycles after every write, so the held write never
        meets the next request (specification, section 7.6).
      - Assertions ``held_two_cycles_at_most`` and ``write_gap_second``,
-       and the partition testbench's restart cases (R31).
+       and the partition testbench's restart cases (R31, R32).
+   * - C43
+     - On the rebuild with C42's RTL the partition's ``rx_clk_1`` skew read
+       0.512 ns against 0.5 ns. Lane 1's gated registers came out at up to
+       1.258 ns after routing (1.212 ns before the change, from more wire
+       on the entry gates' nets), while its capture target was already at
+       the tree stage's 0.82 ns cap and one capture leaf arrived at
+       0.746 ns.
+     - low
+     - The ECO on the routed database sizes the earliest capture leaf
+       buffer down while the lane skew is over 0.47 ns and the capture
+       insertion stays under 0.87 ns (specification, section 11.5).
+     - Clock targets check on the full rebuild R32.
 
 
 4 Review of the strip plan

@@ -1227,7 +1227,11 @@ the gated ones. The latest lane register then lies near 1.2 ns and the
 window is about 0.15 ns wide. Since the taps of a lane tree lie about
 0.11 ns apart, each capture group's leaf buffers take the size, from
 ``sg13g2_buf_2`` to ``sg13g2_buf_16``, that brings the group nearest its
-target.
+target. Routing can still move a lane's gated registers later and one
+capture leaf earlier, so the ECO on the routed database measures each
+lane's skew on its extraction. While the skew is over 0.47 ns, it sizes the
+leaf buffer of the earliest capture register down a step, and it keeps the
+step only while the capture insertion stays under 0.87 ns.
 
 12 Budgets
 ==========

@@ -397,6 +397,46 @@ without macros.
      - 0
      - 32,746 (global route)
      - 561,684
+   * - R31
+     - 76eebd8 (full rebuild, seven threads)
+     - agc_port, routed, ECO, shift hold ECO, sign-off PASS
+     - +0.058
+     - 0
+     - +0.064
+     - 0
+     - 0
+     - 20,354
+     - 369,457
+   * - R31
+     - 76eebd8 (full rebuild, seven threads)
+     - niwot_agc, routed, ECO, shift hold ECO, sign-off FAIL (mutants 25 of 30)
+     - +0.191
+     - 0
+     - +0.030
+     - 0
+     - 0
+     - 32,991
+     - 564,991
+   * - R32
+     - cee3389 (full rebuild, seven threads), sign-off on 87ad85a
+     - agc_port, routed, ECO with the lane step, shift hold ECO, sign-off PASS
+     - +0.058
+     - 0
+     - +0.064
+     - 0
+     - 0
+     - 20,354
+     - 369,448
+   * - R32
+     - cee3389 (full rebuild, seven threads), sign-off on 87ad85a
+     - niwot_agc, routed, ECO, shift hold ECO, sign-off PASS
+     - +0.191
+     - 0
+     - +0.030
+     - 0
+     - 0
+     - 32,996
+     - 565,073
 
 2 Records
 =========
@@ -434,6 +474,8 @@ they were made.
 - `R28 Bench tests of the functional repairs <r28_functional_repairs.rst>`_
 - `R29 Full rebuild with the functional repairs <r29_full_rebuild.rst>`_
 - `R30 Full rebuild with the shift-mode hold ECO stage <r30_full_rebuild.rst>`_
+- `R31 Gain write against a restart at slot 0, and its rebuild <r31_restart_gain_write.rst>`_
+- `R32 Full rebuild with the restart gain write and the lane ECO <r32_full_rebuild.rst>`_
 
 3 RTL freeze
 ============
@@ -454,3 +496,9 @@ handshake gained two assertions of its held-data rule (c291a42, design
 review S1). In release 1.1 the partition's elastic buffer stopped writing
 entries while its write side is in reset (fddd3a2), with the failing bench
 run ``reset_repeat`` as the reason (design review C23).
+After release 1.1, the functional repairs of record R28 each came with a
+bench test that failed on release 1.1's RTL (design review C33 to C39).
+A gain write now waits while port A reads its word, two cycles at most,
+and the arbiter leaves two idle cycles after every write (76eebd8), with
+the partition testbench's restart case failing on ``gain_port_collision``
+as the reason (record R31, design review C42).

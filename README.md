@@ -9,7 +9,7 @@ downlink beams. It is built in IHP SG13G2 at 140 MHz as four hardened port
 partitions (`agc_port`, placed four times) and a top (`niwot_agc`), with 19
 SRAM macros of the kit.
 
-![Top level after routing (R30): four partitions along the south edge, the shared engines in the strip to the north, their memories at the strip's east end](runs/niwot_agc_routed.png)
+![Top level after routing (R32): four partitions along the south edge, the shared engines in the strip to the north, their memories at the strip's east end](runs/niwot_agc_routed.png)
 
 ## Status
 
@@ -37,11 +37,13 @@ check only what holds. A gain write now waits while port A reads its word,
 also through a restart that reads slot 0 in the cycle after a read of slot
 0, and the arbiter leaves two idle cycles after every write (design review
 C42, record R31). The partition testbench's restart cases fail on the
-earlier RTL and pass now. The partition's grid has Metal5 straps over the logic
-(R27, C40). The ECOs are the flow's own stages, run in every build: `eco`
-(`flow/eco.tcl`) sizes for the last setup and memory-slew misses, and
-`eco_hold` (`flow/eco_hold.tcl`) pads shift-mode hold at the fast corner
-on the routed and extracted database (C41). No ECO script or metal patch
+earlier RTL and pass now. The partition's grid has Metal5 straps over the
+logic (R27, C40). The ECOs are the flow's own stages, run in every build:
+`eco` (`flow/eco.tcl`) sizes for the last setup and memory-slew misses and
+sizes a lane's capture leaf buffer down where routing took the lane skew
+over its margin (C43), and `eco_hold` (`flow/eco_hold.tcl`) pads
+shift-mode hold at the fast corner on the routed and extracted database
+(C41). No ECO script or metal patch
 stands outside the flow.
 
 **Release 1.1 signs off both levels.** Its release run R20 (`make signoff`
@@ -101,55 +103,55 @@ release run. What has landed so far:
 The releases, their commits, runs and changes are listed in the release
 notes, Niwot-AGC releases (`doc/releases.rst`); no statement here rests
 on a git tag.
-**The current build signs off both levels.** The full rebuild R30 (`make
-signoff` on a clean clone of commit 9ab9075, build folder empty, with the
-functional repairs and release 1.2's flow so far; 1 hour 21 minutes at seven
-threads on 15 cores) gives:
+**The current build signs off both levels.** The full rebuild R32 (`make
+signoff` on a clean clone of commit cee3389, build folder empty, seven
+threads on 15 cores), whose sign-off was then run whole at each level on
+commit 87ad85a, which changes only the top-level testbench (record R32),
+gives:
 
-- **Partition (`agc_port`): SIGNOFF PASS**, 29 checks, setup +0.051 ns and
-  hold +0.051 ns over both modes and three corners; its `eco_hold` stage
-  added one delay cell (record R30).
-- **Top (`niwot_agc`): SIGNOFF PASS**, 30 checks, setup +0.050 ns and
-  hold +0.049 ns; its drc took 1,263 s.
+- **Partition (`agc_port`): SIGNOFF PASS**, 29 checks, setup +0.058 ns and
+  hold +0.064 ns over both modes and three corners.
+- **Top (`niwot_agc`): SIGNOFF PASS**, 30 checks, setup +0.191 ns and
+  hold +0.030 ns; its drc took 1,359 s.
 - The project's own checks pass whole: flat timing 80 of 80, clock targets
   48 of 48, Gray buses 17 of 17 at each corner, four-state simulation 21 of
   21, floorplan targets 21 of 21, scan links 30 of 30 and 91 of 91, scan
   shift through 16 of 16 chains and the pin order of both levels. Every
   hand-off view was built.
 
-`signoff/pending` is empty. R30 wrote both rows of `runs/signoff.csv`.
+`signoff/pending` is empty. R32 wrote both rows of `runs/signoff.csv`.
 
 ## Targets and results
 
 Each figure names the run that made it; runs are described in `runs/`.
-R20 is the release run of release 1.1, on commit 7123497, and R30 the full
-rebuild of commit 9ab9075, which signs off both levels.
+R20 is the release run of release 1.1, on commit 7123497, and R32 the full
+rebuild of commit cee3389, signed off on commit 87ad85a at both levels.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Beam throughput (`bench_beam_msps`) | at least 249.9 | 249.98 | sign-off bench, R30 |
-| Latency, elastic-buffer read to pin (`bench_latency_cycles`) | at most 10, equal on all ports | 9, equal | sign-off bench, R30 |
-| Restart after a core reset, rejoin after a lane reset (specification 5.6) | at most 830 and 320 core cycles | 554 to 629, 21 to 154 (R20); within both bounds in R30, whose bench logs give no cycle counts | bench runs `core_reset_repeat`, `reset_repeat`, R20 and R30 |
-| RTL coverage, lines and branches | at least 90% each | 99.4% and 98.9% (partition); 99.4% and 98.9% (top) | signoff coverage, R30 |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 and 16 (partition); 26 and 18 (top) | signoff mutants, R30 |
-| Partition, sign-off setup and hold, both modes, three corners | at least 0 | +0.051 ns, +0.051 ns: SIGNOFF PASS | R30, 9ab9075 |
-| Top, sign-off setup and hold, both modes, three corners | at least 0 | +0.050 ns, +0.049 ns: SIGNOFF PASS | R30, 9ab9075 |
-| Static IR drop | at most 1.5% | 0.259% VDD and 0.274% VSS (partition, with Metal5 straps); 0.324% VDD and 0.258% VSS (top) | sign-off ir, R30 |
-| Power, workload at the typical corner | no limit | 51.6 mW (partition); 261.4 mW (block) | sign-off power, R30 |
-| Partition die area (goal) | at most 1,170,000 um2 | 1,164,562 um2 | R30 |
-| Gray pointer buses (requirement 6) | skew at most 1.0 ns, latest bit at most 6.0 ns | 0.326 ns, 2.321 ns (slow); 0.155 ns, 0.963 ns (fast) | checks/gray_skew on R30 |
-| core_clk insertion, register clock pins | at most 5.1 ns | 4.096 ns (top registers), 4.092 to 4.266 ns (through each partition) | checks/clock_targets on R30 |
-| core_clk skew | at most 0.6 ns in a partition, 0.8 ns across the block | 0.326 ns, 0.607 ns | checks/clock_targets on R30 |
-| rx_clk insertion and skew | at most 1.5 ns and 0.5 ns | 1.269 to 1.333 ns from the block pin; skew 0.416 to 0.433 ns | checks/clock_targets on R30 |
-| Lane capture insertion (plan) | below about 0.9 ns | 0.776 to 0.829 ns | checks/clock_targets on R30 |
-| scan_clk spread in shift mode | at most 1.0 ns within a level, 1.5 ns across the block | 0.873 ns (partition), 0.483 ns (top), 1.254 ns (block) | checks/clock_targets on R30 |
-| Flat timing, both modes, slow and fast | no miss | 80 of 80; worst setup +0.026 ns (func, slow), worst hold +0.029 ns (shift, fast) | checks/flat_timing on R30 |
-| Scan links behind the hold false paths | only scan-data loads | 30 of 30 (partition), 91 of 91 (top) | checks/scan_links on R30 |
-| Scan shift through every chain | every chain | 16 of 16 chains (routed netlists) | make scan-sim, R30 |
-| Pin order of both routed levels | every edge in table order | 6 of 6 | make pin-order, R30 |
-| Top drc time | inside its time-out on a machine at half the speed | 1,263 s, time-out 360 minutes a deck | sign-off drc, R30 |
-| Partition size | about 16,000 cells | 15,046 at synthesis, 20,336 placed | R30 |
-| Top size | about 12,000 cells (plan) | 19,793 at synthesis, 32,756 placed; the block 79,977 at synthesis (four partitions and the top) against about 76,000 | R30 |
+| Beam throughput (`bench_beam_msps`) | at least 249.9 | 249.98 | sign-off bench, R32 |
+| Latency, elastic-buffer read to pin (`bench_latency_cycles`) | at most 10, equal on all ports | 9, equal | sign-off bench, R32 |
+| Restart after a core reset, rejoin after a lane reset (specification 5.6) | at most 830 and 320 core cycles | 554 to 629, 21 to 154 (R20); within both bounds in R32, whose bench logs give no cycle counts | bench runs `core_reset_repeat`, `reset_repeat`, R20 and R32 |
+| RTL coverage, lines and branches | at least 90% each | 99.4% and 98.9% (partition); 99.4% and 98.9% (top) | signoff coverage, R32 |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 and 18 (partition); 26 and 18 (top) | signoff mutants, R32 |
+| Partition, sign-off setup and hold, both modes, three corners | at least 0 | +0.058 ns, +0.064 ns: SIGNOFF PASS | R32, 87ad85a |
+| Top, sign-off setup and hold, both modes, three corners | at least 0 | +0.191 ns, +0.030 ns: SIGNOFF PASS | R32, 87ad85a |
+| Static IR drop | at most 1.5% | 0.234% VDD and 0.314% VSS (partition, with Metal5 straps); 0.271% VDD and 0.262% VSS (top) | sign-off ir, R32 |
+| Power, workload at the typical corner | no limit | 51.7 mW (partition); 262.7 mW (block) | sign-off power, R32 |
+| Partition die area (goal) | at most 1,170,000 um2 | 1,164,562 um2 | R32 |
+| Gray pointer buses (requirement 6) | skew at most 1.0 ns, latest bit at most 6.0 ns | 0.809 ns, 2.499 ns (slow); 0.336 ns, 1.045 ns (fast) | checks/gray_skew on R32 |
+| core_clk insertion, register clock pins | at most 5.1 ns | 4.740 ns (top registers), 4.634 to 4.735 ns (through each partition) | checks/clock_targets on R32 |
+| core_clk skew | at most 0.6 ns in a partition, 0.8 ns across the block | 0.301 ns, 0.516 ns | checks/clock_targets on R32 |
+| rx_clk insertion and skew | at most 1.5 ns and 0.5 ns | 1.259 to 1.385 ns from the block pin; skew 0.406 to 0.474 ns | checks/clock_targets on R32 |
+| Lane capture insertion (plan) | below about 0.9 ns | 0.772 to 0.848 ns | checks/clock_targets on R32 |
+| scan_clk spread in shift mode | at most 1.0 ns within a level, 1.5 ns across the block | 0.761 ns (partition), 0.545 ns (top), 1.232 ns (block) | checks/clock_targets on R32 |
+| Flat timing, both modes, slow and fast | no miss | 80 of 80; worst setup +0.173 ns (func, slow), worst hold +0.011 ns (func, fast) | checks/flat_timing on R32 |
+| Scan links behind the hold false paths | only scan-data loads | 30 of 30 (partition), 91 of 91 (top) | checks/scan_links on R32 |
+| Scan shift through every chain | every chain | 16 of 16 chains (routed netlists) | make scan-sim, R32 |
+| Pin order of both routed levels | every edge in table order | 6 of 6 | make pin-order, R32 |
+| Top drc time | inside its time-out on a machine at half the speed | 1,359 s, time-out 360 minutes a deck | sign-off drc, R32 |
+| Partition size | about 16,000 cells | 15,061 at synthesis, 20,354 placed | R32 |
+| Top size | about 12,000 cells (plan) | 19,864 at synthesis, 32,996 placed; the block 80,108 at synthesis (four partitions and the top) against about 76,000 | R32 |
 | Elastic-buffer depth | 16 to 24 words | 24 (23 loses a word) | R01 |
 
 ## Use
@@ -217,8 +219,8 @@ The integration notes (`doc/integration.rst`) describe the hand-off views.
 - The release run R20 is the only build of release 1.1's flow from a clean
   checkout on its final commit. R19, on the commit before, differed in the
   top's lane reset delay cells alone. Release 1.2 has had no release run;
-  R30 is the one full rebuild of its flow so far.
-- `make handoff` built every view of both levels in R20 and R30; the views were read
+  R29, R30 and R32 are full rebuilds of its flow so far, R32 the latest.
+- `make handoff` built every view of both levels in R20 and R32; the views were read
   back only by the tools that wrote them, and no chip-level run has used
   them.
 - The top's sign-off reads one partition view for each corner, the
@@ -228,9 +230,9 @@ The integration notes (`doc/integration.rst`) describe the hand-off views.
   read the partition's shift views, and by flat timing, never by sign-off
   (design review C30).
 - The lane data inputs hold the top's thinnest shift-mode hold margin:
-  +0.022 ns at the fast corner over the partition's shift views in R30's
-  `eco_hold` stage, where flat timing reads no path of the block under
-  +0.029 ns. On the trial of commit 16fb1ac flat timing read them at
+  +0.008 ns at the fast corner over the partition's shift views in R32's
+  `eco_hold` check (`rx_data_2` into `u_port0`), where flat timing reads
+  shift-mode hold no lower than +0.032 ns. On the trial of commit 16fb1ac flat timing read them at
   +0.009 ns, from `rx_data_1` into `u_port0`'s lane capture registers,
   the partition's shift views +0.038 ns on the same extraction, global
   route's estimate +0.087 ns and the tree stage's +0.109 ns. They take no
@@ -250,11 +252,14 @@ The integration notes (`doc/integration.rst`) describe the hand-off views.
   of the trial of commit 16fb1ac they read `core_clk` setup at least
   0.23 ns better and every lane's setup alike. The repair may therefore add
   a few more cells than it needs.
-- Mutants that survive the bench in R30: four at the top (5, 11, 16, 33)
+- Mutants that survive the bench in R32: four at the top (5, 11, 16, 33)
   and two in its control logic (106, 107), one in the partition (29) and
-  four in its control logic (94, 96, 99, 106), numbered as sign-off drew
-  them in that run. Both levels pass the bars. No argument was written for
-  R30's survivors. Record R20 gives each of R20's survivors with an
+  two in its control logic (95, 98), numbered as sign-off drew them in that
+  run. Both levels pass the bars. No argument was written for R32's
+  survivors. On the rebuild R31 the top's mutant 24 (a host write no longer
+  held during the engine's update of a pair) survived as well, and the
+  top level missed the bar with 25 of 30; the run `agc_host` now times its
+  host writes across the whole pair period and catches it (record R32). Record R20 gives each of R20's survivors with an
   argument, none of them a proof; three of those had neither a test nor an
   argument (top control 105, partition control 94 and 96), and R20's top
   control 105 reports an overflow that meets the first cycle of a lane
@@ -264,8 +269,17 @@ The integration notes (`doc/integration.rst`) describe the hand-off views.
   neither the bounds' two-frame case nor spreads between 6 and 10 words were
   run. The configuration and lane resets ran with one seed in the bench and
   12 more outside it.
-- The 400 µm strip passed every check of the top's sign-off in R30, with
-  clock slew 110.9 ps (design review C32).
+- The 400 µm strip passed every check of the top's sign-off in R32, with
+  clock slew 111.6 ps (design review C32).
+- Flat timing's thinnest margin in R32 is functional hold at the fast
+  corner, +0.011 ns into `u_arbiter.port_rdata[125]`, a partition's read
+  word at the top's arbiter input. The top's sign-off, which reads the
+  partition's timing view there, gives +0.030 ns for its worst hold.
+- The run `agc_host` aims its host writes of the second pass from each
+  port's engine pace as fitted in the first pass and a fixed allowance of
+  14 cycles for an unheld write to reach its bus. Where the engine runs
+  faster in the second pass the aim drifts late. It writes 66 to 72 gains
+  in that pass, about 18 a port.
 - The strip's plan took the die from 8.74 to 7.74 mm², but not the cells:
   the spread logic needs about 1,000 repeaters at the route stage, and the
   top's cells (561,003 µm²) and power (54.8 mW of its own, 262.07 mW for
