@@ -168,12 +168,13 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the model's self-test, the partition testbench (`make port-bench`),
 `signoff run --only lock,design,bench,coverage,mutants` at both levels (the
-partition's coverage and mutants run the partition testbench too), the partition flow through global placement with its checks
-(unconstrained endpoints, unmatched SDC objects, illegal macros, unconnected
-supplies), the floorplan and scan targets, and `signoff run --early` at both
-levels. It took 822 s on 15 cores (`.ci/run` on a clean clone of commit
-9ab9075, beside the full rebuild R30). CI installs `make`, `time`, Python 3 and
-NumPy where they are missing.
+partition's coverage and mutants run the partition testbench too), the
+partition flow through global placement with its checks (unconstrained
+endpoints, unmatched SDC objects, illegal macros, unconnected supplies),
+the floorplan and scan targets, and `signoff run --early` at both levels.
+It took 784 s on 15 cores (`.ci/run` on a clean clone of commit 87ad85a,
+alone on the machine). CI installs `make`, `time`, Python 3 and NumPy where
+they are missing.
 
 Other targets: `make agc_port niwot_agc` (each level to GDS, the partition
 with its abstract and timing views), each stage by name (`make niwot_agc-route`,
@@ -219,7 +220,7 @@ The integration notes (`doc/integration.rst`) describe the hand-off views.
 - The release run R20 is the only build of release 1.1's flow from a clean
   checkout on its final commit. R19, on the commit before, differed in the
   top's lane reset delay cells alone. Release 1.2 has had no release run;
-  R29, R30 and R32 are full rebuilds of its flow so far, R32 the latest.
+  R29 to R32 are full rebuilds of its flow so far, R32 the latest.
 - `make handoff` built every view of both levels in R20 and R32; the views were read
   back only by the tools that wrote them, and no chip-level run has used
   them.
